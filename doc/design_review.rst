@@ -1,0 +1,188 @@
+=============
+Design review
+=============
+
+The plan was checked against the requirements before design work began.
+Each finding below was shown with a concrete failing case, and the plan was
+changed before any RTL was written. A second check followed the first
+changes to the architecture (cases S1 to S5). The last column names the
+testbench run, the tile assertion or the sign-off check that covers the
+case.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Output for block row ``m`` needs the left neighbour's columns 12 to
+       15 of rows 0 and 1 of block row ``m+1``. These are decoded 31 and 33
+       steps after block row ``m`` starts and take 3 to 4 cycles to cross,
+       while the window of the plan wanted them after about 22 steps.
+       Stopping the steps to wait would stall every tile forever.
+     - serious
+     - The window lags the decoder by a fixed number of steps derived from
+       the latest halo arrival. The tile keeps its own rows for the lag
+       and four block rows of halo columns.
+     - Tile assertion on every halo row (written before read, not
+       overwritten before its last read). Runs ``edges`` and
+       ``backpressure``.
+   * - R2
+     - A window that only shifts by one column cannot begin a block row:
+       at its first step it still holds the tile's columns 12 to 15 of the
+       block row before.
+     - serious
+     - The four halo columns are loaded in parallel at the first step of
+       each output block row.
+     - Run ``edges``, which compares the first four output columns of
+       every tile pixel by pixel.
+   * - R3
+     - Eight outstanding four-beat reads at a 32-cycle read latency free a
+       read slot every 36 to 37 cycles, which carries 216 to 228 bits a
+       cycle against the 224 needed, before 4 KB splits and pass table
+       reads.
+     - serious
+     - Up to 16 bursts outstanding, one ID, in order.
+     - Runs ``workload`` (32-cycle latency, 1000 beats per 1000 cycles)
+       and ``latency64``.
+   * - R4
+     - An output FIFO only as deep as the step-to-output latency throttles
+       the stream, because a credit comes back only after the whole loop.
+       With a latency of 10 the rate falls to 77%.
+     - serious
+     - FIFO depth and credits cover the whole credit loop (specification,
+       section Step and credit loops).
+     - Runs ``workload`` and ``backpressure``.
+   * - R5
+     - The last rows of a frame never leave. At a block-row start the
+       sequencer waits for ``seq_ready``, which no tile gives after the
+       last block, while the window still lags behind the decoder.
+     - serious
+     - Flush steps without ``seq_ready`` run after the last block until
+       the last beat. Frames are at least 16 rows high.
+     - Run ``small_frames`` (128 x 16, a one-pass frame, two frames back to
+       back with a start right after ``pix_last``).
+   * - R6
+     - The synchronous ``tile_rst`` cannot reach flops behind the step clock
+       gates, since no step comes during the reset. ``out_valid`` and
+       ``out_keep`` are unknown when the clamps open.
+     - serious
+     - Every tile clock gate is open while ``tile_rst`` is high, which is
+       held for 8 cycles with the tile clock running.
+     - Run ``power`` in four states: no unknown on a tile output after the
+       release and none past the clamps at any time.
+   * - R7
+     - A loss of VDD_ST during a frame stops the sequencer for good,
+       leaves the fetch credits wrong and raises no error. In scan,
+       ``scan_mode`` opens the clamps whatever the rail, so an unpowered
+       tile feeds unknowns into the top's chains.
+     - serious
+     - A loss sets the clamps, runs the power-down, aborts the frame with
+       the read port drained and the credits restored, and raises
+       ``POWER_LOST``. In scan the clamps open only while the raw
+       ``pwr_st_ack`` is high.
+     - Run ``power`` (loss during a frame, then power-up and a clean frame,
+       and VDD_ST off with ``scan_mode`` at 1).
+   * - R8
+     - ``core_rst_n`` alone with reads outstanding: the fabric returns beats
+       after the reset, and the first stale beat is taken as the next
+       frame's pass table.
+     - serious
+     - ``core_rst_n`` is the reset of the read port and is asserted with
+       the fabric's reset. The testbench resets its AXI slave with it. An
+       abort without reset waits for every outstanding beat.
+     - Runs ``reset_core`` (reset during a burst, start in the first cycle
+       after it) and ``slverr``.
+   * - R9
+     - The SRAM banks do not fit a 60 um west block. A macro is 16.72 x
+       42 um with every pin on one 42 um edge, and neither a rotated bank
+       (126 um) nor unrotated pairs leave a pin channel and room for hold
+       buffers.
+     - serious
+     - West block about 80 um wide with unrotated macros, a mirrored pair
+       facing one pin channel and the third facing the tile channel. Die
+       about 490 x 225 um.
+     - Sign-off macro check, the floorplan check in CI, hold buffer count
+       on the SRAM inputs.
+   * - R10
+     - A stage budget of 520 ps left out clock skew and the derate on data.
+     - serious
+     - Stage logic about 450 ps inside a tile and 320 ps between levels,
+       with a register at both ends of every level crossing.
+     - Sign-off timing at the slow corner at both levels, and flat timing
+       across the hierarchy.
+   * - R11
+     - The draft limits set ``cells`` at twice the planned size, asked for
+       980 beats per 1000 cycles where 32 pixels a cycle means 1000, and
+       gave the tile no supply layer.
+     - minor
+     - The goal is 1000 and the tile's supply layer is M7. The cell limit
+       stays a ceiling against synthesis spread, and each level's count is
+       reported against 36,000 and 30,000.
+     - Sign-off goals at the top and the size report of every synthesis.
+   * - R12
+     - The two extra steps of each last-pass block row cost output slots,
+       and partly kept beats would hide a lower pixel rate.
+     - minor
+     - The workload also reports kept pixels per 1000 cycles, the frame-edge
+       cost is given as a formula, and every beat inside the frame keeps
+       all 32 pixels.
+     - Run ``workload`` and the testbench assertion on ``pix_keep``.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - From start offsets alone the fetch cannot know where a strip ends.
+       Surplus beats enter the buffer as the next pass's data, and a read
+       beyond the frame can return DECERR.
+     - serious
+     - Pass table entries are 64 bytes and carry each strip's length in
+       beats. The fetch never reads past it, and each pass starts on a new
+       beat.
+     - Run ``small_frames`` with strips stored out of order, and the
+       testbench check of every read address against the frame's strips.
+   * - S2
+     - A power-up can take a stale ``pwr_st_ack`` that is still high from
+       the last power-down.
+     - serious
+     - Full four-phase handshake. A power-up starts only when the
+       synchronized acknowledge is low.
+     - Run ``power`` with a slow PMIC model.
+   * - S3
+     - On a stall the tile outputs freeze but the top's relay and merge
+       registers keep sampling, so one item is taken twice.
+     - serious
+     - ``out_valid`` and ``halo_out_valid`` are high for exactly one cycle
+       per item, and the relay, the receiver and the merge capture only
+       on valid.
+     - Runs ``backpressure`` and ``tall_h20``.
+   * - S4
+     - A 16-beat input buffer cannot keep up with one raw strip while the
+       frame averages 7 bits a pixel.
+     - serious
+     - The input buffer holds 24 beats.
+     - Run ``raw_strip``.
+   * - S5
+     - When ``H/4 mod 4 = 1`` the halo store's read and write can meet on
+       one bank at a pass boundary.
+     - serious
+     - Reads and writes take fixed step slots of the block row.
+     - Run ``tall_h20`` (384 x 20 with random stalls) and the store's
+       assertion.

@@ -1,0 +1,847 @@
+===========================
+Latite-STE specification
+===========================
+
+Design
+======
+
+Latite-STE decodes a lossless-compressed camera frame and filters it with a
+5 x 5 symmetric stencil. It is built in ASAP7 for a 680 ps core clock
+(1.47 GHz) at the slow corner (SS, 0.63 V, 100 C).
+
+Eight identical hardened tiles (``ste_tile``, instances ``u_tile0`` to
+``u_tile7``) decode and filter eight adjacent strips of 16 columns in lock
+step. Each tile has four row lanes, and each lane decodes one pixel per
+step, so the engine produces 32 pixels per cycle at full rate. The tiles
+sit on the switched rail VDD_ST. The top (``latite_ste``) stays on VDD and
+contains the following units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``ste_clock_ctrl``
+     - Clock entry, root and tile clock gates, reset synchronizers and the
+       core reset pipeline.
+   * - ``ste_power_ctrl``
+     - VDD_ST sequence: clamps, tile clock enable, ``tile_rst`` and the
+       handshake with the PMIC.
+   * - ``ste_reg_bridge``
+     - Register port on ``reg_clk`` and its crossing into ``core_clk``.
+   * - ``ste_regs``
+     - Control, status, frame, coefficient and interrupt registers.
+   * - ``ste_fetch``
+     - AXI4 read master. Reads the pass table and the eight strips of each
+       pass against per-tile credits.
+   * - ``ste_in_bus``
+     - 256-bit input bus along the spine with a valid for each tile.
+   * - ``ste_sequencer``
+     - Frame, pass, block-row and step counters. Decides each step and
+       broadcasts it to all tiles with equal latency.
+   * - ``ste_halo_relay``
+     - Seven links of 48 bits that carry each tile's right edge columns to
+       its right neighbour.
+   * - ``ste_halo_store``
+     - Four banks of three 256 x 64 SRAMs that keep tile 7's right edge
+       columns for tile 0 in the next pass.
+   * - ``ste_out_merge``
+     - Joins the eight tile outputs into one beat, output FIFO and credits,
+       and the ``pix_`` stream.
+   * - ``ste_clamp``
+     - One clamp on VDD for every tile output.
+
+The ports and registers are given in the interface reference. SRAMs,
+clock gates, synchronizers and clamps are used only through the wrappers
+``ste_sram_256x64``, ``ste_icg``, ``ste_sync`` and ``ste_clamp``.
+
+Compressed format
+=================
+
+Frame
+-----
+
+A frame has W x H pixels of 12 bits, unsigned. W = 128 P with P passes
+from 1 to 128, and H = 4 M with M block rows from 4 to 1024, so H runs from
+16 to 4096. Pass ``p`` covers the columns ``128p`` to ``128p + 127``. Its
+strip ``s`` (0 to 7) covers 16 of them, starting at column ``128p + 16s``,
+and is decoded by tile ``s``. Each strip is cut into M blocks of 16 x 4
+pixels, top to bottom.
+
+The frame lies in memory from ``FRAME_BASE``, a 40-bit byte address that is
+a multiple of 32. Memory is little endian: the 256-bit beat at address
+``A`` holds byte ``A + i`` in bits ``8i+7:8i``.
+
+Pass table
+----------
+
+The pass table starts at ``FRAME_BASE`` and has one 64-byte entry for each
+pass. Entry ``p`` lies at ``FRAME_BASE + 64p`` and holds 16 little-endian
+32-bit words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bytes
+     - Field
+     - Meaning
+   * - ``4s`` to ``4s+3``
+     - ``START[s]``
+     - Byte offset of strip ``s`` from ``FRAME_BASE``, a multiple of 32.
+   * - ``32+4s`` to ``35+4s``
+     - ``LENGTH[s]``
+     - Length of strip ``s`` in 32-byte beats, at least 1.
+
+``LENGTH[s]`` is exactly the number of beats that hold the strip's blocks,
+at most 3,248 (1024 raw blocks). The engine reads bits 15:0 of it and bits
+31:5 of ``START[s]``.
+The fetch reads the beats from ``START[s]`` to ``START[s] + 32 LENGTH[s]
+- 1`` and no others. The strips may lie anywhere in memory and in any
+order.
+
+Strip stream
+------------
+
+A strip is a string of bits. Stream bit ``i`` is bit ``i mod 256`` of beat
+``i / 256`` of the strip, so bit 0 of the strip's first byte comes first.
+A field of ``n`` bits with value ``v`` at position ``pos`` holds ``v[0]``
+at ``pos`` and ``v[n-1]`` at ``pos + n - 1``.
+
+The M blocks of a strip follow each other without gaps. Block ``b + 1``
+starts exactly ``L`` bits after the start of block ``b``, where ``L`` is
+the length in the header of block ``b``. The bits after the last block, up
+to the end of the last beat, are padding. The first block of every strip
+starts at bit 0 of its first beat.
+
+Block header
+------------
+
+Every block begins with a header of 44 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 73
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - ``L``
+     - Length of the block in bits, header included. 44 < L <= 812.
+   * - 19:10
+     - ``OFF1``
+     - Bit offset of row 1 from the start of the block.
+   * - 29:20
+     - ``OFF2``
+     - Bit offset of row 2.
+   * - 39:30
+     - ``OFF3``
+     - Bit offset of row 3.
+   * - 43:40
+     - ``K``
+     - Rice parameter from 0 to 11. A value of 12 or more marks a raw
+       block (the encoder writes 15).
+
+Row 0 starts at bit 44 of the block. Every row holds 16 pixels, left to
+right. The result of a stream that breaks these rules is not specified.
+
+Coded rows
+----------
+
+Each pixel ``x`` is coded as the mapped residual ``e`` (0 to 4095) of its
+prediction ``P``. The residual is ``d = (x - P) mod 4096``, taken in the
+range -2048 to 2047, and it is mapped to ``e = 2d`` when ``d >= 0`` and to
+``e = -2d - 1`` otherwise. The decoder inverts this as ``d = e / 2`` for an
+even ``e`` and ``d = -(e + 1) / 2`` for an odd one, then ``x = (P + d) mod
+4096``.
+
+With the block's parameter ``k``, the code of ``e`` is made from ``q = e >>
+k``:
+
+* If ``q < 16``, the code is ``q`` zero bits, one 1 bit, and the ``k`` low
+  bits of ``e``.
+* Otherwise (escape) the code is 16 zero bits followed by the pixel value
+  ``x`` itself in 12 bits.
+
+A code is therefore at most 28 bits long. For every block the encoder
+chooses the ``k`` that gives the fewest coded bits (the smallest such
+``k``), writes the four rows back to back, and stores the block raw when
+``44 +`` the coded bits would exceed 812.
+
+Raw blocks
+----------
+
+A raw block has ``L = 812`` and ``OFFr = 44 + 192r``. Each of its rows is
+16 pixels of 12 bits, left to right.
+
+Prediction
+----------
+
+The prediction is the median edge predictor (MED) over the left pixel
+``a``, the pixel above ``b`` and the pixel above and to the left ``c``.
+
+* ``P = min(a, b)`` if ``c >= max(a, b)``
+* ``P = max(a, b)`` if ``c <= min(a, b)``
+* ``P = a + b - c`` otherwise
+
+Prediction stays inside its strip and never crosses a strip edge. The
+pixel above row 0 of block row ``n > 0`` is row 3 of block row ``n - 1``
+of the same strip. At the strip's edges the neighbours are replaced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Position in the strip
+     - Rule
+   * - Column 0, frame row above 0
+     - ``a`` and ``c`` take the value of ``b``.
+   * - Frame row 0, column above 0
+     - ``b`` and ``c`` take the value of ``a``.
+   * - Frame row 0, column 0
+     - ``P = 2048``.
+
+Filter
+======
+
+Every output pixel is a weighted sum over the 5 x 5 window of input pixels
+centred on it. The window's pixels at offsets ``(dy, dx)`` fall into six
+groups by the unordered pair ``(|dy|, |dx|)``, and each group has one
+signed 8-bit coefficient.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 15 45
+
+   * - Group
+     - ``(|dy|, |dx|)``
+     - Pixels
+     - Coefficient
+   * - G0
+     - (0, 0)
+     - 1
+     - ``c0``
+   * - G1
+     - (0, 1)
+     - 4
+     - ``c1``
+   * - G2
+     - (1, 1)
+     - 4
+     - ``c2``
+   * - G3
+     - (0, 2)
+     - 4
+     - ``c3``
+   * - G4
+     - (1, 2)
+     - 8
+     - ``c4``
+   * - G5
+     - (2, 2)
+     - 4
+     - ``c5``
+
+With ``S_g`` the sum of the pixels of group ``g``, the engine forms
+``sum = c0 S0 + ... + c5 S5`` exactly (it fits in 25 signed bits) and
+gives
+
+``y = (sum + round) >>> shift``, with ``round = 1 << (shift - 1)`` for a
+``shift`` above 0 and ``round = 0`` otherwise,
+
+where ``>>>`` is an arithmetic shift and ``shift`` runs from 0 to 15.
+``y`` is then clamped to the range 0 to 65535.
+
+Border rule
+-----------
+
+Pixels outside the frame take the value of the nearest pixel inside it.
+Columns -1 and -2 take column 0, columns W and W + 1 take column W - 1, rows
+-1 and -2 take row 0, and rows H and H + 1 take row H - 1. In a corner both
+coordinates are clamped.
+
+Output stream
+=============
+
+A beat carries one column of four rows from each of the eight tiles. Tile
+``t`` puts its four pixels in ``pix_data`` bits ``64t+63:64t`` (row ``r``
+in ``16r+15:16r`` of that field), and its keep bit for row ``r`` is
+``pix_keep[4t + r]``.
+
+The output of a tile lags its decoded columns by two. In block row ``m`` of
+pass ``p``, output step ``j`` of tile ``t`` gives frame rows ``4m`` to
+``4m + 3`` of frame column
+
+``128p + 16t + j - 2``.
+
+A block row gives 16 beats (``j`` from 0 to 15), and 18 in the last pass,
+whose steps 16 and 17 let tile 7 produce the frame's last two columns.
+Beats run through the block rows of a pass, top to bottom, and through the
+passes in order. Tile 0 in pass ``p > 0`` produces columns ``128p - 2`` and
+``128p - 1``, which finish the pass before.
+
+A pixel is not kept in two cases: columns below 0 (tile 0 of pass 0 at
+``j`` = 0 and 1) and, in steps 16 and 17 of the last pass, every tile but
+tile 7. All four rows of a kept column are kept. ``pix_last`` is set on the
+frame's last beat (last pass, last block row, ``j`` = 17).
+
+A frame therefore has
+
+``beats = 16 M P + 2 M``, of which ``W H = 512 M P`` pixels are kept.
+
+Every beat keeps all 32 pixels except the beats of ``j`` = 0 and 1 in pass
+0, which keep 28, and the beats of ``j`` = 16 and 17 in the last pass,
+which keep 4. At one beat per cycle the kept pixels per 1000 cycles are
+
+``out_pixels_per_kcycle = 32000 x 16P / (16P + 2)``,
+
+for example 31,030 for a frame 512 pixels wide (P = 4), rounded down.
+
+Tile pipeline
+=============
+
+Steps
+-----
+
+A tile advances by one step in every cycle in which ``seq_step`` is high.
+Every pipeline stage in the tile is enabled by the step, so a stall freezes
+the whole tile and loses nothing. Decode positions run through the passes,
+through the block rows of each pass and through the columns of each block
+row, 16 steps per block row and 18 in the last pass, whose last two steps
+decode nothing. The ``seq_dec_`` flags describe lane 0 at the step, and the
+``seq_win_`` flags describe the window position loaded at the step, which
+is the decode position of exactly ``STE_WIN_LAG`` = 44 steps before.
+
+Lanes
+-----
+
+Lane ``r`` decodes row ``r`` of the tile's current block, one pixel per
+step, starting at bit ``OFFr`` of the block. Lane ``r`` follows lane 0
+``2r`` steps later, so the pixels above (``b`` and ``c``) come from lane
+``r - 1`` through registers, and lane 0 takes them from row 3 of the block
+row before.
+
+A code passes three stages, each enabled by the step: the bit unpacker,
+the Rice stage and the prediction stage, so a pixel is in the lane's pixel
+register two steps after the step that decoded its code. Two loops must
+close in one cycle:
+
+* The bit position. The lane holds up to four 32-bit words of its row and
+  takes a 28-bit field at the current bit offset. The offset advances by
+  the number of leading zeros plus 1 plus ``k``, or by 28 for an escape and
+  12 for a raw pixel, and a word is retired and a new one read from the
+  buffer when the offset passes 32.
+* The prediction. The new pixel is the next pixel's ``a``. The loop
+  compares ``a`` with ``b`` and with ``c`` and adds ``a`` to ``d`` and to
+  ``b - c + d`` side by side, then selects the result, all modulo 4096.
+  Everything that does not depend on ``a`` (``b + d``, ``b - c + d`` and
+  the compare of ``b`` with ``c``) is formed a step earlier.
+
+Input buffer
+------------
+
+Each tile keeps its strip in a circular buffer of 24 beats of 256 bits. The
+header parser raises ``seq_ready`` when the next block, with its header and
+all ``L`` bits, is wholly in the buffer and the parser holds its header.
+Beats are freed a block at a time. When lane 3 starts a block row, every
+beat that lies wholly before the beat holding that block's start is freed,
+and the tile returns one ``in_credit`` pulse for each freed beat. After the
+``M``-th block of a pass the next block starts at the next beat boundary.
+
+The buffer size follows from a raw strip. At 7 bits per pixel on average
+the engine needs 224 bits per cycle, but one strip may be raw while the
+rest of the frame keeps that average. A raw strip uses 812 bits, 3.2 beats,
+every 16-step block row. Each buffer slot is busy for about 86 cycles from
+one release to the next: the credit return, the wait for a four-beat burst,
+a 32-cycle read latency, the input bus, and the time the beat stays until
+its block row is decoded. The strip therefore needs 86 x 3.2 / 16 = 17.2
+slots, more than 16, and the buffer holds 24 beats.
+
+Halo exchange
+-------------
+
+The output of tile ``t`` is shifted two columns left of its decoding, so
+its window needs the left neighbour's columns 12 to 15 and edge columns
+flow one way only. When lane ``r`` decodes column 15 of a block row, the
+tile sends that row's columns 12 to 15 on ``halo_out``. The relay carries
+them to tile ``t + 1``. Tile 7's columns go to the halo store, and the
+store returns them to tile 0 in the next pass. In pass 0, tile 0 receives
+four transfers of zero for every block row, and the left border rule
+replaces them.
+
+A link has one register in the relay, and two on the link from tile 3
+to tile 4, which crosses the spine. With the receiver's port register and
+the line store write, a halo row is in the receiver's line store 3 or 4
+cycles after it leaves the sender's ``halo_out`` register, within the 5
+cycles allowed.
+
+Window and lag
+--------------
+
+The window is 5 columns by 8 rows of 12-bit pixels and holds the input
+rows ``4m - 2`` to ``4m + 5`` for output block row ``m``. At the first step
+of an output block row it loads the four halo columns (``-4`` to ``-1``)
+in parallel with the tile's own column 0. At every later step it shifts in
+one own column. In steps 16 and 17 of the last pass the new column repeats
+the newest one.
+
+The lag is set by the latest halo row. Output block row ``m`` needs the
+neighbour's rows 0 and 1 of block row ``m + 1``. In the last pass, with
+18-step block rows, the neighbour's lane 1 decodes the code of column 15 of
+block row ``m + 1`` 18 + 2 + 15 = 35 steps after block row ``m`` began.
+The prediction stage and the ``halo_out`` register add 2 steps. The
+relay and the receiver's port register may take up to 5 cycles (3 as
+built, 4 across the spine), so the row is in the line store at the latest
+42 steps after the start of block row ``m``. The window could load it at
+step 43, and one step of margin gives ``STE_WIN_LAG`` = 44. A stall delays the steps but not the link, so it can only make a halo
+row arrive earlier in steps.
+
+Line stores
+-----------
+
+The tile keeps its own decoded rows and its halo columns until the window
+has read them for the last time.
+
+The window at output block row ``m`` reads the tile's own rows of block
+rows ``m - 1`` (rows 2 and 3), ``m`` and ``m + 1`` (rows 0 and 1). Each
+lane's pixels pass into a delay line that advances with the step, starting
+at the lane's pixel register. A pixel reaches that register two steps
+after the step that decoded its code, and the window loads it one step
+later, so of the 44 steps of lag 41 are left to the line. With ``R`` steps
+per block row (16, or 18 in the last pass), the window takes the pixel of
+lane ``r`` from this tap of its line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Lane
+     - Block row ``m + 1``
+     - Block row ``m``
+     - Block row ``m - 1``
+   * - 0
+     - 41 - R
+     - 41
+     -
+   * - 1
+     - 39 - R
+     - 39
+     -
+   * - 2
+     -
+     - 37
+     - 37 + R
+   * - 3
+     -
+     - 35
+     - 35 + R
+
+The lines of lanes 0 to 3 therefore hold 41, 39, 55 and 53 pixels of 12
+bits, 2,256 flops in all. Lane 3's line also gives lane 0 the pixels
+above it, from tap ``R - 8``.
+
+The halo line store keeps four block rows of four rows of four columns, 64
+pixels of 12 bits (768 bits). The halo of block row ``n`` is read last for
+output block row ``n + 1``, at most 18 + 44 = 62 steps after block row
+``n`` began. The halo of block row ``n + 4``, which takes its place, is
+decoded at the earliest 4 x 16 + 15 = 79 steps after that start. A
+tile assertion checks every halo row against both limits.
+
+Stencil and output
+------------------
+
+The stencil forms the six group sums, multiplies them by their
+coefficients, adds, rounds, shifts and clamps, in a pipeline enabled by the
+step. A beat leaves the tile on ``out_data`` ``STE_OUT_STEPS`` = 6 steps
+after the step that loaded its window position. ``out_valid`` is high for
+exactly one cycle for each beat, even when a stall follows, and the merge
+captures only on it.
+
+Frame control
+=============
+
+Fetch
+-----
+
+When a frame starts, the fetch reads pass table entry 0 and then the eight
+strips of pass 0 against the tiles' credits. It reads entry ``p + 1`` as
+soon as all eight strips of pass ``p`` have taken their start and length,
+so the next pass follows without a gap. The pass table has priority over
+the strips, which take turns.
+
+The fetch holds 24 credits for each tile after the start, takes one for
+each beat that it requests for that tile, and gets one back for each
+``in_credit`` pulse. A burst is requested only when the tile's credits
+cover all of it. Bursts are INCR of up to four 32-byte beats, never cross a
+4 KB boundary and never run past a strip's ``LENGTH``. Up to 16 bursts are
+outstanding, and ``axi_rready`` is always 1 outside reset.
+
+At a read latency of 32 cycles a burst slot frees every 36 cycles, so 16
+outstanding four-beat bursts could carry 16 x 4 x 256 / 36 = 455 bits per
+cycle. The limit is then the 256-bit data bus itself, which leaves 32 bits
+per cycle above the 224 of a 7-bit frame for 4 KB splits and pass table
+reads.
+
+Step and credit loops
+---------------------
+
+A frame begins with ``seq_clear`` to every tile and the start of the
+fetch. The sequencer then waits 16 cycles and begins to step. It gives a
+step in a cycle when both of these hold:
+
+* An output credit is free, or the window position of this step is not
+  valid.
+* At the start of a decode block row (lane 0 at column 0), every tile's
+  ``seq_ready`` is 1. Flush steps do not wait for ``seq_ready``.
+
+Decoding runs through passes 0 to P - 1 and block rows 0 to M - 1, with 16
+steps per block row and 18 in the last pass.
+
+The decision is registered and broadcast through one more register in the
+spine and one register for each tile, so every tile's ``seq_step`` rises 3
+cycles after the decision and the tile's own edge register acts on it in
+the fourth. All tiles see the same latency, which keeps them in lock step.
+
+The ``seq_ready`` loop closes in 7 cycles. A step that starts a decode
+block row is acted on in the tile 4 cycles after its decision, the parser
+drops ``seq_ready`` at the end of that cycle, and the sequencer's two
+input registers bring the new value to the decision 7 cycles after the
+first. The next block-row start is at least 16 steps, and so at least 16
+cycles, later, so the sequencer never reads a ready that belongs to the
+block row just started.
+
+The output FIFO holds 16 beats of ``{last, keep[31:0], data[511:0]}``,
+and the sequencer holds 16 credits. A step whose window position is valid
+takes a credit, and the credit returns when the beat leaves on
+``pix_valid`` and ``pix_ready``. With ``pix_ready`` high the stream runs
+at one beat per cycle only if the credits cover the whole loop, which is
+15 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Cycles
+   * - Step broadcast, from the decision to the tile's step register
+     - 4
+   * - ``STE_OUT_STEPS`` tile steps to the output register, and
+       ``out_valid``
+     - 7
+   * - Merge port register and merged beat register
+     - 2
+   * - FIFO bypass into the ``pix_`` output register
+     - 1
+   * - Credit return register, taken by the decision in the same cycle
+     - 1
+
+Fifteen credits would just sustain the rate, and the sequencer holds 16.
+The output FIFO has 15 entries and the ``pix_`` output register is the
+sixteenth, so it holds every beat that the credits allow and never
+overflows.
+
+End of frame
+------------
+
+After the last decode step the sequencer gives flush steps, with
+``seq_dec_valid`` at 0, until the last window position and the
+``STE_OUT_STEPS`` steps after it have been given. The flush is therefore
+``STE_WIN_LAG + STE_OUT_STEPS`` = 50 steps long. Flush steps take output
+credits while their window position is valid, and the last 6 need none.
+The last beat carries ``pix_last``. ``FRAME_DONE`` is set when it is
+taken, and ``BUSY`` falls in the next cycle once the fetch is idle, so a
+``START`` in the following cycle is accepted.
+
+Abort
+-----
+
+``ABORT``, an error response on the read port and a loss of VDD_ST abort a
+frame. The sequencer stops stepping and the fetch starts no more reads and
+takes every outstanding beat, dropping it. After at least 32 cycles, and
+once the fetch is idle, the credits of beats that will not come are
+returned, and the tiles get ``seq_clear``. Beats already in the output FIFO
+are still delivered, and no beat of an aborted frame carries ``pix_last``.
+``BUSY`` falls at least 16 cycles after the clear, once the FIFO is empty.
+The output stream must therefore drain for ``BUSY`` to fall.
+
+An abort has no effect once the frame's last beat has entered the output
+FIFO. The frame then ends normally with ``FRAME_DONE``.
+
+Halo store schedule
+-------------------
+
+The halo store keeps tile 7's columns 12 to 15 of every block row of a
+pass for tile 0 in the next pass. Entry ``n`` (block row ``n``) lies in
+bank ``n mod 4`` at address ``n / 4``, so a pass of up to 1024 block rows
+needs 256 entries per bank. An entry is 192 bits, rows 0 to 3 of the block
+row in bits ``48r+47:48r``, and each bank is three ``ste_sram_256x64``
+side by side.
+
+Reads and writes have fixed step slots in the block row:
+
+* Entry ``n`` is written at decode step 12 (``STE_HALO_WRITE_STEP``) of
+  the block row after ``n``. For the last block row of a pass that is
+  block row 0 of the next pass. The last pass writes nothing, since no pass
+  follows it.
+* Entry ``n`` is read for tile 0 at decode step 0
+  (``STE_HALO_READ_STEP``) of block row ``n``, and its four rows follow to
+  tile 0 on the next cycles. In pass 0 the four rows are zero.
+
+A bank has one port, so a read and a write must never meet on it in one
+cycle. Both requests pass the same three registers from the step
+decision to the macro, so each reaches its bank exactly three cycles after
+the decision of its step, and two steps are never decided in one cycle. The read takes step 0 of a block row and the write step 12,
+so a read and a write never share a step, and hence never a cycle,
+whatever the banks. The case that needs this rule is a pass boundary with
+``M mod 4 = 1``. Block row 0 of the next pass then reads entry 0 in bank 0
+and writes entry ``M - 1``, also in bank 0, in the same block row, and
+only the different slots keep them apart.
+
+The slots also order the data. The write of entry ``n`` of a pass comes
+at block row ``n + 1`` (at the latest block row 0 of the next pass), so
+the next pass's read at block row ``n`` finds it written (for ``n = M -
+1`` because M is at least 4). The write of entry ``n`` in the next pass
+comes a block row after that pass reads it, so every read returns the data
+of the pass before.
+
+The store collects tile 7's four rows in a 192-bit register as they
+arrive, and the write of entry ``n`` takes them from there. At full rate
+row 3 of block row ``n`` is in the register two cycles before the write,
+and a stall only widens that gap. Row 0 of block row ``n + 1``, which
+replaces the register's first row, arrives at least seven cycles after the
+write. An assertion in the store checks that all four rows are new at
+every write and that no read meets a write. A read sends its four rows to
+tile 0 from the fifth to the eighth cycle after its decision, and tile 0
+first needs them at least 26 steps later.
+
+Resets
+======
+
+Each of the two resets is asserted asynchronously into the synchronizer of
+its own domain and released synchronously. Each raw reset is also
+synchronized into the other domain, where it resets that side of the
+register bridge. Every other flop in the engine has a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - What it does alone
+   * - ``core_rst_n``
+     - Resets the whole ``core_clk`` domain: registers, fetch, sequencer,
+       merge and the AXI master (``axi_arvalid`` and ``axi_rready`` are 0
+       during the reset). The power controller goes to its off state and
+       waits for the acknowledge to be low, so the tiles are clamped, their
+       clock is stopped and ``tile_rst`` is high. Both sides of the register
+       bridge are reset and a transfer in progress is dropped.
+   * - ``reg_rst_n``
+     - Resets the ``reg_clk`` logic and the core side of the register
+       bridge. A transfer in progress is dropped. Registers, frame and
+       power state are kept.
+
+No port accepts a transfer while the logic behind it is in reset:
+``reg_ack`` stays 0 during either reset, and the read port and output
+stream are idle during ``core_rst_n``.
+
+Minimum length
+--------------
+
+Both resets must be asserted for at least 20 ns, four ``reg_clk``
+periods. The slower clock sets the figure. The synchronizer output asserts
+at once, the reset register behind it takes the next edge of its clock,
+and the synchronously reset flops take the edge after that, so a reset
+reaches every ``reg_clk`` flop within two edges, the first of which can
+come up to a period late. Four periods cover this with two edges to spare.
+In the core domain they are 29 cycles, against the three edges that the
+core reset pipeline (two stages after the synchronizer) and the core side
+of the register bridge need.
+
+Power sequence
+==============
+
+``ste_power_ctrl`` runs the VDD_ST sequence in the ``core_clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 44
+
+   * - State
+     - Outputs
+     - Leaves when
+   * - OFF
+     - Clamps set, tile clock off, ``tile_rst`` = 1, ``pwr_st_req`` = 0
+     - ``TILE_POWER`` = 1 and the synchronized acknowledge is 0, to REQ.
+   * - REQ
+     - ``pwr_st_req`` = 1, otherwise as OFF
+     - The synchronized acknowledge is 1, to FLUSH. ``TILE_POWER`` = 0, to
+       WAIT_LOW.
+   * - FLUSH
+     - Tile clock on, ``tile_rst`` = 1
+     - After ``STE_TILE_FLUSH`` = 8 cycles, to RELEASE.
+   * - RELEASE
+     - ``tile_rst`` = 0, clamps still set
+     - After one cycle, to ON.
+   * - ON
+     - Clamps open, ``TILES_ON`` = 1
+     - ``TILE_POWER`` = 0 and ``BUSY`` = 0 (power-down), or a loss.
+   * - WAIT_LOW
+     - As OFF
+     - The synchronized acknowledge is 0, to OFF.
+
+Every tile clock gate is open while ``tile_rst`` is high, so the reset
+reaches the flops behind the step enables too. It takes the tile's reset
+edge register and one gated edge, and the eight cycles of FLUSH cover that
+with margin. Every valid bit and every tile output has a reset. Data
+registers without one may hold unknown values after the release, but
+their valid bits keep them from every output.
+
+A power-down sets the clamps, stops the tile clock, asserts ``tile_rst``
+and lowers ``pwr_st_req`` in one cycle, then waits in WAIT_LOW. A power-up
+starts only from OFF, so a stale acknowledge from the last power-down is
+never taken for a new one. ``core_rst_n`` puts the controller into
+WAIT_LOW.
+
+Loss of VDD_ST
+--------------
+
+A fall of the synchronized acknowledge in FLUSH, RELEASE or ON is a loss.
+The clamp enable is the AND of the raw ``pwr_st_ack`` and the controller's
+own enable, so the clamps are set as soon as the raw acknowledge falls,
+before it has passed the synchronizer. The tile clock is then stopped, ``tile_rst`` is asserted and ``pwr_st_req`` falls. A running frame
+is aborted, ``POWER_LOST`` is set, ``CTRL.TILE_POWER`` is cleared, and the
+controller waits in WAIT_LOW for the acknowledge to be low.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Conditions
+   * - ``func``
+     - ``core_clk`` at 680 ps and ``reg_clk`` at 5 ns, with the tiles on
+       or off.
+   * - ``tiles_off``
+     - Top only. The clamps are set and every tile output is held at 0.
+   * - ``shift``
+     - Scan shift: ``scan_en`` = ``scan_mode`` = 1, both clocks at 10 ns.
+
+While ``scan_mode`` is 1 the clock gates are open through their test
+enable, the reset synchronizers are bypassed, and the power controller
+holds ``pwr_st_req``, the tile clock enable and ``tile_rst`` at 1. The
+clamps then follow the raw ``pwr_st_ack``, so an unpowered tile cannot feed
+unknown values into the top's chains. Scan chains never mix clocks. Each
+tile has two chains, and the top has one on ``core_clk`` and one on
+``reg_clk``.
+
+Floorplan
+=========
+
+The die is a rectangle of about 490 x 225 um. The tiles stand in two rows
+of four on either side of a spine that runs west to east. Strips follow a
+snake order: tiles 0 to 3 run west to east in the north row and tiles 4 to
+7 east to west in the south row, so tile 3 to tile 4 at the east end is the
+only halo link that crosses the spine, and the halo store lies at the west
+end between tile 7 and tile 0. South-row tiles are rotated by 180 degrees
+so that every tile's pins face the spine, with ``halo_in_`` toward its left
+neighbour and ``halo_out_`` toward its right.
+
+The AXI read port is on the west edge, the output stream on the east edge,
+and the register port, the power handshake and the scan ports on the south
+edge. ``core_clk`` enters at the southwest corner, where the clock
+controller sits.
+
+Sizes
+-----
+
+A tile has about 36,000 cells at ``LANES`` = 4. With an average cell of
+about 0.146 um², 68% utilization needs 7,730 um², a square of about 88 um.
+
+The west block holds the halo store. A macro is 16.72 x 42 um with every
+pin on one 42 um edge, and every macro stands unrotated. A bank is one row
+of three: a mirrored pair facing one pin channel and the third facing the
+channel beside the tile. Three macros take 50.2 um of the 80 um width,
+which leaves about 30 um for the two pin channels and the hold buffers on
+every SRAM input. Two banks, 84 um high, stand north of the spine and two
+south, each pair within the 88 um of a tile row. The southwest corner is
+kept free for the clock controller.
+
+The width is 80 um for the west block, 4 x 88 um for the tiles and about
+30 um for the east strip, 462 um in all, plus four channels (west block to
+tile 0 and between tiles) of at most 12 um each, so between 462 and 510 um.
+At 490 um the channels are 7 um. The height is two tile rows and a spine of
+about 50 um, 2 x 88 + 50 = 226 um.
+
+Layers and supplies
+-------------------
+
+Tiles route signals up to M6 and end their VDD_ST grid in M7 straps, which
+are their supply pins. The top routes up to M7. M8 and M9 carry the top's
+mesh, fed by bumps at 50 um pitch: VDD_ST over the tiles, VDD over the
+spine and the SRAMs, and VSS between them.
+
+Clocking
+========
+
+``core_clk`` enters at the southwest corner. A trunk on VDD runs from the
+clock controller along the spine to its centre and branches as an H-tree to
+the eight tile clock pins, each at the middle of the tile's spine edge, so
+the northeast tile is no later than the others. Each tile builds its own
+tree on VDD_ST. The top's own registers are balanced to the mean arrival at
+the tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Budget through both levels
+     - Trunk
+     - Tile tree
+     - Rest
+   * - Insertion delay, at most 650 ps
+     - 420 ps
+     - 180 ps
+     - 50 ps spare
+   * - Skew, at most 120 ps
+     - 40 ps between branches
+     - 40 ps
+     - 40 ps top registers against tiles
+
+``reg_clk`` is asynchronous to ``core_clk``. Every crossing is a two-flop
+synchronizer, or data held by the sender and qualified by one, and each is
+bounded by a maximum delay of one core period.
+
+Budgets
+=======
+
+Stage logic
+-----------
+
+A register-to-register path in a tile gets about 450 ps of logic. From the
+680 ps period come 20 ps of setup uncertainty, 40 ps of skew, about 10 ps
+of clock derate (5% on each side of the roughly 100 ps of tile tree that
+launch and capture do not have in common) and about 140 ps for the flop
+(clock to output and setup of the kit's ``DFFHQNx1`` at SS), which leaves
+470 ps. The 5% data derate turns that into 470 / 1.05 = 448 ps.
+
+A path between levels gets about 320 ps. It carries the full 120 ps of
+skew and a clock derate of 5% on each side of the roughly 600 ps of clock
+path that its two ends do not have in common (60 ps), so 680 - 20 - 120 -
+60 - 140 = 340 ps, and 340 / 1.05 = 324 ps. Every path between levels
+therefore has a register at both ends.
+
+IR drop and threshold voltage
+-----------------------------
+
+Static IR drop must stay within 3% on each rail at 1.25 times the power of
+the workload run. The drops of the two levels add on VDD_ST, so the limit
+is divided at the workload's power: 0.6% inside a tile and 1.8% in the
+top's mesh, 2.4% together, which is 3.0% at 1.25 times that power. The
+VDD rail carries only the top's share. SRAMs are counted at 1.5 mW each.
+
+SLVT cells may be at most 35% of the cells of both levels together.
