@@ -1,0 +1,36 @@
+set core_margin 1.08
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tile_master ste_tile
+set sram_master fakeram_256x64
+set tile_channel 10.0
+set tile_channel_limit 12.0
+set spine_height 50.0
+set west_block 80.0
+set east_strip 30.0
+set south_margin 12.0
+set north_margin 4.0
+set macro_halo 2.0
+set sram_edge_gap 2.0
+set sram_pin_channel 10.0
+set sram_pair_gap 2.0
+set sram_bank_gap 4.0
+set tile_orient_north R0
+set tile_orient_south R180
+set sram_orients {MY R0 MY}
+set edge_pin_layer M4
+set south_pin_layer M5
+set pin_edge_margin 2.0
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set scan_chains {
+  {scan_in[16] scan_out[16] core_clk}
+  {scan_in[17] scan_out[17] reg_clk}
+}
+set mesh_strap_width 1.6
+set mesh_strap_step 4.0
+set mesh_offset 2.0
+set bump_pitch_um 50.0
+set bump_pad_um 16.0
