@@ -1,0 +1,601 @@
+#!/usr/bin/env python3
+"""Check that every tile output of a synthesized top netlist is clamped."""
+
+import argparse
+import glob
+import gzip
+import os
+import re
+import sys
+from collections import defaultdict
+
+
+def default_liberty():
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    lib_dir = os.path.join(flow_home, "platforms", "asap7", "lib", "NLDM")
+    files = sorted(glob.glob(os.path.join(lib_dir, "asap7sc7p5t_*_SS_*.lib*")))
+    files += glob.glob(os.path.join(lib_dir, "fakeram_256x64.lib"))
+    return files
+
+
+# liberty
+
+SEQUENTIAL_GROUPS = re.compile(r"^\s*(ff|ff_bank|latch|latch_bank|memory|statetable)\s*\(")
+GATING_CELL = re.compile(r"^\s*clock_gating_integrated_cell\s*:")
+CLOCK_PIN = re.compile(r"^\s*clock\s*:\s*true")
+CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)")
+PIN = re.compile(r"^\s*(pin|bus)\s*\(\s*\"?([\w$]+)")
+DIRECTION = re.compile(r"^\s*direction\s*:\s*\"?(\w+)")
+
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.directions = {}
+        self.sequential = False
+
+
+def read_liberty(paths, wanted):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            cell = None
+            pin = None
+            for line in stream:
+                match = CELL.match(line)
+                if match:
+                    name = match.group(1)
+                    cell = Cell(name) if name in wanted and name not in cells else None
+                    if cell:
+                        cells[name] = cell
+                    pin = None
+                    continue
+                if cell is None:
+                    continue
+                match = PIN.match(line)
+                if match:
+                    pin = match.group(2)
+                    continue
+                match = DIRECTION.match(line)
+                if match and pin:
+                    cell.directions[pin] = match.group(1)
+                    continue
+                if SEQUENTIAL_GROUPS.match(line) or GATING_CELL.match(line) or CLOCK_PIN.match(line):
+                    cell.sequential = True
+    return cells
+
+
+def read_tile_ports(path):
+    directions = {}
+    with open(path) as stream:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", stream.read(), flags=re.S)
+    for match in re.finditer(r"\b(input|output|inout)\b([^;,()]*?)\b(\w+)\s*(?=[,)\n;])", text):
+        directions[match.group(3)] = match.group(1)
+    return directions
+
+
+# structural verilog
+
+TOKEN = re.compile(
+    r"(?P<space>\s+|//[^\n]*|/\*.*?\*/|`[^\n]*)"
+    r"|\\(?P<escaped>\S+)"
+    r"|(?P<number>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+)"
+    r"|(?P<name>[A-Za-z_][\w$]*)"
+    r"|(?P<symbol>[()\[\]{}:;,.=#])"
+    r"|(?P<other>.)",
+    re.S,
+)
+
+
+def tokenize(text):
+    tokens = []
+    for match in TOKEN.finditer(text):
+        kind = match.lastgroup
+        if kind == "space":
+            continue
+        if kind == "other":
+            raise SystemExit(f"netlist: cannot read text at offset {match.start()}: {text[match.start():match.start() + 40]!r}")
+        tokens.append(("name" if kind == "escaped" else kind, match.group(kind)))
+    return tokens
+
+
+def constant_bits(text):
+    if "'" not in text:
+        value = int(text)
+        return [str((value >> i) & 1) for i in reversed(range(32))]
+    size, rest = text.split("'")
+    rest = rest.lstrip("sS")
+    base = {"b": 2, "o": 8, "d": 10, "h": 16}[rest[0].lower()]
+    digits = rest[1:].replace("_", "").lower()
+    width = int(size) if size else 32
+    if base == 10 or not re.search(r"[xz?]", digits):
+        value = int(digits, base)
+        return [str((value >> i) & 1) for i in reversed(range(width))]
+    per_digit = {2: 1, 8: 3, 16: 4}[base]
+    bits = []
+    for digit in digits:
+        if digit in "xz?":
+            bits += [digit] * per_digit
+        else:
+            bits += list(format(int(digit, base), f"0{per_digit}b"))
+    bits = ["x" if bit in "?" else bit for bit in bits]
+    return (["0"] * width + bits)[-width:]
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = []
+        self.directions = {}
+        self.ranges = {}
+        self.assigns = []
+        self.instances = []
+
+
+class Parser:
+    def __init__(self, tokens):
+        self.tokens = tokens
+        self.index = 0
+
+    def peek(self, offset=0):
+        position = self.index + offset
+        return self.tokens[position] if position < len(self.tokens) else (None, None)
+
+    def take(self, expected=None):
+        token = self.peek()
+        if expected is not None and token[1] != expected:
+            raise SystemExit(f"netlist: expected {expected!r}, found {token[1]!r} (token {self.index})")
+        self.index += 1
+        return token[1]
+
+    def skip_to(self, symbol):
+        while self.peek()[1] != symbol:
+            self.take()
+        self.take()
+
+    def number(self):
+        kind, text = self.peek()
+        if kind != "number":
+            raise SystemExit(f"netlist: expected a number, found {text!r}")
+        self.take()
+        return int(text)
+
+    def range(self):
+        if self.peek()[1] != "[":
+            return None
+        self.take("[")
+        msb = self.number()
+        self.take(":")
+        lsb = self.number()
+        self.take("]")
+        return (msb, lsb)
+
+    def modules(self):
+        modules = {}
+        while self.peek()[0] is not None:
+            if self.take() == "module":
+                module = self.module()
+                modules[module.name] = module
+        return modules
+
+    def module(self):
+        module = Module(self.take())
+        if self.peek()[1] == "#":
+            self.skip_parameters()
+        if self.peek()[1] == "(":
+            self.take("(")
+            while self.peek()[1] != ")":
+                word = self.take()
+                if word in ("input", "output", "inout"):
+                    self.declaration(module, word, ansi=True)
+                    continue
+                if word not in (",", "wire", "logic"):
+                    module.ports.append(word)
+            self.take(")")
+        self.take(";")
+        while True:
+            word = self.take()
+            if word == "endmodule":
+                return module
+            if word in ("input", "output", "inout"):
+                self.declaration(module, word)
+            elif word in ("wire", "tri", "supply0", "supply1"):
+                self.declaration(module, None)
+            elif word == "assign":
+                self.assignment(module)
+            elif word in ("parameter", "localparam", "defparam"):
+                self.skip_to(";")
+            else:
+                self.instance(module, word)
+
+    def skip_parameters(self):
+        self.take("#")
+        self.take("(")
+        depth = 1
+        while depth:
+            word = self.take()
+            depth += {"(": 1, ")": -1}.get(word, 0)
+
+    def declaration(self, module, direction, ansi=False):
+        while self.peek()[1] in ("wire", "reg", "logic", "signed"):
+            self.take()
+        width = self.range()
+        while True:
+            name = self.take()
+            if direction:
+                module.directions[name] = direction
+                if ansi:
+                    module.ports.append(name)
+            if width is not None:
+                module.ranges[name] = width
+            elif name not in module.ranges:
+                module.ranges.setdefault(name, None)
+            if self.peek()[1] == "=":
+                self.take("=")
+                module.assigns.append(((name, None, None), self.expression()))
+            if self.peek()[1] != ",":
+                break
+            if ansi and self.peek(1)[1] in ("input", "output", "inout"):
+                break
+            self.take(",")
+        if not ansi:
+            self.take(";")
+
+    def assignment(self, module):
+        while True:
+            left = self.expression()
+            self.take("=")
+            right = self.expression()
+            module.assigns.append((left, right))
+            if self.take() == ";":
+                return
+
+    def expression(self):
+        kind, text = self.peek()
+        if text == "{":
+            self.take("{")
+            parts = []
+            while True:
+                if self.peek()[0] == "number" and self.peek(1)[1] == "{":
+                    count = self.number()
+                    self.take("{")
+                    inner = self.expression()
+                    self.take("}")
+                    parts.append(("repeat", count, inner))
+                else:
+                    parts.append(self.expression())
+                if self.take() == "}":
+                    return ("concat", parts)
+        if kind == "number":
+            self.take()
+            return ("const", text)
+        name = self.take()
+        if self.peek()[1] == "[":
+            self.take("[")
+            msb = self.number()
+            if self.peek()[1] == ":":
+                self.take(":")
+                lsb = self.number()
+                self.take("]")
+                return ("net", name, (msb, lsb))
+            self.take("]")
+            return ("net", name, (msb, msb))
+        return ("net", name, None)
+
+    def instance(self, module, cell):
+        if self.peek()[1] == "#":
+            self.skip_parameters()
+        name = self.take()
+        self.take("(")
+        connections = {}
+        while self.peek()[1] != ")":
+            if self.peek()[1] == ",":
+                self.take(",")
+                continue
+            self.take(".")
+            pin = self.take()
+            self.take("(")
+            if self.peek()[1] == ")":
+                connections[pin] = None
+            else:
+                connections[pin] = self.expression()
+            self.take(")")
+        self.take(")")
+        self.take(";")
+        module.instances.append((cell, name, connections))
+
+
+def expand(expression, module):
+    if expression is None:
+        return []
+    if isinstance(expression, tuple) and len(expression) == 3 and expression[0] == "net":
+        _, name, selection = expression
+        declared = module.ranges.get(name)
+        if selection is None:
+            if declared is None:
+                return [(name, None)]
+            msb, lsb = declared
+        else:
+            msb, lsb = selection
+        step = -1 if msb >= lsb else 1
+        return [(name, bit) for bit in range(msb, lsb + step, step)]
+    if expression[0] == "const":
+        return [("'" + bit, None) for bit in constant_bits(expression[1])]
+    if expression[0] == "repeat":
+        return expand(expression[2], module) * expression[1]
+    if expression[0] == "concat":
+        bits = []
+        for part in expression[1]:
+            bits += expand(part, module)
+        return bits
+    raise SystemExit(f"netlist: cannot expand {expression!r}")
+
+
+def bit_name(bit):
+    name, index = bit
+    return name if index is None else f"{name}[{index}]"
+
+
+# connectivity
+
+class Design:
+    def __init__(self):
+        self.parent = {}
+        self.pins = []
+
+    def find(self, key):
+        root = key
+        while self.parent.setdefault(root, root) != root:
+            root = self.parent[root]
+        while self.parent[key] != root:
+            self.parent[key], key = root, self.parent[key]
+        return root
+
+    def join(self, first, second):
+        first = self.find(first)
+        second = self.find(second)
+        if first != second:
+            if rank(second) < rank(first):
+                first, second = second, first
+            self.parent[second] = first
+
+
+def rank(key):
+    if isinstance(key, str):
+        return (0, 0)
+    return (1, key[0].count("/") + bool(key[0]))
+
+
+def net_key(path, bit):
+    if bit[0].startswith("'"):
+        return bit[0]
+    return (path, bit)
+
+
+def flatten(design, modules, module, path, leaf_kinds):
+    for left, right in module.assigns:
+        left_bits = expand(left, module)
+        right_bits = expand(right, module)
+        right_bits = right_bits[-len(left_bits):] if len(right_bits) >= len(left_bits) else \
+            [("'0", None)] * (len(left_bits) - len(right_bits)) + right_bits
+        for target, source in zip(left_bits, right_bits):
+            design.join(net_key(path, target), net_key(path, source))
+    for cell, name, connections in module.instances:
+        instance_path = f"{path}/{name}" if path else name
+        child = modules.get(cell)
+        if child is not None and leaf_kinds.get(cell) != "tile":
+            for pin, expression in connections.items():
+                outer = expand(expression, module)
+                inner = expand(("net", pin, None), child)
+                for outer_bit, inner_bit in zip(reversed(outer), reversed(inner)):
+                    design.join(net_key(instance_path, inner_bit), net_key(path, outer_bit))
+            flatten(design, modules, child, instance_path, leaf_kinds)
+            continue
+        for pin, expression in connections.items():
+            bits = expand(expression, module)
+            for offset, bit in enumerate(reversed(bits)):
+                index = offset if len(bits) > 1 else None
+                design.pins.append((instance_path, cell, pin, index, net_key(path, bit)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist")
+    parser.add_argument("--top", default="latite_ste")
+    parser.add_argument("--liberty", nargs="*", default=None)
+    parser.add_argument("--tile-module", default="ste_tile")
+    parser.add_argument("--tile-ports", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                          "..", "rtl", "ste_tile.sv"),
+                        help="source of the tile's port directions where the netlist declares none")
+    parser.add_argument("--clamp-cell", default="AND2x2_ASAP7_75t_R")
+    parser.add_argument("--clamp-module", default="ste_clamp")
+    parser.add_argument("--verbose", action="store_true", help="list the sources of every clamp enable")
+    args = parser.parse_args()
+
+    with open(args.netlist) as stream:
+        modules = Parser(tokenize(stream.read())).modules()
+    if args.top not in modules:
+        raise SystemExit(f"netlist: no module {args.top}")
+
+    tile_directions = {}
+    tile_module = modules.get(args.tile_module)
+    if tile_module is not None and tile_module.directions:
+        tile_directions = dict(tile_module.directions)
+    elif os.path.exists(args.tile_ports):
+        tile_directions = read_tile_ports(args.tile_ports)
+    if not tile_directions:
+        raise SystemExit(f"no port directions for {args.tile_module}: give --tile-ports")
+
+    used = set()
+    for module in modules.values():
+        used.update(cell for cell, _, _ in module.instances)
+    leaf_cells = used - set(modules) | ({args.tile_module} & used)
+    liberty = read_liberty(args.liberty if args.liberty is not None else default_liberty(), leaf_cells)
+
+    leaf_kinds = {args.tile_module: "tile"}
+    for cell in leaf_cells:
+        if cell == args.tile_module:
+            continue
+        if cell not in liberty:
+            raise SystemExit(f"cell {cell} is in neither the netlist nor the Liberty files")
+        leaf_kinds[cell] = "sequential" if liberty[cell].sequential else "logic"
+
+    # flatten and index every pin by its net
+    design = Design()
+    top = modules[args.top]
+    flatten(design, modules, top, "", leaf_kinds)
+
+    drivers = defaultdict(list)
+    sinks = defaultdict(list)
+    pins_of_instance = defaultdict(list)
+    for instance, cell, pin, index, key in design.pins:
+        root = design.find(key)
+        if cell == args.tile_module:
+            direction = tile_directions.get(pin)
+        else:
+            direction = liberty[cell].directions.get(pin)
+        if direction is None:
+            raise SystemExit(f"no direction for pin {pin} of {cell} ({instance})")
+        record = (instance, cell, pin, index, root)
+        pins_of_instance[instance].append((record, direction))
+        (drivers if direction == "output" else sinks)[root].append(record)
+    for port in top.ports:
+        for bit in expand(("net", port, None), top):
+            root = design.find(net_key("", bit))
+            record = ("", "port", bit_name(bit), None, root)
+            if top.directions.get(port) == "input":
+                drivers[root].append(record)
+            else:
+                sinks[root].append(record)
+
+    parents = hierarchy_of(modules, top)
+
+    def pin_text(record):
+        instance, cell, pin, index, _ = record
+        if cell == "port":
+            return f"port {pin}"
+        suffix = "" if index is None else f"[{index}]"
+        return f"{instance}/{pin}{suffix} ({cell})"
+
+    def net_text(root):
+        if isinstance(root, str):
+            return f"constant {root[1:]}"
+        path, bit = root
+        name = bit_name(bit)
+        return f"{path}/{name}" if path else name
+
+    enable_cache = {}
+    enable_sources = {}
+
+    def enable_problem(root):
+        if root in enable_cache:
+            return enable_cache[root]
+        seen = {root}
+        pending = [root]
+        sources = 0
+        problem = None
+        while pending and problem is None:
+            net = pending.pop()
+            if isinstance(net, str):
+                continue
+            if not drivers[net]:
+                problem = f"enable net {net_text(net)} has no driver"
+                break
+            for instance, cell, pin, index, _ in drivers[net]:
+                if cell == args.tile_module:
+                    problem = f"enable depends on tile pin {instance}/{pin}"
+                    break
+                if cell == "port" or leaf_kinds.get(cell) == "sequential":
+                    sources += 1
+                    enable_sources.setdefault(root, set()).add(pin if cell == "port" else f"{instance} ({cell})")
+                    continue
+                for record, direction in pins_of_instance[instance]:
+                    if direction == "input" and record[4] not in seen:
+                        seen.add(record[4])
+                        pending.append(record[4])
+        if problem is None and sources == 0:
+            problem = "enable is a constant"
+        enable_cache[root] = problem
+        return problem
+
+    # every tile output bit
+    failures = []
+    failed_nets = set()
+
+    def fail(root, text):
+        line = f"{net_text(root)}: {text}"
+        if line not in failures:
+            failed_nets.add(root)
+            failures.append(line)
+
+    checked = 0
+    unconnected = 0
+    tile_instances = sorted({record[0] for records in drivers.values() for record in records
+                             if record[1] == args.tile_module})
+    if not tile_instances:
+        raise SystemExit(f"no instance of {args.tile_module} drives a net in {args.top}")
+    for root, records in sorted(drivers.items(), key=lambda item: net_text(item[0])):
+        tile_pins = [record for record in records if record[1] == args.tile_module]
+        if not tile_pins:
+            continue
+        checked += 1
+        source = pin_text(tile_pins[0])
+        if len(records) > 1:
+            others = ", ".join(pin_text(record) for record in records[1:])
+            fail(root, f"driven by {source} and also by {others}")
+            continue
+        if not sinks[root]:
+            unconnected += 1
+            continue
+        for sink in sinks[root]:
+            instance, cell, pin, _, _ = sink
+            if cell != args.clamp_cell:
+                fail(root, f"from {source} reaches {pin_text(sink)} unclamped")
+                continue
+            owner = parents.get(instance.rsplit("/", 1)[0]) if "/" in instance else None
+            if owner is not None and not owner.startswith(args.clamp_module):
+                fail(root, f"clamp {instance} sits in {owner}, not {args.clamp_module}")
+                continue
+            inputs = [record for record, direction in pins_of_instance[instance]
+                      if direction == "input" and record[2] != pin]
+            if not inputs:
+                fail(root, f"clamp {instance} has no enable input")
+                continue
+            for record in inputs:
+                problem = enable_problem(record[4])
+                if problem:
+                    fail(root, f"clamp {instance}: {problem}")
+
+    clamped = checked - unconnected - len(failed_nets)
+    print(f"tiles {len(tile_instances)}, tile output bits {checked}, clamped {clamped}, "
+          f"unloaded {unconnected}, faults {len(failures)}")
+    if args.verbose:
+        groups = defaultdict(list)
+        for root, names in enable_sources.items():
+            groups[tuple(sorted(names))].append(net_text(root))
+        for names, nets in sorted(groups.items()):
+            print(f"{len(nets)} enable nets ({nets[0]} and others) come from: {', '.join(names)}")
+    for line in failures:
+        print(f"FAIL {line}")
+    return 1 if failures else 0
+
+
+def hierarchy_of(modules, top):
+    parents = {}
+
+    def walk(module, path):
+        for cell, name, _ in module.instances:
+            child = modules.get(cell)
+            if child is None or not child.instances:
+                continue
+            instance_path = f"{path}/{name}" if path else name
+            parents[instance_path] = cell
+            walk(child, instance_path)
+
+    walk(top, "")
+    return parents
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,3 @@
+-F top.f
+-F tile.f
+xprop_reset_tb.sv
