@@ -1,0 +1,44 @@
+module ste_clock_ctrl (
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic scan_mode,
+  input  logic tile_clock_enable,
+  output logic tile_clk,
+  output logic core_rst
+);
+
+  logic [1:0] reset_sync;
+  logic       reset_sync_n;
+  logic [1:0] reset_pipe;
+
+  // reset synchronizer
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_sync <= 2'b00;
+    end else begin
+      reset_sync <= {reset_sync[0], 1'b1};
+    end
+  end
+
+  assign reset_sync_n = scan_mode ? core_rst_n : reset_sync[1];
+
+  // reset pipeline
+  always_ff @(posedge core_clk) begin
+    if (!reset_sync_n) begin
+      reset_pipe <= 2'b11;
+    end else begin
+      reset_pipe <= {reset_pipe[0], 1'b0};
+    end
+  end
+
+  assign core_rst = reset_pipe[1];
+
+  // tile clock gate
+  ste_icg u_tile_icg (
+    .clk         (core_clk),
+    .enable      (tile_clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (tile_clk)
+  );
+
+endmodule

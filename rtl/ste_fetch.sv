@@ -1,0 +1,415 @@
+module ste_fetch
+  import ste_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         start,
+  input  logic         stop,
+  input  logic [34:0]  frame_base,
+  input  logic [6:0]   pass_last,
+  output logic         idle,
+  output logic         axi_error,
+
+  input  logic [7:0]   tile_credit,
+  output logic [7:0]   beat_valid,
+  output logic [255:0] beat_data,
+
+  output logic [39:0]  axi_araddr,
+  output logic [7:0]   axi_arlen,
+  output logic [2:0]   axi_arsize,
+  output logic [1:0]   axi_arburst,
+  output logic         axi_arvalid,
+  input  logic         axi_arready,
+  input  logic [255:0] axi_rdata,
+  input  logic [1:0]   axi_rresp,
+  input  logic         axi_rlast,
+  input  logic         axi_rvalid,
+  output logic         axi_rready
+);
+
+  localparam int STREAMS = 9;
+  localparam int TABLE = 8;
+  localparam int OUTSTANDING = 16;
+
+  logic local_rst;
+
+  always_ff @(posedge clk) begin
+    local_rst <= rst;
+  end
+
+  // tile credit returns
+  logic [7:0] credit_edge;
+  logic [7:0] credit_seen;
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      credit_edge <= '0;
+      credit_seen <= '0;
+    end else begin
+      credit_edge <= tile_credit;
+      credit_seen <= credit_edge;
+    end
+  end
+
+  // streams 0 to 7 are the strips, stream 8 the pass table
+  logic [34:0] address [STREAMS];
+  logic [15:0] remaining [STREAMS];
+  logic [4:0]  credit [8];
+  logic        dropping;
+  logic        active;
+
+  // pass table entry, the low address bits are added as it arrives and the carry at the load
+  logic [34:0]  base;
+  logic [26:0]  slot_low [8];
+  logic         slot_carry [8];
+  logic [15:0]  slot_length [8];
+  logic         slot_full;
+  logic         slot_second;
+  logic [7:0]   slot_taken;
+  logic         slot_free;
+  logic [6:0]   table_pass;
+  logic         table_write;
+
+  assign slot_free = slot_full && (slot_taken == 8'hFF);
+
+  // burst sizes, one cycle behind the stream state
+  logic [2:0]         burst [STREAMS];
+  logic [STREAMS-1:0] eligible;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_burst
+    logic [7:0] page_left;
+    logic [2:0] length_cap;
+    logic [2:0] page_cap;
+    logic [2:0] size;
+    logic       credit_ok;
+
+    assign page_left = 8'd128 - {1'b0, address[s][6:0]};
+    assign length_cap = (remaining[s] >= 16'd4) ? 3'd4 : remaining[s][2:0];
+    assign page_cap = (page_left >= 8'd4) ? 3'd4 : page_left[2:0];
+    assign size = (length_cap < page_cap) ? length_cap : page_cap;
+
+    if (s == TABLE) begin : g_table
+      assign credit_ok = 1'b1;
+    end else begin : g_strip
+      assign credit_ok = ({2'b00, size} <= credit[s]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (local_rst || start) begin
+        burst[s] <= '0;
+        eligible[s] <= 1'b0;
+      end else begin
+        burst[s] <= size;
+        eligible[s] <= (remaining[s] != 16'd0) && credit_ok;
+      end
+    end
+  end
+
+  // arbitration, the pass table first, then the strips in turn
+  logic [4:0]         outstanding;
+  logic               spare_valid;
+  logic [STREAMS-1:0] pick;
+  logic [STREAMS-1:0] pushed;
+  logic [STREAMS-1:0] request;
+  logic [2:0]         turn;
+  logic [15:0]        rotated;
+  logic [7:0]         strip_pick;
+  logic               arbitrate;
+
+  // a stream pushed in the last cycle still shows its old burst size, so it sits out one round
+  assign request = eligible & ~pushed;
+  assign rotated = {request[7:0], request[7:0]} >> turn;
+  assign arbitrate = active && (pick == '0) && (outstanding < 5'(OUTSTANDING)) && !spare_valid && !dropping && !stop;
+
+  always_comb begin
+    strip_pick = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (rotated[i]) begin
+        strip_pick = '0;
+        strip_pick[(i + int'(turn)) % 8] = 1'b1;
+      end
+    end
+  end
+
+  logic       push;
+  logic [2:0] push_size;
+  logic [34:0] push_address;
+  logic [3:0] push_stream;
+  logic [1:0] push_length;
+
+  always_ff @(posedge clk) begin
+    if (local_rst || start) begin
+      pick <= '0;
+      pushed <= '0;
+      turn <= '0;
+      push_size <= '0;
+      push_address <= '0;
+      push_stream <= '0;
+    end else begin
+      pushed <= pick;
+      pick <= '0;
+      if (arbitrate) begin
+        if (request[TABLE]) begin
+          pick[TABLE] <= 1'b1;
+          push_size <= burst[TABLE];
+          push_address <= address[TABLE];
+          push_stream <= 4'(TABLE);
+        end else begin
+          pick[7:0] <= strip_pick;
+          for (int t = 0; t < 8; t++) begin
+            if (strip_pick[t]) begin
+              push_size <= burst[t];
+              push_address <= address[t];
+              push_stream <= 4'(t);
+              turn <= 3'(t + 1);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  assign push = (pick != '0);
+  assign push_length = 2'(push_size - 1'b1);
+
+  // strip pointers and credits
+  for (genvar t = 0; t < 8; t++) begin : g_strip
+    logic load;
+
+    assign load = slot_full && !slot_taken[t] && (remaining[t] == 16'd0);
+
+    always_ff @(posedge clk) begin
+      if (local_rst || start) begin
+        address[t] <= '0;
+        remaining[t] <= '0;
+        credit[t] <= 5'(STE_IBUF_BEATS);
+      end else begin
+        if (pick[t]) begin
+          address[t] <= address[t] + {32'd0, push_size};
+          remaining[t] <= remaining[t] - {13'd0, push_size};
+        end else if (load) begin
+          address[t] <= {base[34:27] + {7'd0, slot_carry[t]}, slot_low[t]};
+          remaining[t] <= slot_length[t];
+        end
+        credit[t] <= credit[t] - (pick[t] ? {2'b00, push_size} : 5'd0) + {4'd0, credit_seen[t]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (local_rst || start) begin
+        slot_taken[t] <= 1'b0;
+      end else if (slot_free) begin
+        slot_taken[t] <= 1'b0;
+      end else if (load) begin
+        slot_taken[t] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (local_rst) begin
+        slot_low[t] <= '0;
+        slot_carry[t] <= 1'b0;
+        slot_length[t] <= '0;
+      end else if (table_write) begin
+        if (!slot_second) begin
+          {slot_carry[t], slot_low[t]} <= {1'b0, base[26:0]} + {1'b0, beat_data[32*t+5 +: 27]};
+        end else begin
+          slot_length[t] <= beat_data[32*t +: 16];
+        end
+      end
+    end
+  end
+
+  // the next table entry is read as soon as every strip has taken the last one
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      base <= '0;
+      address[TABLE] <= '0;
+      remaining[TABLE] <= '0;
+      table_pass <= '0;
+      slot_full <= 1'b0;
+      slot_second <= 1'b0;
+    end else if (start) begin
+      base <= frame_base;
+      address[TABLE] <= frame_base;
+      remaining[TABLE] <= 16'd2;
+      table_pass <= '0;
+      slot_full <= 1'b0;
+      slot_second <= 1'b0;
+    end else begin
+      if (pick[TABLE]) begin
+        address[TABLE] <= address[TABLE] + {32'd0, push_size};
+        remaining[TABLE] <= remaining[TABLE] - {13'd0, push_size};
+      end else if (slot_free && table_pass != pass_last) begin
+        remaining[TABLE] <= 16'd2;
+      end
+      if (slot_free) begin
+        slot_full <= 1'b0;
+        table_pass <= table_pass + 1'b1;
+      end
+      if (table_write) begin
+        slot_second <= !slot_second;
+        if (slot_second) begin
+          slot_full <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // read address, two entries so that arready only steers the output register
+  logic [34:0] spare_address;
+  logic [1:0]  spare_length;
+  logic        ar_pop;
+
+  assign ar_pop = axi_arvalid && axi_arready;
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      axi_arvalid <= 1'b0;
+      axi_araddr <= '0;
+      axi_arlen <= '0;
+      spare_valid <= 1'b0;
+      spare_address <= '0;
+      spare_length <= '0;
+    end else begin
+      if (!axi_arvalid || ar_pop) begin
+        if (spare_valid) begin
+          axi_arvalid <= 1'b1;
+          axi_araddr <= {spare_address, 5'd0};
+          axi_arlen <= {6'd0, spare_length};
+          spare_valid <= push;
+          spare_address <= push_address;
+          spare_length <= push_length;
+        end else begin
+          axi_arvalid <= push;
+          axi_araddr <= {push_address, 5'd0};
+          axi_arlen <= {6'd0, push_length};
+        end
+      end else if (push) begin
+        spare_valid <= 1'b1;
+        spare_address <= push_address;
+        spare_length <= push_length;
+      end
+    end
+  end
+
+  assign axi_arsize = 3'd5;
+  assign axi_arburst = 2'b01;
+
+  // bursts in flight, in address order
+  logic [3:0] burst_stream [OUTSTANDING];
+  logic [1:0] burst_length [OUTSTANDING];
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic [1:0] beat_count;
+  logic       beat_arrives;
+  logic       burst_done;
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      write_pointer <= '0;
+      for (int i = 0; i < OUTSTANDING; i++) begin
+        burst_stream[i] <= '0;
+        burst_length[i] <= '0;
+      end
+    end else if (push) begin
+      burst_stream[write_pointer] <= push_stream;
+      burst_length[write_pointer] <= push_length;
+      write_pointer <= write_pointer + 1'b1;
+    end
+  end
+
+  assign beat_arrives = axi_rvalid && axi_rready;
+  assign burst_done = beat_arrives && (beat_count == burst_length[read_pointer]);
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      read_pointer <= '0;
+      beat_count <= '0;
+      outstanding <= '0;
+    end else begin
+      if (beat_arrives) begin
+        if (burst_done) begin
+          read_pointer <= read_pointer + 1'b1;
+          beat_count <= '0;
+        end else begin
+          beat_count <= beat_count + 1'b1;
+        end
+      end
+      outstanding <= outstanding + {4'd0, push} - {4'd0, burst_done};
+    end
+  end
+
+  // read data, steered to its strip as it is registered
+  logic [3:0] head_stream;
+  logic       beat_error;
+  logic       beat_keep;
+  logic       table_beat;
+
+  assign head_stream = burst_stream[read_pointer];
+  assign beat_error = beat_arrives && (axi_rresp != 2'b00);
+  assign beat_keep = beat_arrives && (axi_rresp == 2'b00) && !dropping && !stop;
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      axi_rready <= 1'b0;
+      beat_valid <= '0;
+      table_beat <= 1'b0;
+      beat_data <= '0;
+    end else begin
+      axi_rready <= 1'b1;
+      table_beat <= beat_keep && head_stream[3];
+      for (int t = 0; t < 8; t++) begin
+        beat_valid[t] <= beat_keep && (head_stream == 4'(t));
+      end
+      if (beat_arrives) begin
+        beat_data <= axi_rdata;
+      end
+    end
+  end
+
+  assign table_write = table_beat;
+
+  // reads are issued only between the start and the stop of one frame
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      active <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+    end else if (stop) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_rst || start) begin
+      dropping <= 1'b0;
+      axi_error <= 1'b0;
+    end else begin
+      axi_error <= beat_error && !dropping;
+      if (beat_error) begin
+        dropping <= 1'b1;
+      end
+    end
+  end
+
+  assign idle = (outstanding == 5'd0) && !push;
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!local_rst) begin
+      assert (!(beat_arrives && outstanding == 5'd0))
+        else $error("read beat with no burst outstanding");
+      assert (!(beat_arrives && axi_rlast != burst_done))
+        else $error("rlast does not match the burst length");
+      assert (outstanding <= 5'(OUTSTANDING))
+        else $error("more than %0d bursts outstanding", OUTSTANDING);
+      for (int t = 0; t < 8; t++) begin
+        assert (credit[t] <= 5'(STE_IBUF_BEATS))
+          else $error("tile %0d credits above the buffer size", t);
+      end
+    end
+  end
+
+endmodule

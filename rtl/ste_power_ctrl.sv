@@ -1,0 +1,136 @@
+module ste_power_ctrl
+  import ste_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_mode,
+  input  logic tile_power,
+  input  logic busy,
+  input  logic pwr_st_ack,
+  output logic pwr_st_req,
+  output logic tile_clock_enable,
+  output logic [7:0] tile_rst,
+  output logic clamp_enable,
+  output logic tiles_on,
+  output logic power_busy,
+  output logic power_ack,
+  output logic power_lost
+);
+
+  typedef enum logic [2:0] {
+    POWER_OFF,
+    POWER_REQUEST,
+    POWER_FLUSH,
+    POWER_RELEASE,
+    POWER_ON,
+    POWER_WAIT_LOW
+  } power_state_t;
+
+  localparam int FLUSH_BITS = $clog2(STE_TILE_FLUSH + 1);
+
+  power_state_t          state;
+  logic [FLUSH_BITS-1:0] flush_count;
+  logic                  request;
+  logic                  clock_on;
+  logic                  reset_on;
+  logic                  clamp_open;
+  logic                  ack_lost;
+
+  ste_sync u_ack_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (pwr_st_ack),
+    .q   (power_ack)
+  );
+
+  assign ack_lost = !power_ack && (state == POWER_FLUSH || state == POWER_RELEASE || state == POWER_ON);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= POWER_WAIT_LOW;
+      flush_count <= '0;
+      request <= 1'b0;
+      clock_on <= 1'b0;
+      reset_on <= 1'b1;
+      clamp_open <= 1'b0;
+      power_lost <= 1'b0;
+    end else begin
+      power_lost <= 1'b0;
+      if (ack_lost) begin
+        state <= POWER_WAIT_LOW;
+        request <= 1'b0;
+        clock_on <= 1'b0;
+        reset_on <= 1'b1;
+        clamp_open <= 1'b0;
+        power_lost <= 1'b1;
+      end else begin
+        case (state)
+          POWER_OFF: begin
+            if (tile_power && !power_ack) begin
+              request <= 1'b1;
+              state <= POWER_REQUEST;
+            end
+          end
+          POWER_REQUEST: begin
+            if (!tile_power) begin
+              request <= 1'b0;
+              state <= POWER_WAIT_LOW;
+            end else if (power_ack) begin
+              clock_on <= 1'b1;
+              flush_count <= FLUSH_BITS'(STE_TILE_FLUSH - 1);
+              state <= POWER_FLUSH;
+            end
+          end
+          POWER_FLUSH: begin
+            if (flush_count == '0) begin
+              reset_on <= 1'b0;
+              state <= POWER_RELEASE;
+            end else begin
+              flush_count <= flush_count - 1'b1;
+            end
+          end
+          POWER_RELEASE: begin
+            clamp_open <= 1'b1;
+            state <= POWER_ON;
+          end
+          POWER_ON: begin
+            if (!tile_power && !busy) begin
+              request <= 1'b0;
+              clock_on <= 1'b0;
+              reset_on <= 1'b1;
+              clamp_open <= 1'b0;
+              state <= POWER_WAIT_LOW;
+            end
+          end
+          default: begin
+            if (!power_ack) begin
+              state <= POWER_OFF;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // tile reset copies
+  logic [7:0] tile_reset;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_reset <= '1;
+    end else begin
+      tile_reset <= {8{reset_on}};
+    end
+  end
+
+  // scan holds the rail on, and the raw acknowledge closes the clamps ahead of its synchronizer
+
+  assign pwr_st_req = request || scan_mode;
+  assign tile_clock_enable = clock_on || scan_mode;
+  assign tile_rst = tile_reset | {8{scan_mode}};
+  assign clamp_enable = pwr_st_ack && (clamp_open || scan_mode);
+
+  assign tiles_on = (state == POWER_ON);
+  assign power_busy = (state != POWER_OFF) && (state != POWER_ON);
+
+endmodule
