@@ -1,23 +1,27 @@
 module ste_lane
   import ste_pkg::*;
-(
+#(
+  parameter int INDEX = 0
+) (
   input  logic        core_clk,
   input  logic        rst,
   input  logic        clear,
   input  logic        step,
   input  logic        scan_en,
+  input  logic [2:0]  phase,
   input  logic        dec_valid,
   input  logic        dec_start,
   input  logic        dec_idle,
   input  logic        take,
   input  logic [7:0]  take_word,
   input  logic [4:0]  take_offset,
-  input  logic [3:0]  take_words_left,
+  input  logic [4:0]  take_span,
   input  logic [3:0]  take_k,
   input  logic        take_top,
   input  logic [4:0]  take_block_beat,
   output logic        take_ready,
   output logic        queue_done,
+  output logic        read_valid,
   output logic [7:0]  read_address,
   input  logic [31:0] read_data,
   input  logic [11:0] above,
@@ -30,33 +34,362 @@ module ste_lane
   output logic [4:0]  row_block_beat
 );
 
+  localparam int RINGS = 3;
+  localparam int BANKS = STE_BEAT_WORDS;
   localparam logic [7:0] LAST_WORD = 8'(STE_IBUF_WORDS - 1);
 
-  function automatic logic [7:0] next_word(input logic [7:0] word);
-    next_word = (word == LAST_WORD) ? 8'd0 : word + 8'd1;
+  function automatic logic [7:0] word_add(input logic [7:0] word, input logic [2:0] count);
+    logic [8:0] sum;
+    sum = 9'(word) + 9'(count);
+    word_add = (sum > 9'(LAST_WORD)) ? 8'(sum - 9'(STE_IBUF_WORDS)) : sum[7:0];
   endfunction
 
-  // row queue, filled three words ahead of the row start
-  logic        entry_valid [2];
-  logic [7:0]  entry_word [2];
-  logic [4:0]  entry_offset [2];
-  logic [1:0]  entry_requested [2];
-  logic [1:0]  entry_fetched [2];
-  logic [3:0]  entry_words_left [2];
-  logic [3:0]  entry_k [2];
-  logic        entry_top [2];
-  logic [4:0]  entry_beat [2];
-  logic [31:0] entry_data [2][3];
+  function automatic logic [1:0] ring_after(input logic [1:0] ring);
+    ring_after = (ring == 2'(RINGS - 1)) ? 2'd0 : ring + 2'd1;
+  endfunction
 
-  // active row
-  logic [31:0] words [5];
-  logic [2:0]  word_count;
-  logic [4:0]  bit_offset;
-  logic [7:0]  word_pointer;
-  logic [3:0]  words_left;
+  logic reset;
+
+  always_ff @(posedge core_clk) begin
+    reset <= rst | clear;
+  end
+
+  logic decoding;
+  logic starting;
+
+  assign decoding = step & dec_valid & ~dec_idle;
+  assign starting = decoding & dec_start;
+
+  // row rings: words 0 and 1 of a row wait in two shadow words, word j > 1 in the bank entry of
+  // its bank while it lies within the eight words after the window
+  logic        busy [RINGS];
+  logic        ready [RINGS];
+  logic        shadow_valid [RINGS][2];
+  logic [BANKS-1:0] entry_valid [RINGS];
+  logic [31:0] shadow [RINGS][2];
+  logic [31:0] entry [RINGS][BANKS];
+  logic [7:0]  start_word [RINGS];
+  logic [7:0]  head_word [RINGS];
+  logic [4:0]  remaining [RINGS];
+  logic        two_words [RINGS];
+  logic [4:0]  row_offset [RINGS];
+  logic [3:0]  row_k [RINGS];
+  logic        row_top [RINGS];
+  logic [4:0]  row_beat [RINGS];
+
+  logic [1:0]  alloc;
+  logic [1:0]  oldest;
+  logic [1:0]  next_row;
+  logic [1:0]  win_ring;
+  logic        attached;
+
+  // decode window
+  logic [31:0] word_low;
+  logic [31:0] word_high;
+  logic [31:0] position_hot;
+  logic [4:0]  position;
   logic [3:0]  rice_k;
-  logic        row_top;
-  logic [4:0]  column;
+  logic        rice_raw;
+  logic        window_top;
+  logic [4:0]  window_beat;
+  logic        window_row;
+  logic [3:0]  count;
+
+  // fetch in this lane's bank slot
+  logic [2:0]  slot;
+  logic        want [RINGS];
+  logic        want_shadow [RINGS];
+  logic        want_index [RINGS];
+  logic [7:0]  want_address [RINGS];
+  logic [BANKS-1:0] needed [RINGS];
+  logic        flight_valid;
+  logic [1:0]  flight_ring;
+  logic        flight_shadow;
+  logic [2:0]  flight_index;
+  logic [1:0]  pick;
+
+  always_comb begin
+    slot = phase + 3'(2 * INDEX);
+    for (int x = 0; x < RINGS; x++) begin
+      logic [2:0] distance;
+      for (int b = 0; b < BANKS; b++) begin
+        logic [2:0] ahead;
+        ahead = 3'(b) - head_word[x][2:0];
+        needed[x][b] = 5'(ahead) < remaining[x];
+      end
+      distance = slot - head_word[x][2:0];
+      want_shadow[x] = 1'b1;
+      want_index[x] = 1'b0;
+      want_address[x] = start_word[x];
+      if (!shadow_valid[x][0] && start_word[x][2:0] == slot) begin
+        want[x] = busy[x];
+      end else if (!shadow_valid[x][1] && two_words[x] && start_word[x][2:0] + 3'd1 == slot) begin
+        want[x] = busy[x];
+        want_index[x] = 1'b1;
+        want_address[x] = word_add(start_word[x], 3'd1);
+      end else begin
+        want[x] = busy[x] && !entry_valid[x][slot] && needed[x][slot];
+        want_shadow[x] = 1'b0;
+        want_address[x] = word_add(head_word[x], distance);
+      end
+    end
+    pick = oldest;
+    read_valid = 1'b0;
+    for (int o = RINGS - 1; o >= 0; o--) begin
+      logic [2:0] order;
+      logic [1:0] x;
+      order = 3'(oldest) + 3'(o);
+      x = (order >= 3'(RINGS)) ? 2'(order - 3'(RINGS)) : order[1:0];
+      if (want[x]) begin
+        pick = x;
+        read_valid = 1'b1;
+      end
+    end
+    read_address = want_address[pick];
+  end
+
+  // rice field at the bit position, one-hot leading one over 16 bits
+  logic [63:0] window_bits;
+  logic [27:0] field;
+  logic [15:0] first_one;
+  logic        seen;
+  logic        escape;
+  logic [3:0]  zeros;
+  logic [5:0]  base;
+  logic [5:0]  candidate [16];
+  logic [5:0]  next_position;
+  logic        retire;
+  logic [10:0] mantissa;
+  logic [11:0] mapped;
+  logic [11:0] value;
+
+  always_comb begin
+    window_bits = {word_high, word_low};
+    field = 28'd0;
+    for (int q = 0; q < 32; q++) begin
+      field = field | (window_bits[q +: 28] & {28{position_hot[q]}});
+    end
+    escape = field[15:0] == 16'd0;
+    seen = 1'b0;
+    zeros = 4'd0;
+    for (int i = 0; i < 16; i++) begin
+      first_one[i] = field[i] & !seen;
+      seen = seen | field[i];
+      zeros = zeros | (4'(i) & {4{first_one[i]}});
+    end
+
+    base = 6'(position) + 6'(rice_k) + 6'd1;
+    for (int i = 0; i < 16; i++) begin
+      candidate[i] = base + 6'(i);
+    end
+    if (rice_raw) begin
+      next_position = 6'(position) + 6'd12;
+    end else if (escape) begin
+      next_position = 6'(position) + 6'd28;
+    end else begin
+      next_position = 6'd0;
+      for (int i = 0; i < 16; i++) begin
+        next_position = next_position | (candidate[i] & {6{first_one[i]}});
+      end
+    end
+    retire = next_position[5];
+
+    mantissa = 11'd0;
+    for (int i = 0; i < 16; i++) begin
+      mantissa = mantissa | (11'(field[i + 1 +: 11]) & {11{first_one[i]}});
+    end
+    mapped = (12'(zeros) << rice_k) | (12'(mantissa) & ~(12'hfff << rice_k));
+    if (rice_raw) begin
+      value = field[11:0];
+    end else if (escape) begin
+      value = field[27:16];
+    end else begin
+      value = mapped;
+    end
+  end
+
+  // window load at the end of a row, refill on a retire
+  logic        last_decode;
+  logic        load_ready;
+  logic        load;
+  logic [2:0]  refill_bank;
+  logic        refill_landing;
+  logic [31:0] refill;
+
+  always_comb begin
+    last_decode = decoding && window_row && count == 4'd15;
+    load_ready = busy[next_row] && shadow_valid[next_row][0] && (shadow_valid[next_row][1] || !two_words[next_row]);
+    load = load_ready && (!window_row || last_decode);
+    refill_bank = head_word[win_ring][2:0];
+    refill_landing = flight_valid && !flight_shadow && flight_ring == win_ring && flight_index == refill_bank;
+    refill = entry_valid[win_ring][refill_bank] ? entry[win_ring][refill_bank] : read_data;
+  end
+
+  // ring storage, one clock gate per word
+  for (genvar x = 0; x < RINGS; x++) begin : g_ring
+    for (genvar j = 0; j < 2; j++) begin : g_shadow
+      logic word_clk;
+
+      ste_icg u_word_gate (
+        .clk         (core_clk),
+        .enable      (flight_valid && flight_ring == 2'(x) && flight_shadow && flight_index == 3'(j)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      logic [31:0] stored;
+
+      always_ff @(posedge word_clk) begin
+        stored <= read_data;
+      end
+
+      assign shadow[x][j] = stored;
+    end
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_entry
+      logic word_clk;
+
+      ste_icg u_word_gate (
+        .clk         (core_clk),
+        .enable      (flight_valid && flight_ring == 2'(x) && !flight_shadow && flight_index == 3'(b)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      logic [31:0] stored;
+
+      always_ff @(posedge word_clk) begin
+        stored <= read_data;
+      end
+
+      assign entry[x][b] = stored;
+    end
+  end
+
+  // ring and window state
+  logic consume;
+
+  assign consume = decoding && retire && !load && attached;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      for (int x = 0; x < RINGS; x++) begin
+        busy[x] <= 1'b0;
+        ready[x] <= 1'b0;
+        shadow_valid[x][0] <= 1'b0;
+        shadow_valid[x][1] <= 1'b0;
+        for (int b = 0; b < BANKS; b++) begin
+          entry_valid[x][b] <= 1'b0;
+        end
+      end
+      alloc <= 2'd0;
+      oldest <= 2'd0;
+      next_row <= 2'd0;
+      win_ring <= 2'd0;
+      attached <= 1'b0;
+      window_row <= 1'b0;
+      count <= 4'd0;
+      flight_valid <= 1'b0;
+    end else begin
+      flight_valid <= read_valid;
+      flight_ring <= pick;
+      flight_shadow <= want_shadow[pick];
+      flight_index <= want_shadow[pick] ? {2'd0, want_index[pick]} : slot;
+
+      // landing
+      if (flight_valid) begin
+        if (flight_shadow) begin
+          shadow_valid[flight_ring][flight_index[0]] <= 1'b1;
+        end else if (!(consume && refill_landing)) begin
+          entry_valid[flight_ring][flight_index] <= 1'b1;
+        end
+      end
+
+      for (int x = 0; x < RINGS; x++) begin
+        if (busy[x] && shadow_valid[x][0] && (shadow_valid[x][1] || !two_words[x])
+            && (entry_valid[x] | ~needed[x]) == '1) begin
+          ready[x] <= 1'b1;
+        end
+      end
+
+      // decode position
+      if (load) begin
+        word_low <= shadow[next_row][0];
+        word_high <= shadow[next_row][1];
+        position <= row_offset[next_row];
+        position_hot <= 32'd1 << row_offset[next_row];
+        rice_k <= row_k[next_row];
+        rice_raw <= row_k[next_row] >= 4'd12;
+        window_top <= row_top[next_row];
+        window_beat <= row_beat[next_row];
+        window_row <= 1'b1;
+        count <= 4'd0;
+        win_ring <= next_row;
+        attached <= 1'b1;
+        next_row <= ring_after(next_row);
+      end else if (decoding) begin
+        position <= next_position[4:0];
+        position_hot <= 32'd1 << next_position[4:0];
+        count <= count + 4'd1;
+        if (last_decode) begin
+          window_row <= 1'b0;
+        end
+        if (retire) begin
+          word_low <= word_high;
+          word_high <= attached ? refill : 32'd0;
+        end
+      end
+
+      // the window's ring is released once the row needs no more words from it
+      if (attached && (last_decode || remaining[win_ring] == 5'd0)) begin
+        busy[win_ring] <= 1'b0;
+        oldest <= ring_after(oldest);
+        if (!load) begin
+          attached <= 1'b0;
+        end
+      end
+
+      if (consume) begin
+        entry_valid[win_ring][refill_bank] <= 1'b0;
+        head_word[win_ring] <= word_add(head_word[win_ring], 3'd1);
+        if (remaining[win_ring] != 5'd0) begin
+          remaining[win_ring] <= remaining[win_ring] - 5'd1;
+        end
+      end
+
+      if (take) begin
+        busy[alloc] <= 1'b1;
+        ready[alloc] <= 1'b0;
+        shadow_valid[alloc][0] <= 1'b0;
+        shadow_valid[alloc][1] <= 1'b0;
+        for (int b = 0; b < BANKS; b++) begin
+          entry_valid[alloc][b] <= 1'b0;
+        end
+        start_word[alloc] <= take_word;
+        head_word[alloc] <= word_add(take_word, 3'd2);
+        remaining[alloc] <= (take_span > 5'd2) ? take_span - 5'd2 : 5'd0;
+        two_words[alloc] <= take_span >= 5'd2;
+        row_offset[alloc] <= take_offset;
+        row_k[alloc] <= take_k;
+        row_top[alloc] <= take_top;
+        row_beat[alloc] <= take_block_beat;
+        alloc <= ring_after(alloc);
+      end
+    end
+  end
+
+  assign take_ready = !busy[alloc];
+
+  always_comb begin
+    if (window_row && count == 4'd0) begin
+      queue_done = !attached || ready[win_ring];
+    end else begin
+      queue_done = busy[next_row] && ready[next_row];
+    end
+  end
+
+  assign row_start = starting;
+  assign row_block_beat = window_beat;
 
   // pipeline registers
   logic        rice_valid;
@@ -70,183 +403,29 @@ module ste_lane
   logic        pred_literal;
   logic [11:0] pred_value;
   logic [11:0] pred_residual;
-  logic [11:0] pred_above;
-  logic [11:0] pred_above_left;
   logic [11:0] pred_above_sum;
   logic [11:0] pred_gradient_sum;
-  logic        pred_left_low;
-  logic        pred_left_high;
+  logic [11:0] pred_low;
+  logic [11:0] pred_high;
+  logic        pred_ordered;
   logic        pred_first;
   logic        pred_last;
   logic        pred_top;
 
   logic [11:0] pixel_older;
 
-  logic decoding;
-  logic starting;
-
-  assign decoding = step & dec_valid & ~dec_idle;
-  assign starting = decoding & dec_start;
-
-  // source of this step: the queue head on a row start
-  logic [31:0] source_words [5];
-  logic [2:0]  source_count;
-  logic [4:0]  source_offset;
-  logic [7:0]  source_pointer;
-  logic [3:0]  source_left;
-  logic [3:0]  source_k;
-  logic        source_top;
-
-  always_comb begin
-    if (starting) begin
-      source_words[0] = entry_data[0][0];
-      source_words[1] = entry_data[0][1];
-      source_words[2] = entry_data[0][2];
-      source_words[3] = 32'd0;
-      source_words[4] = 32'd0;
-      source_count = 3'd3;
-      source_offset = entry_offset[0];
-      source_pointer = entry_word[0];
-      source_left = entry_words_left[0];
-      source_k = entry_k[0];
-      source_top = entry_top[0];
-    end else begin
-      source_words = words;
-      source_count = word_count;
-      source_offset = bit_offset;
-      source_pointer = word_pointer;
-      source_left = words_left;
-      source_k = rice_k;
-      source_top = row_top;
-    end
-  end
-
-  // read port, data one cycle after the address
-  logic       flight_active;
-  logic       flight_prefill;
-  logic       flight_slot;
-  logic       land_active;
-  logic       land_prefill;
-  logic [2:0] occupancy;
-  logic       prefill_pending;
-  logic       prefill_target;
-  logic       active_read;
-  logic       prefill_read;
-
-  always_comb begin
-    // a word still on its way for the previous row is dropped at a row start
-    land_active = flight_active && !starting;
-    land_prefill = flight_prefill;
-    occupancy = source_count + 3'(land_active);
-    prefill_target = !(entry_valid[0] && entry_requested[0] != 2'd3);
-    prefill_pending = (entry_valid[0] && entry_requested[0] != 2'd3) || (entry_valid[1] && entry_requested[1] != 2'd3);
-    active_read = source_left != 4'd0 && (occupancy <= 3'd3 || (occupancy == 3'd4 && !prefill_pending));
-    prefill_read = prefill_pending && !active_read;
-    read_address = active_read ? source_pointer : entry_word[prefill_target];
-  end
-
-  // rice decode
-  logic [27:0] field;
-  logic        escape;
-  logic [3:0]  zeros;
-  logic        raw;
-  logic [5:0]  code_length;
-  logic [5:0]  offset_sum;
-  logic        retire;
-  logic [11:0] after_prefix;
-  logic [11:0] mantissa;
-  logic [11:0] mapped;
-
-  always_comb begin
-    field = 28'({source_words[1], source_words[0]} >> source_offset);
-    escape = field[15:0] == 16'd0;
-    zeros = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (field[i]) begin
-        zeros = 4'(i);
-      end
-    end
-    raw = source_k >= 4'd12;
-    if (raw) begin
-      code_length = 6'd12;
-    end else if (escape) begin
-      code_length = 6'd28;
-    end else begin
-      code_length = 6'(zeros) + 6'd1 + 6'(source_k);
-    end
-    offset_sum = 6'(source_offset) + code_length;
-    retire = decoding && offset_sum[5];
-    after_prefix = 12'(field[27:1] >> zeros);
-    mantissa = after_prefix & ~(12'hfff << source_k);
-    mapped = (12'(zeros) << source_k) | mantissa;
-  end
-
-  // next active state
-  logic [31:0] next_words [5];
-  logic [2:0]  next_count;
-  logic [2:0]  fill_index;
-
-  always_comb begin
-    if (retire) begin
-      for (int w = 0; w < 4; w++) begin
-        next_words[w] = source_words[w + 1];
-      end
-      next_words[4] = 32'd0;
-    end else begin
-      next_words = source_words;
-    end
-    fill_index = source_count - 3'(retire);
-    if (land_active) begin
-      next_words[fill_index] = read_data;
-    end
-    next_count = fill_index + 3'(land_active);
-  end
-
   logic step_clk;
-  logic stream_clk;
 
   ste_icg u_step_gate (
     .clk         (core_clk),
-    .enable      (step | rst | clear),
+    .enable      (step | reset),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
 
-  ste_icg u_stream_gate (
-    .clk         (core_clk),
-    .enable      (step | flight_active | active_read | rst | clear),
-    .test_enable (scan_en),
-    .gated_clk   (stream_clk)
-  );
-
-  always_ff @(posedge stream_clk) begin
-    if (rst | clear) begin
-      word_count <= 3'd0;
-      bit_offset <= 5'd0;
-      word_pointer <= 8'd0;
-      words_left <= 4'd0;
-      rice_k <= 4'd0;
-      row_top <= 1'b0;
-      column <= 5'd0;
-      flight_active <= 1'b0;
-    end else begin
-      words <= next_words;
-      word_count <= next_count;
-      word_pointer <= active_read ? next_word(source_pointer) : source_pointer;
-      words_left <= source_left - 4'(active_read);
-      flight_active <= active_read;
-      if (decoding) begin
-        bit_offset <= offset_sum[4:0];
-        rice_k <= source_k;
-        row_top <= source_top;
-        column <= dec_start ? 5'd1 : column + 5'd1;
-      end
-    end
-  end
-
   // rice stage
   always_ff @(posedge step_clk) begin
-    if (rst | clear) begin
+    if (reset) begin
       rice_valid <= 1'b0;
     end else begin
       rice_valid <= decoding;
@@ -254,11 +433,11 @@ module ste_lane
   end
 
   always_ff @(posedge step_clk) begin
-    rice_literal <= raw | escape;
-    rice_value <= raw ? field[11:0] : escape ? field[27:16] : mapped;
+    rice_literal <= rice_raw | escape;
+    rice_value <= value;
     rice_first <= dec_start;
-    rice_last <= !dec_start && column == 5'd15;
-    rice_top <= source_top;
+    rice_last <= !dec_start && count == 4'd15;
+    rice_top <= window_top;
   end
 
   // prediction stage
@@ -271,7 +450,7 @@ module ste_lane
   end
 
   always_ff @(posedge step_clk) begin
-    if (rst | clear) begin
+    if (reset) begin
       pred_valid <= 1'b0;
     end else begin
       pred_valid <= rice_valid;
@@ -282,43 +461,38 @@ module ste_lane
     pred_literal <= rice_literal;
     pred_value <= rice_value;
     pred_residual <= residual;
-    pred_above <= above_used;
-    pred_above_left <= above_left;
     pred_above_sum <= above_used + residual;
     pred_gradient_sum <= above_used - above_left + residual;
-    pred_left_low <= above_left <= above_used;
-    pred_left_high <= above_left >= above_used;
+    pred_ordered <= above_used <= above_left;
+    pred_low <= (above_used <= above_left) ? above_used : above_left;
+    pred_high <= (above_used <= above_left) ? above_left : above_used;
     pred_first <= rice_first;
     pred_last <= rice_last;
     pred_top <= rice_top;
   end
 
-  // median edge prediction loop
-  logic [11:0] left_sum;
-  logic [11:0] left_gradient_sum;
-  logic        pick_left;
-  logic        pick_above;
-  logic        corner_high;
-  logic        corner_low;
+  // median edge prediction loop: a against min(b, c) and max(b, c), then one of three sums
+  logic        left_low;
+  logic        left_high;
+  logic        use_left;
+  logic        use_gradient;
   logic [11:0] pixel_next;
 
   always_comb begin
-    left_sum = pixel + pred_residual;
-    left_gradient_sum = pixel + pred_gradient_sum;
-    corner_high = pred_above_left >= pixel && pred_left_high;
-    corner_low = pred_above_left <= pixel && pred_left_low;
-    pick_left = (corner_high && pixel <= pred_above) || (corner_low && pixel >= pred_above);
-    pick_above = (corner_high || corner_low) && !pick_left;
+    left_low = pixel <= pred_low;
+    left_high = !(pixel <= pred_high);
+    use_left = pred_top || (pred_ordered ? left_low : left_high);
+    use_gradient = !pred_top && (pred_ordered ? left_high : left_low);
     if (pred_literal) begin
       pixel_next = pred_value;
     end else if (pred_first) begin
       pixel_next = pred_above_sum;
-    end else if (pred_top || pick_left) begin
-      pixel_next = left_sum;
-    end else if (pick_above) begin
-      pixel_next = pred_above_sum;
+    end else if (use_left) begin
+      pixel_next = pixel + pred_residual;
+    end else if (use_gradient) begin
+      pixel_next = pixel + pred_gradient_sum;
     end else begin
-      pixel_next = left_gradient_sum;
+      pixel_next = pred_above_sum;
     end
   end
 
@@ -331,105 +505,21 @@ module ste_lane
   assign halo_valid = step & pred_valid & pred_last;
   assign halo_data = {pixel_next, pixel, pixel_left, pixel_older};
 
-  assign row_start = starting;
-  assign row_block_beat = entry_beat[0];
-
-  // queue update
-  logic        queue_clk;
-  logic        queue_enable;
-  logic        after_valid [2];
-  logic [7:0]  after_word [2];
-  logic [1:0]  after_requested [2];
-  logic [1:0]  after_fetched [2];
-  logic [31:0] after_data [2][3];
-  logic        push_slot;
-
-  assign queue_enable = take | starting | prefill_read | flight_prefill | rst | clear;
-
-  ste_icg u_queue_gate (
-    .clk         (core_clk),
-    .enable      (queue_enable),
-    .test_enable (scan_en),
-    .gated_clk   (queue_clk)
-  );
-
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      after_valid[e] = entry_valid[e];
-      after_word[e] = entry_word[e];
-      after_requested[e] = entry_requested[e];
-      after_fetched[e] = entry_fetched[e];
-      after_data[e] = entry_data[e];
-    end
-    if (prefill_read) begin
-      after_requested[prefill_target] = entry_requested[prefill_target] + 2'd1;
-      after_word[prefill_target] = next_word(entry_word[prefill_target]);
-    end
-    if (land_prefill) begin
-      after_data[flight_slot][entry_fetched[flight_slot]] = read_data;
-      after_fetched[flight_slot] = entry_fetched[flight_slot] + 2'd1;
-    end
-    push_slot = starting ? entry_valid[1] : entry_valid[0];
-  end
-
-  always_ff @(posedge queue_clk) begin
-    if (rst | clear) begin
-      entry_valid[0] <= 1'b0;
-      entry_valid[1] <= 1'b0;
-      entry_requested[0] <= 2'd0;
-      entry_requested[1] <= 2'd0;
-      entry_fetched[0] <= 2'd0;
-      entry_fetched[1] <= 2'd0;
-      flight_prefill <= 1'b0;
-      flight_slot <= 1'b0;
-    end else begin
-      flight_prefill <= prefill_read;
-      flight_slot <= starting ? 1'b0 : prefill_target;
-      if (starting) begin
-        entry_valid[0] <= after_valid[1];
-        entry_word[0] <= after_word[1];
-        entry_requested[0] <= after_requested[1];
-        entry_fetched[0] <= after_fetched[1];
-        entry_data[0] <= after_data[1];
-        entry_offset[0] <= entry_offset[1];
-        entry_words_left[0] <= entry_words_left[1];
-        entry_k[0] <= entry_k[1];
-        entry_top[0] <= entry_top[1];
-        entry_beat[0] <= entry_beat[1];
-        entry_valid[1] <= 1'b0;
-      end else begin
-        entry_valid <= after_valid;
-        entry_word <= after_word;
-        entry_requested <= after_requested;
-        entry_fetched <= after_fetched;
-        entry_data <= after_data;
-      end
-      if (take) begin
-        entry_valid[push_slot] <= 1'b1;
-        entry_word[push_slot] <= take_word;
-        entry_requested[push_slot] <= 2'd0;
-        entry_fetched[push_slot] <= 2'd0;
-        entry_offset[push_slot] <= take_offset;
-        entry_words_left[push_slot] <= take_words_left;
-        entry_k[push_slot] <= take_k;
-        entry_top[push_slot] <= take_top;
-        entry_beat[push_slot] <= take_block_beat;
-      end
-    end
-  end
-
-  assign take_ready = !entry_valid[1];
-  assign queue_done = entry_valid[1] ? entry_fetched[1] == 2'd3 : entry_valid[0] && entry_fetched[0] == 2'd3;
-
 `ifndef SYNTHESIS
   always_ff @(posedge core_clk) begin
-    if (!rst && starting) begin
-      assert (entry_valid[0] && entry_fetched[0] == 2'd3)
-        else $error("lane row start without its first words");
+    if (!reset && decoding) begin
+      assert (window_row)
+        else $error("lane %0d decodes without a row", INDEX);
+      assert (dec_start == (count == 4'd0))
+        else $error("lane %0d row start out of step", INDEX);
+      if (retire && !load && attached && remaining[win_ring] != 5'd0) begin
+        assert (entry_valid[win_ring][refill_bank] || refill_landing)
+          else $error("lane %0d ran out of words", INDEX);
+      end
     end
-    if (!rst && take) begin
-      assert (entry_valid[1] == 1'b0 || starting)
-        else $error("lane row queue overflow");
+    if (!reset && starting) begin
+      assert (!attached || ready[win_ring])
+        else $error("lane %0d row start before its words", INDEX);
     end
   end
 `endif

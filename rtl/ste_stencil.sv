@@ -18,11 +18,17 @@ module ste_stencil
   output logic        result_last
 );
 
+  logic reset;
+
+  always_ff @(posedge core_clk) begin
+    reset <= rst | clear;
+  end
+
   logic step_clk;
 
   ste_icg u_step_gate (
     .clk         (core_clk),
-    .enable      (step | rst | clear),
+    .enable      (step | reset),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
@@ -127,7 +133,7 @@ module ste_stencil
   logic stage_last [STAGES];
 
   always_ff @(posedge step_clk) begin
-    if (rst | clear) begin
+    if (reset) begin
       for (int s = 0; s < STAGES; s++) begin
         stage_valid[s] <= 1'b0;
         stage_keep[s] <= 1'b0;

@@ -119,6 +119,8 @@ module ste_tile
   );
 
   // input buffer, port LANES is the header parser's
+  logic [2:0]  phase;
+  logic        read_valid [LANES + 1];
   logic [7:0]  read_address [LANES + 1];
   logic [31:0] read_data [LANES + 1];
   logic        free;
@@ -134,6 +136,8 @@ module ste_tile
     .in_data      (in_data),
     .in_valid     (in_valid),
     .in_credit    (in_credit),
+    .phase        (phase),
+    .read_valid   (read_valid),
     .read_address (read_address),
     .read_data    (read_data),
     .free         (free),
@@ -147,10 +151,10 @@ module ste_tile
   logic        take [LANES];
   logic [7:0]  take_word [LANES];
   logic [4:0]  take_offset [LANES];
-  logic [3:0]  take_words_left [LANES];
-  logic [3:0]  take_k;
-  logic        take_top;
-  logic [4:0]  take_block_beat;
+  logic [4:0]  take_span [LANES];
+  logic [3:0]  take_k [LANES];
+  logic        take_top [LANES];
+  logic [4:0]  take_block_beat [LANES];
 
   ste_tile_header u_header (
     .core_clk        (core_clk),
@@ -159,6 +163,8 @@ module ste_tile
     .cfg_rows        (rows),
     .filled          (filled),
     .free_beat       (free_beat),
+    .phase_odd       (phase[0]),
+    .read_valid      (read_valid[LANES]),
     .read_address    (read_address[LANES]),
     .read_data       (read_data[LANES]),
     .handoff         (handoff),
@@ -167,7 +173,7 @@ module ste_tile
     .take            (take),
     .take_word       (take_word),
     .take_offset     (take_offset),
-    .take_words_left (take_words_left),
+    .take_span       (take_span),
     .take_k          (take_k),
     .take_top        (take_top),
     .take_block_beat (take_block_beat),
@@ -195,24 +201,28 @@ module ste_tile
       assign above_left[r] = pixel_left[r - 1];
     end
 
-    ste_lane u_lane (
+    ste_lane #(
+      .INDEX (r)
+    ) u_lane (
       .core_clk        (core_clk),
       .rst             (rst),
       .clear           (clear),
       .step            (step),
       .scan_en         (scan_en),
+      .phase           (phase),
       .dec_valid       (lane_valid[r]),
       .dec_start       (lane_start[r]),
       .dec_idle        (lane_idle[r]),
       .take            (take[r]),
       .take_word       (take_word[r]),
       .take_offset     (take_offset[r]),
-      .take_words_left (take_words_left[r]),
-      .take_k          (take_k),
-      .take_top        (r == 0 ? take_top : 1'b0),
-      .take_block_beat (take_block_beat),
+      .take_span       (take_span[r]),
+      .take_k          (take_k[r]),
+      .take_top        (r == 0 ? take_top[r] : 1'b0),
+      .take_block_beat (take_block_beat[r]),
       .take_ready      (lane_take_ready[r]),
       .queue_done      (lane_queue_done[r]),
+      .read_valid      (read_valid[r]),
       .read_address    (read_address[r]),
       .read_data       (read_data[r]),
       .above           (above[r]),

@@ -7,6 +7,8 @@ module ste_tile_header
   input  logic [9:0]  cfg_rows,
   input  logic [4:0]  filled,
   input  logic [4:0]  free_beat,
+  input  logic        phase_odd,
+  output logic        read_valid,
   output logic [7:0]  read_address,
   input  logic [31:0] read_data,
   input  logic        handoff,
@@ -15,10 +17,10 @@ module ste_tile_header
   output logic        take [LANES],
   output logic [7:0]  take_word [LANES],
   output logic [4:0]  take_offset [LANES],
-  output logic [3:0]  take_words_left [LANES],
-  output logic [3:0]  take_k,
-  output logic        take_top,
-  output logic [4:0]  take_block_beat,
+  output logic [4:0]  take_span [LANES],
+  output logic [3:0]  take_k [LANES],
+  output logic        take_top [LANES],
+  output logic [4:0]  take_block_beat [LANES],
   output logic        seq_ready
 );
 
@@ -40,23 +42,30 @@ module ste_tile_header
     word_add = (sum > 9'(LAST_WORD)) ? 8'(sum - 9'(STE_IBUF_WORDS)) : sum[7:0];
   endfunction
 
+  logic reset;
+
+  always_ff @(posedge core_clk) begin
+    reset <= rst | clear;
+  end
+
   typedef enum logic [2:0] {
     CHECK,
-    READ0,
-    READ1,
-    READ2,
+    READ,
     DECODE,
     PUSH
-  } phase_t;
+  } state_t;
 
-  phase_t     phase;
-  logic [4:0] cursor_beat;
-  logic [7:0] cursor_bit;
-  logic [9:0] block_index;
+  state_t      state;
+  logic [4:0]  cursor_beat;
+  logic [7:0]  cursor_bit;
+  logic [9:0]  block_index;
   logic [31:0] header_words [3];
-  logic [9:0] block_length;
-  logic [9:0] row_offset [LANES];
-  logic [3:0] block_k;
+  logic [1:0]  issued;
+  logic [1:0]  landed;
+  logic        landing;
+  logic [9:0]  block_length;
+  logic [9:0]  row_offset [LANES];
+  logic [3:0]  block_k;
 
   // parsed block queue
   logic       queue_valid [2];
@@ -64,25 +73,23 @@ module ste_tile_header
   logic [4:0] queue_end_beat [2];
   logic [7:0] queue_word [2][LANES];
   logic [4:0] queue_offset [2][LANES];
-  logic [3:0] queue_words_left [2][LANES];
+  logic [4:0] queue_span [2][LANES];
   logic [3:0] queue_k [2];
   logic       queue_top [2];
-  logic       taken [LANES];
+  logic       taken [LANES][2];
 
   // header presence
   logic       header_carry;
   logic       header_present;
   logic [7:0] cursor_word;
 
+  // the three header words are read in the odd bank slots, one a cycle once in step
   always_comb begin
     header_carry = 9'(cursor_bit) + 9'(STE_HEADER_BITS - 1) > 9'd255;
     header_present = beat_distance(beat_add(cursor_beat, 3'(header_carry)), free_beat) < filled;
     cursor_word = {cursor_beat, cursor_bit[7:5]};
-    case (phase)
-      READ0:   read_address = word_add(cursor_word, 2'd1);
-      READ1:   read_address = word_add(cursor_word, 2'd2);
-      default: read_address = cursor_word;
-    endcase
+    read_address = word_add(cursor_word, issued);
+    read_valid = state == READ && issued != 2'd3 && read_address[0] != phase_odd;
   end
 
   // row starts of the decoded header
@@ -90,7 +97,6 @@ module ste_tile_header
   logic [9:0]  row_length [LANES];
   logic [5:0]  row_span [LANES];
   logic [7:0]  row_word [LANES];
-  logic [3:0]  row_words_left [LANES];
   logic [2:0]  end_carry;
   logic [10:0] next_position;
   logic        pass_end;
@@ -103,13 +109,6 @@ module ste_tile_header
       row_length[r] = ((r == LANES - 1) ? block_length : row_offset[(r + 1) % LANES]) - row_offset[r];
       row_span[r] = 6'((11'(row_position[r][4:0]) + 11'(row_length[r]) + 11'd31) >> 5);
       row_word[r] = {beat_add(cursor_beat, row_position[r][10:8]), row_position[r][7:5]};
-      if (row_span[r] <= 6'd3) begin
-        row_words_left[r] = 4'd0;
-      end else if (row_span[r] >= 6'd18) begin
-        row_words_left[r] = 4'd15;
-      end else begin
-        row_words_left[r] = 4'(row_span[r] - 6'd3);
-      end
     end
     end_carry = 3'((11'(cursor_bit) + 11'(block_length) - 11'd1) >> 8);
     next_position = 11'(cursor_bit) + 11'(block_length);
@@ -129,33 +128,39 @@ module ste_tile_header
   logic        pop;
 
   assign header = 44'({header_words[2], header_words[1], header_words[0]} >> cursor_bit[4:0]);
-  assign push = phase == PUSH;
+  assign push = state == PUSH;
   assign pop = handoff;
 
   always_ff @(posedge core_clk) begin
-    if (rst | clear) begin
-      phase <= CHECK;
+    if (reset) begin
+      state <= CHECK;
       cursor_beat <= 5'd0;
       cursor_bit <= 8'd0;
       block_index <= 10'd0;
+      issued <= 2'd0;
+      landed <= 2'd0;
+      landing <= 1'b0;
     end else begin
-      case (phase)
+      landing <= read_valid;
+      if (landing) begin
+        header_words[landed] <= read_data;
+        landed <= landed + 2'd1;
+      end
+      case (state)
         CHECK: begin
+          issued <= 2'd0;
+          landed <= 2'd0;
           if (header_present && !(queue_valid[1] && !pop)) begin
-            phase <= READ0;
+            state <= READ;
           end
         end
-        READ0: begin
-          header_words[0] <= read_data;
-          phase <= READ1;
-        end
-        READ1: begin
-          header_words[1] <= read_data;
-          phase <= READ2;
-        end
-        READ2: begin
-          header_words[2] <= read_data;
-          phase <= DECODE;
+        READ: begin
+          if (read_valid) begin
+            issued <= issued + 2'd1;
+          end
+          if (landing && landed == 2'd2) begin
+            state <= DECODE;
+          end
         end
         DECODE: begin
           block_length <= header[9:0];
@@ -164,13 +169,13 @@ module ste_tile_header
           row_offset[2] <= header[29:20];
           row_offset[3] <= header[39:30];
           block_k <= header[43:40];
-          phase <= PUSH;
+          state <= PUSH;
         end
         default: begin
           cursor_beat <= next_beat;
           cursor_bit <= next_bit;
           block_index <= pass_end ? 10'd0 : block_index + 10'd1;
-          phase <= CHECK;
+          state <= CHECK;
         end
       endcase
     end
@@ -182,7 +187,7 @@ module ste_tile_header
   assign push_slot = pop ? queue_valid[1] : queue_valid[0];
 
   always_ff @(posedge core_clk) begin
-    if (rst | clear) begin
+    if (reset) begin
       queue_valid[0] <= 1'b0;
       queue_valid[1] <= 1'b0;
     end else begin
@@ -192,7 +197,7 @@ module ste_tile_header
         queue_end_beat[0] <= queue_end_beat[1];
         queue_word[0] <= queue_word[1];
         queue_offset[0] <= queue_offset[1];
-        queue_words_left[0] <= queue_words_left[1];
+        queue_span[0] <= queue_span[1];
         queue_k[0] <= queue_k[1];
         queue_top[0] <= queue_top[1];
         queue_valid[1] <= 1'b0;
@@ -204,7 +209,7 @@ module ste_tile_header
         for (int r = 0; r < LANES; r++) begin
           queue_word[push_slot][r] <= row_word[r];
           queue_offset[push_slot][r] <= row_position[r][4:0];
-          queue_words_left[push_slot][r] <= row_words_left[r];
+          queue_span[push_slot][r] <= (row_span[r] > 6'd31) ? 5'd31 : row_span[r][4:0];
         end
         queue_k[push_slot] <= block_k;
         queue_top[push_slot] <= block_index == 10'd0;
@@ -212,39 +217,50 @@ module ste_tile_header
     end
   end
 
-  // lanes take the head block
-  logic head_present;
+  // each lane takes the queued blocks in order, the second one once it holds the head
+  logic present [2];
+  logic second [LANES];
   logic all_taken;
   logic all_done;
 
   always_comb begin
-    head_present = queue_valid[0] && beat_distance(queue_end_beat[0], free_beat) < filled;
+    for (int e = 0; e < 2; e++) begin
+      present[e] = queue_valid[e] && beat_distance(queue_end_beat[e], free_beat) < filled;
+    end
     all_taken = 1'b1;
     all_done = 1'b1;
     for (int r = 0; r < LANES; r++) begin
-      take[r] = head_present && !taken[r] && lane_take_ready[r];
-      take_word[r] = queue_word[0][r];
-      take_offset[r] = queue_offset[0][r];
-      take_words_left[r] = queue_words_left[0][r];
-      all_taken = all_taken && taken[r];
+      second[r] = taken[r][0];
+      take[r] = lane_take_ready[r] && (second[r] ? present[1] && !taken[r][1] : present[0]);
+      take_word[r] = queue_word[second[r]][r];
+      take_offset[r] = queue_offset[second[r]][r];
+      take_span[r] = queue_span[second[r]][r];
+      take_k[r] = queue_k[second[r]];
+      take_top[r] = queue_top[second[r]];
+      take_block_beat[r] = queue_start_beat[second[r]];
+      all_taken = all_taken && taken[r][0];
       all_done = all_done && lane_queue_done[r];
     end
-    take_k = queue_k[0];
-    take_top = queue_top[0];
-    take_block_beat = queue_start_beat[0];
   end
 
   always_ff @(posedge core_clk) begin
-    if (rst | clear) begin
+    if (reset) begin
       for (int r = 0; r < LANES; r++) begin
-        taken[r] <= 1'b0;
+        taken[r][0] <= 1'b0;
+        taken[r][1] <= 1'b0;
       end
       seq_ready <= 1'b0;
     end else begin
       for (int r = 0; r < LANES; r++) begin
-        taken[r] <= !pop && (taken[r] || take[r]);
+        if (pop) begin
+          taken[r][0] <= taken[r][1] || (take[r] && second[r]);
+          taken[r][1] <= 1'b0;
+        end else begin
+          taken[r][0] <= taken[r][0] || (take[r] && !second[r]);
+          taken[r][1] <= taken[r][1] || (take[r] && second[r]);
+        end
       end
-      seq_ready <= head_present && all_taken && all_done && !pop;
+      seq_ready <= present[0] && all_taken && all_done && !pop;
     end
   end
 
@@ -252,7 +268,7 @@ module ste_tile_header
   logic ready_given;
 
   always_ff @(posedge core_clk) begin
-    if (rst | clear) begin
+    if (reset) begin
       ready_given <= 1'b0;
     end else begin
       ready_given <= !pop && (ready_given || seq_ready);
@@ -260,7 +276,7 @@ module ste_tile_header
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst && !clear && pop) begin
+    if (!reset && pop) begin
       assert (ready_given || seq_ready)
         else $error("block row start without seq_ready");
     end

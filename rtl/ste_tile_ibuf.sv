@@ -10,6 +10,8 @@ module ste_tile_ibuf
   input  logic [STE_BEAT_BITS-1:0] in_data,
   input  logic                     in_valid,
   output logic                     in_credit,
+  output logic [2:0]               phase,
+  input  logic                     read_valid [PORTS],
   input  logic [7:0]               read_address [PORTS],
   output logic [31:0]              read_data [PORTS],
   input  logic                     free,
@@ -19,6 +21,13 @@ module ste_tile_ibuf
 );
 
   localparam logic [4:0] LAST_BEAT = 5'(STE_IBUF_BEATS - 1);
+  localparam int HEADER = PORTS - 1;
+
+  logic reset;
+
+  always_ff @(posedge core_clk) begin
+    reset <= rst | clear;
+  end
 
   // edge registers
   logic [STE_BEAT_BITS-1:0] data_edge;
@@ -52,16 +61,51 @@ module ste_tile_ibuf
     assign beats[b] = stored;
   end
 
-  // read ports, the address is registered as one-hot beat and word selects
-  for (genvar p = 0; p < PORTS; p++) begin : g_port
+  // bank slots: in phase c, lane r owns bank (c + 2r) mod 8 and the header the odd offsets
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      phase <= 3'd0;
+    end else begin
+      phase <= phase + 3'd1;
+    end
+  end
+
+  // word banks, each with a registered one-hot beat select from the owner of its slot
+  logic [31:0] bank_data [STE_BEAT_WORDS];
+
+  for (genvar w = 0; w < STE_BEAT_WORDS; w++) begin : g_bank
+    logic [2:0]                offset;
+    logic [4:0]                owner_beat;
     logic [STE_IBUF_BEATS-1:0] beat_select;
-    logic [STE_BEAT_WORDS-1:0] word_select;
-    logic [31:0]               beat_word [STE_IBUF_BEATS];
+
+    always_comb begin
+      offset = 3'(w) - phase;
+      if (offset[0]) begin
+        owner_beat = read_address[HEADER][7:3];
+      end else begin
+        owner_beat = read_address[3'(offset[2:1])][7:3];
+      end
+    end
 
     always_ff @(posedge core_clk) begin
       for (int b = 0; b < STE_IBUF_BEATS; b++) begin
-        beat_select[b] <= read_address[p][7:3] == 5'(b);
+        beat_select[b] <= owner_beat == 5'(b);
       end
+    end
+
+    always_comb begin
+      bank_data[w] = 32'd0;
+      for (int b = 0; b < STE_IBUF_BEATS; b++) begin
+        bank_data[w] = bank_data[w] | (beats[b][32 * w +: 32] & {32{beat_select[b]}});
+      end
+    end
+  end
+
+  // read ports, data one cycle after the address
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [STE_BEAT_WORDS-1:0] word_select;
+
+    always_ff @(posedge core_clk) begin
       for (int w = 0; w < STE_BEAT_WORDS; w++) begin
         word_select[w] <= read_address[p][2:0] == 3'(w);
       end
@@ -69,12 +113,8 @@ module ste_tile_ibuf
 
     always_comb begin
       read_data[p] = 32'd0;
-      for (int b = 0; b < STE_IBUF_BEATS; b++) begin
-        beat_word[b] = 32'd0;
-        for (int w = 0; w < STE_BEAT_WORDS; w++) begin
-          beat_word[b] = beat_word[b] | (beats[b][32 * w +: 32] & {32{word_select[w]}});
-        end
-        read_data[p] = read_data[p] | (beat_word[b] & {32{beat_select[b]}});
+      for (int w = 0; w < STE_BEAT_WORDS; w++) begin
+        read_data[p] = read_data[p] | (bank_data[w] & {32{word_select[w]}});
       end
     end
   end
@@ -93,7 +133,7 @@ module ste_tile_ibuf
   end
 
   always_ff @(posedge core_clk) begin
-    if (rst | clear) begin
+    if (reset) begin
       write_beat <= 5'd0;
       free_beat <= 5'd0;
       filled <= 5'd0;
@@ -114,9 +154,25 @@ module ste_tile_ibuf
 
 `ifndef SYNTHESIS
   always_ff @(posedge core_clk) begin
-    if (!rst && !clear) begin
+    if (!reset) begin
       assert (filled_next <= 6'(STE_IBUF_BEATS))
         else $error("input buffer overflow");
+      for (int p = 0; p < HEADER; p++) begin
+        if (read_valid[p]) begin
+          assert (read_address[p][2:0] == phase + 3'(2 * p))
+            else $error("lane %0d read outside its bank slot", p);
+        end
+      end
+      if (read_valid[HEADER]) begin
+        assert (read_address[HEADER][0] != phase[0])
+          else $error("header read outside its bank slots");
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (read_valid[p]) begin
+          assert (read_address[p] < 8'(STE_IBUF_WORDS))
+            else $error("read port %0d address beyond the buffer", p);
+        end
+      end
     end
   end
 `endif

@@ -26,6 +26,12 @@ module ste_tile_lines
   output logic                      halo_out_valid
 );
 
+  logic reset;
+
+  always_ff @(posedge core_clk) begin
+    reset <= rst | clear;
+  end
+
   // taps counted in steps after the lane's pixel register
   localparam int SAME = STE_WIN_LAG - 3;
   localparam int ROW = STE_BLOCK_COLUMNS;
@@ -41,7 +47,7 @@ module ste_tile_lines
 
   ste_icg u_step_gate (
     .clk         (core_clk),
-    .enable      (step | rst | clear),
+    .enable      (step | reset),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
@@ -103,13 +109,13 @@ module ste_tile_lines
 
   ste_icg u_halo_gate (
     .clk         (core_clk),
-    .enable      (halo_load | rst),
+    .enable      (halo_load | reset),
     .test_enable (scan_en),
     .gated_clk   (halo_clk)
   );
 
   always_ff @(posedge halo_clk) begin
-    if (rst) begin
+    if (reset) begin
       halo_out_data <= '0;
     end else begin
       halo_out_data <= halo_next;
@@ -117,7 +123,7 @@ module ste_tile_lines
   end
 
   always_ff @(posedge core_clk) begin
-    if (rst | clear) begin
+    if (reset) begin
       halo_out_valid <= 1'b0;
     end else begin
       halo_out_valid <= halo_load;
@@ -132,7 +138,7 @@ module ste_tile_lines
 
   always_ff @(posedge core_clk) begin
     halo_edge <= halo_in_data;
-    if (rst | clear) begin
+    if (reset) begin
       halo_edge_valid <= 1'b0;
       halo_write <= 4'd0;
     end else begin
@@ -171,7 +177,7 @@ module ste_tile_lines
   assign slot_after = block_slot + 2'd1;
 
   always_ff @(posedge step_clk) begin
-    if (rst | clear) begin
+    if (reset) begin
       block_slot <= 2'd0;
     end else if (win_valid && win_first) begin
       block_slot <= slot_after;
@@ -197,7 +203,7 @@ module ste_tile_lines
   logic       row_written [4][4];
 
   always_ff @(posedge core_clk) begin
-    if (rst | clear) begin
+    if (reset) begin
       write_block <= 6'd0;
       for (int s = 0; s < 4; s++) begin
         for (int r = 0; r < 4; r++) begin
@@ -214,7 +220,7 @@ module ste_tile_lines
   end
 
   always_ff @(posedge core_clk) begin
-    if (rst | clear) begin
+    if (reset) begin
       read_block <= 6'd0;
     end else if (step && win_valid && win_first) begin
       read_block <= read_block + 6'd1;

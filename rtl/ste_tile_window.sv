@@ -22,6 +22,12 @@ module ste_tile_window
   output logic                     window_last
 );
 
+  logic reset;
+
+  always_ff @(posedge core_clk) begin
+    reset <= rst | clear;
+  end
+
   function automatic logic [11:0] bordered(input logic [11:0] pixels [8], input int row,
                                            input logic top, input logic bottom);
     if (top && row < 2) begin
@@ -55,7 +61,7 @@ module ste_tile_window
 
   ste_icg u_step_gate (
     .clk         (core_clk),
-    .enable      (step | rst | clear),
+    .enable      (step | reset),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
@@ -68,7 +74,7 @@ module ste_tile_window
   end
 
   always_ff @(posedge step_clk) begin
-    if (rst | clear) begin
+    if (reset) begin
       window_valid <= 1'b0;
       window_keep <= 1'b0;
       window_last <= 1'b0;
