@@ -26,8 +26,10 @@ module ste_lane
   input  logic [31:0] read_data,
   input  logic [11:0] above,
   input  logic [11:0] above_left,
+  input  logic [11:0] above_delta,
   output logic [11:0] pixel,
   output logic [11:0] pixel_left,
+  output logic [11:0] pixel_delta,
   output logic        halo_valid,
   output logic [47:0] halo_data,
   output logic        row_start,
@@ -37,11 +39,16 @@ module ste_lane
   localparam int RINGS = 3;
   localparam int BANKS = STE_BEAT_WORDS;
   localparam logic [7:0] LAST_WORD = 8'(STE_IBUF_WORDS - 1);
+  localparam logic [4:0] LAST_BEAT = 5'(STE_IBUF_BEATS - 1);
 
   function automatic logic [7:0] word_add(input logic [7:0] word, input logic [2:0] count);
     logic [8:0] sum;
     sum = 9'(word) + 9'(count);
     word_add = (sum > 9'(LAST_WORD)) ? 8'(sum - 9'(STE_IBUF_WORDS)) : sum[7:0];
+  endfunction
+
+  function automatic logic [4:0] beat_after(input logic [4:0] beat);
+    beat_after = (beat == LAST_BEAT) ? 5'd0 : beat + 5'd1;
   endfunction
 
   function automatic logic [1:0] ring_after(input logic [1:0] ring);
@@ -62,20 +69,24 @@ module ste_lane
 
   // row rings: words 0 and 1 of a row wait in two shadow words, word j > 1 in the bank entry of
   // its bank while it lies within the eight words after the window
-  logic        busy [RINGS];
-  logic        ready [RINGS];
-  logic        shadow_valid [RINGS][2];
+  logic             busy [RINGS];
+  logic             ready [RINGS];
+  logic             shadow_valid [RINGS][2];
   logic [BANKS-1:0] entry_valid [RINGS];
-  logic [31:0] shadow [RINGS][2];
-  logic [31:0] entry [RINGS][BANKS];
-  logic [7:0]  start_word [RINGS];
-  logic [7:0]  head_word [RINGS];
-  logic [4:0]  remaining [RINGS];
-  logic        two_words [RINGS];
-  logic [4:0]  row_offset [RINGS];
-  logic [3:0]  row_k [RINGS];
-  logic        row_top [RINGS];
-  logic [4:0]  row_beat [RINGS];
+  logic [BANKS-1:0] needed [RINGS];
+  logic [31:0]      shadow [RINGS][2];
+  logic [31:0]      entry [RINGS][BANKS];
+  logic [7:0]       first_word [RINGS];
+  logic [7:0]       second_word [RINGS];
+  logic [2:0]       head_bank [RINGS];
+  logic [4:0]       head_beat [RINGS];
+  logic [4:0]       head_next_beat [RINGS];
+  logic [4:0]       remaining [RINGS];
+  logic             two_words [RINGS];
+  logic [4:0]       row_offset [RINGS];
+  logic [3:0]       row_k [RINGS];
+  logic             row_top [RINGS];
+  logic [4:0]       row_beat [RINGS];
 
   logic [1:0]  alloc;
   logic [1:0]  oldest;
@@ -95,46 +106,48 @@ module ste_lane
   logic        window_row;
   logic [3:0]  count;
 
-  // fetch in this lane's bank slot
+  // Requests are chosen a cycle ahead for the next bank slot and leave from a register. The head
+  // bank of the window ring also asks for the word eight ahead while its entry is still full,
+  // because a retire in this cycle frees it too late for the choice; such a word is dropped on
+  // landing if the entry is still full.
   logic [2:0]  slot;
   logic        want [RINGS];
   logic        want_shadow [RINGS];
   logic        want_index [RINGS];
   logic [7:0]  want_address [RINGS];
-  logic [BANKS-1:0] needed [RINGS];
+  logic        ahead [RINGS];
+  logic        pick_valid;
+  logic [1:0]  pick;
+  logic [1:0]  request_ring;
+  logic        request_shadow;
+  logic [2:0]  request_index;
   logic        flight_valid;
   logic [1:0]  flight_ring;
   logic        flight_shadow;
   logic [2:0]  flight_index;
-  logic [1:0]  pick;
 
   always_comb begin
-    slot = phase + 3'(2 * INDEX);
+    slot = phase + 3'(2 * INDEX + 1);
     for (int x = 0; x < RINGS; x++) begin
-      logic [2:0] distance;
-      for (int b = 0; b < BANKS; b++) begin
-        logic [2:0] ahead;
-        ahead = 3'(b) - head_word[x][2:0];
-        needed[x][b] = 5'(ahead) < remaining[x];
-      end
-      distance = slot - head_word[x][2:0];
+      ahead[x] = attached && win_ring == 2'(x) && head_bank[x] == slot && entry_valid[x][slot]
+                 && remaining[x] > 5'd8;
       want_shadow[x] = 1'b1;
       want_index[x] = 1'b0;
-      want_address[x] = start_word[x];
-      if (!shadow_valid[x][0] && start_word[x][2:0] == slot) begin
+      want_address[x] = first_word[x];
+      if (!shadow_valid[x][0] && first_word[x][2:0] == slot) begin
         want[x] = busy[x];
-      end else if (!shadow_valid[x][1] && two_words[x] && start_word[x][2:0] + 3'd1 == slot) begin
+      end else if (!shadow_valid[x][1] && two_words[x] && second_word[x][2:0] == slot) begin
         want[x] = busy[x];
         want_index[x] = 1'b1;
-        want_address[x] = word_add(start_word[x], 3'd1);
+        want_address[x] = second_word[x];
       end else begin
-        want[x] = busy[x] && !entry_valid[x][slot] && needed[x][slot];
+        want[x] = busy[x] && ((needed[x][slot] && !entry_valid[x][slot]) || ahead[x]);
         want_shadow[x] = 1'b0;
-        want_address[x] = word_add(head_word[x], distance);
+        want_address[x] = {(slot < head_bank[x] || ahead[x]) ? head_next_beat[x] : head_beat[x], slot};
       end
     end
     pick = oldest;
-    read_valid = 1'b0;
+    pick_valid = 1'b0;
     for (int o = RINGS - 1; o >= 0; o--) begin
       logic [2:0] order;
       logic [1:0] x;
@@ -142,10 +155,9 @@ module ste_lane
       x = (order >= 3'(RINGS)) ? 2'(order - 3'(RINGS)) : order[1:0];
       if (want[x]) begin
         pick = x;
-        read_valid = 1'b1;
+        pick_valid = 1'b1;
       end
     end
-    read_address = want_address[pick];
   end
 
   // rice field at the bit position, one-hot leading one over 16 bits
@@ -154,14 +166,16 @@ module ste_lane
   logic [15:0] first_one;
   logic        seen;
   logic        escape;
-  logic [3:0]  zeros;
   logic [5:0]  base;
   logic [5:0]  candidate [16];
+  logic [5:0]  raw_position;
+  logic [5:0]  escape_position;
+  logic [5:0]  short;
+  logic [15:0] short_mask;
+  logic [31:0] coded_hot;
   logic [5:0]  next_position;
+  logic [31:0] next_hot;
   logic        retire;
-  logic [10:0] mantissa;
-  logic [11:0] mapped;
-  logic [11:0] value;
 
   always_comb begin
     window_bits = {word_high, word_low};
@@ -169,42 +183,49 @@ module ste_lane
     for (int q = 0; q < 32; q++) begin
       field = field | (window_bits[q +: 28] & {28{position_hot[q]}});
     end
-    escape = field[15:0] == 16'd0;
     seen = 1'b0;
-    zeros = 4'd0;
     for (int i = 0; i < 16; i++) begin
       first_one[i] = field[i] & !seen;
       seen = seen | field[i];
-      zeros = zeros | (4'(i) & {4{first_one[i]}});
     end
+    escape = !seen;
 
     base = 6'(position) + 6'(rice_k) + 6'd1;
     for (int i = 0; i < 16; i++) begin
       candidate[i] = base + 6'(i);
     end
+    raw_position = 6'(position) + 6'd12;
+    escape_position = 6'(position) + 6'd28;
+
+    // The one-hot position is the leading one rotated by the base, so no decoder sits in the loop.
+    coded_hot = {16'd0, first_one};
+    coded_hot = base[4] ? {coded_hot[15:0], coded_hot[31:16]} : coded_hot;
+    coded_hot = base[3] ? {coded_hot[23:0], coded_hot[31:24]} : coded_hot;
+    coded_hot = base[2] ? {coded_hot[27:0], coded_hot[31:28]} : coded_hot;
+    coded_hot = base[1] ? {coded_hot[29:0], coded_hot[31:30]} : coded_hot;
+    coded_hot = base[0] ? {coded_hot[30:0], coded_hot[31]} : coded_hot;
+
+    // a code retires a word when its zero run reaches 31 - position - k, found without the leading one
+    short = 6'd31 - 6'(position) - 6'(rice_k);
+    for (int i = 0; i < 16; i++) begin
+      short_mask[i] = !short[5] && 6'(i) < short;
+    end
+
     if (rice_raw) begin
-      next_position = 6'(position) + 6'd12;
+      next_position = raw_position;
+      next_hot = {position_hot[19:0], position_hot[31:20]};
+      retire = raw_position[5];
     end else if (escape) begin
-      next_position = 6'(position) + 6'd28;
+      next_position = escape_position;
+      next_hot = {position_hot[3:0], position_hot[31:4]};
+      retire = escape_position[5];
     end else begin
       next_position = 6'd0;
       for (int i = 0; i < 16; i++) begin
         next_position = next_position | (candidate[i] & {6{first_one[i]}});
       end
-    end
-    retire = next_position[5];
-
-    mantissa = 11'd0;
-    for (int i = 0; i < 16; i++) begin
-      mantissa = mantissa | (11'(field[i + 1 +: 11]) & {11{first_one[i]}});
-    end
-    mapped = (12'(zeros) << rice_k) | (12'(mantissa) & ~(12'hfff << rice_k));
-    if (rice_raw) begin
-      value = field[11:0];
-    end else if (escape) begin
-      value = field[27:16];
-    end else begin
-      value = mapped;
+      next_hot = coded_hot;
+      retire = (field[15:0] & short_mask) == 16'd0;
     end
   end
 
@@ -215,14 +236,31 @@ module ste_lane
   logic [2:0]  refill_bank;
   logic        refill_landing;
   logic [31:0] refill;
+  logic [BANKS-1:0] refill_hot [RINGS];
+  logic        refill_stored;
 
   always_comb begin
     last_decode = decoding && window_row && count == 4'd15;
     load_ready = busy[next_row] && shadow_valid[next_row][0] && (shadow_valid[next_row][1] || !two_words[next_row]);
     load = load_ready && (!window_row || last_decode);
-    refill_bank = head_word[win_ring][2:0];
+    refill_bank = head_bank[win_ring];
     refill_landing = flight_valid && !flight_shadow && flight_ring == win_ring && flight_index == refill_bank;
-    refill = entry_valid[win_ring][refill_bank] ? entry[win_ring][refill_bank] : read_data;
+  end
+
+  // the refill word is picked by a one-hot register of the head entry, to keep the ring and bank
+  // decode off the window
+  always_comb begin
+    refill_stored = 1'b0;
+    refill = 32'd0;
+    for (int x = 0; x < RINGS; x++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        refill_stored = refill_stored | (refill_hot[x][b] & entry_valid[x][b]);
+        refill = refill | (entry[x][b] & {32{refill_hot[x][b] & entry_valid[x][b]}});
+      end
+    end
+    if (!refill_stored) begin
+      refill = read_data;
+    end
   end
 
   // ring storage, one clock gate per word
@@ -251,7 +289,8 @@ module ste_lane
 
       ste_icg u_word_gate (
         .clk         (core_clk),
-        .enable      (flight_valid && flight_ring == 2'(x) && !flight_shadow && flight_index == 3'(b)),
+        .enable      (flight_valid && flight_ring == 2'(x) && !flight_shadow && flight_index == 3'(b)
+                      && !entry_valid[x][b]),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
       );
@@ -278,9 +317,9 @@ module ste_lane
         ready[x] <= 1'b0;
         shadow_valid[x][0] <= 1'b0;
         shadow_valid[x][1] <= 1'b0;
-        for (int b = 0; b < BANKS; b++) begin
-          entry_valid[x][b] <= 1'b0;
-        end
+        entry_valid[x] <= '0;
+        needed[x] <= '0;
+        refill_hot[x] <= '0;
       end
       alloc <= 2'd0;
       oldest <= 2'd0;
@@ -289,12 +328,20 @@ module ste_lane
       attached <= 1'b0;
       window_row <= 1'b0;
       count <= 4'd0;
+      read_valid <= 1'b0;
       flight_valid <= 1'b0;
     end else begin
-      flight_valid <= read_valid;
-      flight_ring <= pick;
-      flight_shadow <= want_shadow[pick];
-      flight_index <= want_shadow[pick] ? {2'd0, want_index[pick]} : slot;
+      read_valid <= pick_valid;
+      read_address <= want_address[pick];
+      request_ring <= pick;
+      request_shadow <= want_shadow[pick];
+      request_index <= want_shadow[pick] ? {2'd0, want_index[pick]} : slot;
+
+      // a request for a ring that is taken again meanwhile is cancelled
+      flight_valid <= read_valid && !(take && alloc == request_ring);
+      flight_ring <= request_ring;
+      flight_shadow <= request_shadow;
+      flight_index <= request_index;
 
       // landing
       if (flight_valid) begin
@@ -325,11 +372,14 @@ module ste_lane
         window_row <= 1'b1;
         count <= 4'd0;
         win_ring <= next_row;
+        for (int x = 0; x < RINGS; x++) begin
+          refill_hot[x] <= (next_row == 2'(x)) ? BANKS'(1) << head_bank[x] : '0;
+        end
         attached <= 1'b1;
         next_row <= ring_after(next_row);
       end else if (decoding) begin
         position <= next_position[4:0];
-        position_hot <= 32'd1 << next_position[4:0];
+        position_hot <= next_hot;
         count <= count + 4'd1;
         if (last_decode) begin
           window_row <= 1'b0;
@@ -349,25 +399,44 @@ module ste_lane
         end
       end
 
+      // a retire frees the head entry, which then waits for the word eight ahead
       if (consume) begin
         entry_valid[win_ring][refill_bank] <= 1'b0;
-        head_word[win_ring] <= word_add(head_word[win_ring], 3'd1);
+        needed[win_ring][refill_bank] <= remaining[win_ring] > 5'd8;
+        head_bank[win_ring] <= refill_bank + 3'd1;
+        for (int x = 0; x < RINGS; x++) begin
+          refill_hot[x] <= {refill_hot[x][BANKS-2:0], refill_hot[x][BANKS-1]};
+        end
+        if (refill_bank == 3'(BANKS - 1)) begin
+          head_beat[win_ring] <= head_next_beat[win_ring];
+          head_next_beat[win_ring] <= beat_after(head_next_beat[win_ring]);
+        end
         if (remaining[win_ring] != 5'd0) begin
           remaining[win_ring] <= remaining[win_ring] - 5'd1;
         end
       end
 
       if (take) begin
+        logic [7:0] head;
+        logic [4:0] rest;
+        logic [2:0] distance;
+        head = word_add(take_word, 3'd2);
+        rest = (take_span > 5'd2) ? take_span - 5'd2 : 5'd0;
         busy[alloc] <= 1'b1;
         ready[alloc] <= 1'b0;
         shadow_valid[alloc][0] <= 1'b0;
         shadow_valid[alloc][1] <= 1'b0;
+        entry_valid[alloc] <= '0;
         for (int b = 0; b < BANKS; b++) begin
-          entry_valid[alloc][b] <= 1'b0;
+          distance = 3'(b) - head[2:0];
+          needed[alloc][b] <= 5'(distance) < rest;
         end
-        start_word[alloc] <= take_word;
-        head_word[alloc] <= word_add(take_word, 3'd2);
-        remaining[alloc] <= (take_span > 5'd2) ? take_span - 5'd2 : 5'd0;
+        first_word[alloc] <= take_word;
+        second_word[alloc] <= word_add(take_word, 3'd1);
+        head_bank[alloc] <= head[2:0];
+        head_beat[alloc] <= head[7:3];
+        head_next_beat[alloc] <= beat_after(head[7:3]);
+        remaining[alloc] <= rest;
         two_words[alloc] <= take_span >= 5'd2;
         row_offset[alloc] <= take_offset;
         row_k[alloc] <= take_k;
@@ -391,29 +460,6 @@ module ste_lane
   assign row_start = starting;
   assign row_block_beat = window_beat;
 
-  // pipeline registers
-  logic        rice_valid;
-  logic        rice_literal;
-  logic [11:0] rice_value;
-  logic        rice_first;
-  logic        rice_last;
-  logic        rice_top;
-
-  logic        pred_valid;
-  logic        pred_literal;
-  logic [11:0] pred_value;
-  logic [11:0] pred_residual;
-  logic [11:0] pred_above_sum;
-  logic [11:0] pred_gradient_sum;
-  logic [11:0] pred_low;
-  logic [11:0] pred_high;
-  logic        pred_ordered;
-  logic        pred_first;
-  logic        pred_last;
-  logic        pred_top;
-
-  logic [11:0] pixel_older;
-
   logic step_clk;
 
   ste_icg u_step_gate (
@@ -423,30 +469,106 @@ module ste_lane
     .gated_clk   (step_clk)
   );
 
-  // rice stage
+  // field stage
+  logic        field_valid;
+  logic [27:0] field_bits;
+  logic [15:0] field_first;
+  logic        field_escape;
+  logic        field_raw;
+  logic [3:0]  field_k;
+  logic        field_start;
+  logic        field_last;
+  logic        field_top;
+
   always_ff @(posedge step_clk) begin
     if (reset) begin
-      rice_valid <= 1'b0;
+      field_valid <= 1'b0;
     end else begin
-      rice_valid <= decoding;
+      field_valid <= decoding;
     end
   end
 
   always_ff @(posedge step_clk) begin
-    rice_literal <= rice_raw | escape;
-    rice_value <= value;
-    rice_first <= dec_start;
-    rice_last <= !dec_start && count == 4'd15;
-    rice_top <= window_top;
+    field_bits <= field;
+    field_first <= first_one;
+    field_escape <= escape;
+    field_raw <= rice_raw;
+    field_k <= rice_k;
+    field_start <= dec_start;
+    field_last <= !dec_start && count == 4'd15;
+    field_top <= window_top;
   end
 
-  // prediction stage
-  logic [11:0] above_used;
+  // value stage: a literal keeps its pixel, a code becomes its residual
+  logic [3:0]  zeros;
+  logic [10:0] mantissa;
+  logic [11:0] mapped;
+  logic [11:0] value;
+  logic        literal;
   logic [11:0] residual;
 
   always_comb begin
-    above_used = (rice_top && rice_first) ? 12'd2048 : above;
-    residual = rice_value[0] ? ~{1'b0, rice_value[11:1]} : {1'b0, rice_value[11:1]};
+    zeros = 4'd0;
+    mantissa = 11'd0;
+    for (int i = 0; i < 16; i++) begin
+      zeros = zeros | (4'(i) & {4{field_first[i]}});
+      mantissa = mantissa | (field_bits[i + 1 +: 11] & {11{field_first[i]}});
+    end
+    mapped = (12'(zeros) << field_k) | (12'(mantissa) & ~(12'hfff << field_k));
+    literal = field_raw | field_escape;
+    if (field_raw) begin
+      value = field_bits[11:0];
+    end else if (field_escape) begin
+      value = field_bits[27:16];
+    end else begin
+      value = mapped;
+    end
+    residual = value[0] ? ~{1'b0, value[11:1]} : {1'b0, value[11:1]};
+  end
+
+  logic        rice_valid;
+  logic        rice_literal;
+  logic [11:0] rice_word;
+  logic        rice_first;
+  logic        rice_last;
+  logic        rice_top;
+
+  always_ff @(posedge step_clk) begin
+    if (reset) begin
+      rice_valid <= 1'b0;
+    end else begin
+      rice_valid <= field_valid;
+    end
+  end
+
+  always_ff @(posedge step_clk) begin
+    rice_literal <= literal;
+    rice_word <= literal ? value : residual;
+    rice_first <= field_start;
+    rice_last <= field_last;
+    rice_top <= field_top;
+  end
+
+  // prediction stage, b - c arrives ready from the row above
+  logic [11:0] above_used;
+
+  assign above_used = (rice_top && rice_first) ? 12'd2048 : above;
+
+  logic        pred_valid;
+  logic        pred_fixed;
+  logic [11:0] pred_other;
+  logic [11:0] pred_low;
+  logic [11:0] pred_high;
+  logic [11:0] pred_low_term;
+  logic [11:0] pred_high_term;
+  logic        pred_last;
+
+  logic [11:0] gradient_sum;
+  logic        ordered;
+
+  always_comb begin
+    gradient_sum = above_delta + rice_word;
+    ordered = above_used <= above_left;
   end
 
   always_ff @(posedge step_clk) begin
@@ -457,53 +579,60 @@ module ste_lane
     end
   end
 
+  // In the top row a is the prediction: the low bound is raised to 4095 so that the loop takes a + d.
   always_ff @(posedge step_clk) begin
-    pred_literal <= rice_literal;
-    pred_value <= rice_value;
-    pred_residual <= residual;
-    pred_above_sum <= above_used + residual;
-    pred_gradient_sum <= above_used - above_left + residual;
-    pred_ordered <= above_used <= above_left;
-    pred_low <= (above_used <= above_left) ? above_used : above_left;
-    pred_high <= (above_used <= above_left) ? above_left : above_used;
-    pred_first <= rice_first;
+    pred_fixed <= rice_literal | rice_first;
+    pred_other <= rice_literal ? rice_word : above_used + rice_word;
+    pred_low <= rice_top ? 12'hfff : ordered ? above_used : above_left;
+    pred_high <= ordered ? above_left : above_used;
+    pred_low_term <= (rice_top || ordered) ? rice_word : gradient_sum;
+    pred_high_term <= ordered ? gradient_sum : rice_word;
     pred_last <= rice_last;
-    pred_top <= rice_top;
   end
 
   // median edge prediction loop: a against min(b, c) and max(b, c), then one of three sums
   logic        left_low;
   logic        left_high;
-  logic        use_left;
-  logic        use_gradient;
   logic [11:0] pixel_next;
+  logic [11:0] delta_next;
+  logic [11:0] pixel_older;
+  logic [11:0] pixel_oldest;
+  logic        halo_send;
 
   always_comb begin
     left_low = pixel <= pred_low;
     left_high = !(pixel <= pred_high);
-    use_left = pred_top || (pred_ordered ? left_low : left_high);
-    use_gradient = !pred_top && (pred_ordered ? left_high : left_low);
-    if (pred_literal) begin
-      pixel_next = pred_value;
-    end else if (pred_first) begin
-      pixel_next = pred_above_sum;
-    end else if (use_left) begin
-      pixel_next = pixel + pred_residual;
-    end else if (use_gradient) begin
-      pixel_next = pixel + pred_gradient_sum;
+    if (!pred_fixed && left_low) begin
+      pixel_next = pixel + pred_low_term;
+      delta_next = pred_low_term;
+    end else if (!pred_fixed && left_high) begin
+      pixel_next = pixel + pred_high_term;
+      delta_next = pred_high_term;
     end else begin
-      pixel_next = pred_above_sum;
+      pixel_next = pred_other;
+      delta_next = pred_other - pixel;
     end
   end
 
   always_ff @(posedge step_clk) begin
     pixel <= pixel_next;
+    pixel_delta <= delta_next;
     pixel_left <= pixel;
     pixel_older <= pixel_left;
+    pixel_oldest <= pixel_older;
   end
 
-  assign halo_valid = step & pred_valid & pred_last;
-  assign halo_data = {pixel_next, pixel, pixel_left, pixel_older};
+  // columns 12 to 15 are offered in the cycle after column 15 is registered, whatever the next step
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      halo_send <= 1'b0;
+    end else begin
+      halo_send <= step & pred_valid & pred_last;
+    end
+  end
+
+  assign halo_valid = halo_send;
+  assign halo_data = {pixel, pixel_left, pixel_older, pixel_oldest};
 
 `ifndef SYNTHESIS
   always_ff @(posedge core_clk) begin

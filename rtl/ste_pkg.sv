@@ -24,11 +24,12 @@ package ste_pkg;
 
   // step schedule
   // Output block row m needs row 1 of block row m+1 from the left neighbour last. Its lane 1 registers
-  // column 15 and loads the halo edge register on step 18 + 2 + 15 + 2 = 37 after block row m starts
-  // (18-step rows). The relay, the receiver's port register and the line store take at most 5 more
-  // cycles, so the row can be read from step 43, and one step of margin gives a lag of 44.
+  // column 15 on step 18 + 2 + 15 + 3 = 38 after block row m starts (18-step rows, four lane stages)
+  // and loads the halo edge register a cycle later, by step 39 at the latest. The relay, the receiver's
+  // port register and the line store take at most 5 more cycles, so the row can be read from step 45,
+  // and one step of margin gives a lag of 46.
   // The output register loads on step STE_OUT_STEPS after the window step and out_valid follows it.
-  parameter int STE_WIN_LAG = 44;
+  parameter int STE_WIN_LAG = 46;
   parameter int STE_OUT_STEPS = 6;
   parameter int STE_HALO_WRITE_STEP = 12;
   parameter int STE_HALO_READ_STEP = 0;

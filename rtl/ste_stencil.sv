@@ -66,6 +66,20 @@ module ste_stencil
     end
   end
 
+  // One copy of the coefficients, shift and rounding term per output row, placed beside its
+  // multipliers. The copies are equal registers and must be kept apart in synthesis.
+  logic [47:0]        row_coef [LANES];
+  logic [3:0]         row_shift [LANES];
+  logic signed [24:0] row_rounding [LANES];
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      row_coef[i] <= cfg_coef;
+      row_shift[i] <= cfg_shift;
+      row_rounding[i] <= (cfg_shift == 4'd0) ? 25'sd0 : 25'sd1 <<< (cfg_shift - 4'd1);
+    end
+  end
+
   // products, each coefficient split into a signed high and an unsigned low nibble
   logic signed [19:0] product_high [LANES][STE_COEF_COUNT];
   logic        [18:0] product_low [LANES][STE_COEF_COUNT];
@@ -73,18 +87,15 @@ module ste_stencil
   always_ff @(posedge step_clk) begin
     for (int i = 0; i < LANES; i++) begin
       for (int g = 0; g < STE_COEF_COUNT; g++) begin
-        product_high[i][g] <= $signed(cfg_coef[8 * g + 4 +: 4]) * $signed({1'b0, group_sum[i][g]});
-        product_low[i][g] <= cfg_coef[8 * g +: 4] * group_sum[i][g];
+        product_high[i][g] <= $signed(row_coef[i][8 * g + 4 +: 4]) * $signed({1'b0, group_sum[i][g]});
+        product_low[i][g] <= row_coef[i][8 * g +: 4] * group_sum[i][g];
       end
     end
   end
 
   // sums with the rounding term
   logic signed [24:0] partial [LANES][3];
-  logic signed [24:0] rounding;
   logic signed [24:0] term [LANES][STE_COEF_COUNT];
-
-  assign rounding = (cfg_shift == 4'd0) ? 25'sd0 : 25'sd1 <<< (cfg_shift - 4'd1);
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -98,7 +109,7 @@ module ste_stencil
     for (int i = 0; i < LANES; i++) begin
       partial[i][0] <= term[i][0] + term[i][1];
       partial[i][1] <= term[i][2] + term[i][3];
-      partial[i][2] <= term[i][4] + term[i][5] + rounding;
+      partial[i][2] <= term[i][4] + term[i][5] + row_rounding[i];
     end
   end
 
@@ -114,7 +125,7 @@ module ste_stencil
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       logic signed [25:0] shifted;
-      shifted = total[i] >>> cfg_shift;
+      shifted = total[i] >>> row_shift[i];
       if (shifted < 0) begin
         result[i] = 16'd0;
       end else if (shifted > 26'sd65535) begin

@@ -185,20 +185,25 @@ module ste_tile
   logic [11:0]              above_left [LANES];
   logic [11:0]              pixel [LANES];
   logic [11:0]              pixel_left [LANES];
+  logic [11:0]              above_delta [LANES];
+  logic [11:0]              pixel_delta [LANES];
   logic                     halo_valid [LANES];
   logic [STE_HALO_BITS-1:0] halo_data [LANES];
   logic                     row_start [LANES];
   logic [4:0]               row_block_beat [LANES];
   logic [11:0]              line_above;
   logic [11:0]              line_above_left;
+  logic [11:0]              line_above_delta;
 
   for (genvar r = 0; r < LANES; r++) begin : g_lane
     if (r == 0) begin : g_first
       assign above[r] = line_above;
       assign above_left[r] = line_above_left;
+      assign above_delta[r] = line_above_delta;
     end else begin : g_next
       assign above[r] = pixel[r - 1];
       assign above_left[r] = pixel_left[r - 1];
+      assign above_delta[r] = pixel_delta[r - 1];
     end
 
     ste_lane #(
@@ -227,8 +232,10 @@ module ste_tile
       .read_data       (read_data[r]),
       .above           (above[r]),
       .above_left      (above_left[r]),
+      .above_delta     (above_delta[r]),
       .pixel           (pixel[r]),
       .pixel_left      (pixel_left[r]),
+      .pixel_delta     (pixel_delta[r]),
       .halo_valid      (halo_valid[r]),
       .halo_data       (halo_data[r]),
       .row_start       (row_start[r]),
@@ -260,6 +267,7 @@ module ste_tile
     .dec_long        (dec_long),
     .above           (line_above),
     .above_left      (line_above_left),
+    .above_delta     (line_above_delta),
     .win_valid       (win_valid),
     .win_first       (win_first),
     .win_long        (win_long),

@@ -52,6 +52,7 @@ module ste_tile_header
     CHECK,
     READ,
     DECODE,
+    PLAN,
     PUSH
   } state_t;
 
@@ -83,16 +84,20 @@ module ste_tile_header
   logic       header_present;
   logic [7:0] cursor_word;
 
-  // the three header words are read in the odd bank slots, one a cycle once in step
+  // The three header words are read in the odd bank slots, one a cycle once in step. The request is
+  // chosen for the next cycle's phase and leaves from a register.
+  logic [7:0] request_address;
+  logic       request;
+
   always_comb begin
     header_carry = 9'(cursor_bit) + 9'(STE_HEADER_BITS - 1) > 9'd255;
     header_present = beat_distance(beat_add(cursor_beat, 3'(header_carry)), free_beat) < filled;
     cursor_word = {cursor_beat, cursor_bit[7:5]};
-    read_address = word_add(cursor_word, issued);
-    read_valid = state == READ && issued != 2'd3 && read_address[0] != phase_odd;
+    request_address = word_add(cursor_word, issued);
+    request = state == READ && issued != 2'd3 && request_address[0] == phase_odd;
   end
 
-  // row starts of the decoded header
+  // row starts of the decoded header, registered a state before the push
   logic [10:0] row_position [LANES];
   logic [9:0]  row_length [LANES];
   logic [5:0]  row_span [LANES];
@@ -103,16 +108,23 @@ module ste_tile_header
   logic [4:0]  next_beat;
   logic [7:0]  next_bit;
 
+  always_ff @(posedge core_clk) begin
+    if (state == PLAN) begin
+      for (int r = 0; r < LANES; r++) begin
+        row_position[r] <= 11'(cursor_bit) + 11'(row_offset[r]);
+        row_length[r] <= ((r == LANES - 1) ? block_length : row_offset[(r + 1) % LANES]) - row_offset[r];
+      end
+      end_carry <= 3'((11'(cursor_bit) + 11'(block_length) - 11'd1) >> 8);
+      next_position <= 11'(cursor_bit) + 11'(block_length);
+      pass_end <= block_index == cfg_rows;
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < LANES; r++) begin
-      row_position[r] = 11'(cursor_bit) + 11'(row_offset[r]);
-      row_length[r] = ((r == LANES - 1) ? block_length : row_offset[(r + 1) % LANES]) - row_offset[r];
       row_span[r] = 6'((11'(row_position[r][4:0]) + 11'(row_length[r]) + 11'd31) >> 5);
       row_word[r] = {beat_add(cursor_beat, row_position[r][10:8]), row_position[r][7:5]};
     end
-    end_carry = 3'((11'(cursor_bit) + 11'(block_length) - 11'd1) >> 8);
-    next_position = 11'(cursor_bit) + 11'(block_length);
-    pass_end = block_index == cfg_rows;
     if (pass_end && next_position[7:0] != 8'd0) begin
       next_beat = beat_add(cursor_beat, next_position[10:8] + 3'd1);
       next_bit = 8'd0;
@@ -140,7 +152,10 @@ module ste_tile_header
       issued <= 2'd0;
       landed <= 2'd0;
       landing <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
+      read_valid <= request;
+      read_address <= request_address;
       landing <= read_valid;
       if (landing) begin
         header_words[landed] <= read_data;
@@ -155,7 +170,7 @@ module ste_tile_header
           end
         end
         READ: begin
-          if (read_valid) begin
+          if (request) begin
             issued <= issued + 2'd1;
           end
           if (landing && landed == 2'd2) begin
@@ -169,6 +184,9 @@ module ste_tile_header
           row_offset[2] <= header[29:20];
           row_offset[3] <= header[39:30];
           block_k <= header[43:40];
+          state <= PLAN;
+        end
+        PLAN: begin
           state <= PUSH;
         end
         default: begin

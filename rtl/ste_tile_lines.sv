@@ -12,6 +12,7 @@ module ste_tile_lines
   input  logic                      dec_long,
   output logic [11:0]               above,
   output logic [11:0]               above_left,
+  output logic [11:0]               above_delta,
   input  logic                      win_valid,
   input  logic                      win_first,
   input  logic                      win_long,
@@ -32,8 +33,8 @@ module ste_tile_lines
     reset <= rst | clear;
   end
 
-  // taps counted in steps after the lane's pixel register
-  localparam int SAME = STE_WIN_LAG - 3;
+  // taps counted in steps after the lane's pixel register, which trails the decode by four steps
+  localparam int SAME = STE_WIN_LAG - 4;
   localparam int ROW = STE_BLOCK_COLUMNS;
   localparam int LONG_ROW = STE_BLOCK_COLUMNS + 2;
   localparam int ABOVE = ROW - 8;
@@ -79,6 +80,15 @@ module ste_tile_lines
 
   assign above = dec_long ? line3[LONG_ABOVE - 1] : line3[ABOVE - 1];
   assign above_left = dec_long ? line3[LONG_ABOVE] : line3[ABOVE];
+
+  // b - c for lane 0, taken one tap earlier so that it is ready with b
+  always_ff @(posedge step_clk) begin
+    if (dec_long) begin
+      above_delta <= line3[LONG_ABOVE - 2] - line3[LONG_ABOVE - 1];
+    end else begin
+      above_delta <= line3[ABOVE - 2] - line3[ABOVE - 1];
+    end
+  end
 
   always_comb begin
     column[0] = win_long ? line2[SAME - 5 + LONG_ROW] : line2[SAME - 5 + ROW];
