@@ -1,0 +1,1066 @@
+`timescale 1ns/1ps
+
+module latite_ste_tb;
+
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] COMMAND = 8'h04;
+  localparam logic [7:0] STATUS = 8'h08;
+  localparam logic [7:0] IRQ_STATUS = 8'h0C;
+  localparam logic [7:0] IRQ_ENABLE = 8'h10;
+  localparam logic [7:0] FRAME_BASE_LO = 8'h14;
+  localparam logic [7:0] FRAME_BASE_HI = 8'h18;
+  localparam logic [7:0] FRAME_SIZE = 8'h1C;
+  localparam logic [7:0] COEF_A = 8'h20;
+  localparam logic [7:0] COEF_B = 8'h24;
+
+  localparam logic [31:0] START = 32'h1;
+  localparam logic [31:0] ABORT = 32'h2;
+  localparam logic [31:0] BUSY = 32'h1;
+  localparam logic [31:0] TILES_ON = 32'h2;
+  localparam logic [31:0] POWER_BUSY = 32'h4;
+  localparam logic [31:0] ACK = 32'h8;
+  localparam logic [31:0] FRAME_DONE = 32'h1;
+  localparam logic [31:0] AXI_ERROR = 32'h2;
+  localparam logic [31:0] POWER_LOST = 32'h4;
+  localparam logic [31:0] START_REJECTED = 32'h8;
+
+  localparam real RESET_MIN_NS = 20.0;
+  localparam real REG_HALF_NS = 2.5;
+  localparam real WATCHDOG_NS = 400000.0;
+
+  // clocks and resets
+  real    core_period_ns;
+  logic   core_clk;
+  logic   reg_clk;
+  logic   core_rst_n;
+  logic   reg_rst_n;
+  logic   checks_on;
+  longint cycle;
+
+  function automatic real period_from_plusargs();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.68;
+    return period;
+  endfunction
+
+  initial begin
+    core_clk = 0;
+    reg_clk = 0;
+    core_period_ns = period_from_plusargs();
+    #(core_period_ns / 2.0);
+    forever begin
+      core_clk = 1;
+      #(core_period_ns / 2.0);
+      core_clk = 0;
+      #(core_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #1.13;
+    forever begin
+      reg_clk = 1;
+      #(REG_HALF_NS);
+      reg_clk = 0;
+      #(REG_HALF_NS);
+    end
+  end
+
+  initial cycle = 0;
+  always @(posedge core_clk)
+    cycle++;
+
+  // design
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic         reg_irq;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic         pix_valid;
+  logic         pix_ready;
+  logic [511:0] pix_data;
+  logic [31:0]  pix_keep;
+  logic         pix_last;
+  logic         pwr_st_req;
+  logic         pwr_st_ack;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [17:0]  scan_in;
+  logic [17:0]  scan_out;
+
+  initial begin
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+  end
+
+  latite_ste dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_ack     (reg_ack),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_rdata   (reg_rdata),
+    .reg_irq     (reg_irq),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .pix_valid   (pix_valid),
+    .pix_ready   (pix_ready),
+    .pix_data    (pix_data),
+    .pix_keep    (pix_keep),
+    .pix_last    (pix_last),
+    .pwr_st_req  (pwr_st_req),
+    .pwr_st_ack  (pwr_st_ack),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // bench models
+  ste_tb_reg_master u_reg (
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .core_rst_n (core_rst_n),
+    .checks_on  (checks_on),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .reg_irq    (reg_irq)
+  );
+
+  // the AXI fabric shares core_rst_n
+  ste_tb_axi_slave u_axi (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .checks_on (checks_on),
+    .araddr    (axi_araddr),
+    .arlen     (axi_arlen),
+    .arsize    (axi_arsize),
+    .arburst   (axi_arburst),
+    .arvalid   (axi_arvalid),
+    .arready   (axi_arready),
+    .rdata     (axi_rdata),
+    .rresp     (axi_rresp),
+    .rlast     (axi_rlast),
+    .rvalid    (axi_rvalid),
+    .rready    (axi_rready)
+  );
+
+  ste_tb_pixel_sink u_sink (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .checks_on (checks_on),
+    .pix_valid (pix_valid),
+    .pix_ready (pix_ready),
+    .pix_data  (pix_data),
+    .pix_keep  (pix_keep),
+    .pix_last  (pix_last)
+  );
+
+  ste_tb_pmic u_pmic (
+    .checks_on  (checks_on),
+    .pwr_st_req (pwr_st_req),
+    .pwr_st_ack (pwr_st_ack)
+  );
+
+  // bench state
+  string       test_name;
+  int          seed;
+  int          error_count;
+  int          x_reports;
+  logic [31:0] random_state;
+
+  logic [31:0] params [0:15];
+  int          case_passes;
+  int          case_rows;
+  int          case_beats;
+  int          case_lines;
+  logic [39:0] case_base;
+  longint      start_cycle;
+  longint      done_cycle;
+
+  initial begin
+    error_count = 0;
+    x_reports = 0;
+    case_passes = 1;
+    case_rows = 4;
+    case_beats = 0;
+    case_lines = 0;
+    case_base = '0;
+    start_cycle = 0;
+    done_cycle = 0;
+  end
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("%t ERROR: %s", $realtime, message);
+  endtask
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  // outputs are never unknown once both resets have acted
+  always @(posedge core_clk) begin
+    if (checks_on && $isunknown({axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arvalid, axi_rready,
+                                 pix_valid, pix_data, pix_keep, pix_last, pwr_st_req, scan_out})) begin
+      if (x_reports < 4)
+        fail($sformatf("unknown core output: arvalid %b rready %b pix_valid %b pix_keep %h pix_last %b pwr_st_req %b",
+                       axi_arvalid, axi_rready, pix_valid, pix_keep, pix_last, pwr_st_req));
+      else
+        error_count++;
+      x_reports++;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (checks_on && $isunknown({reg_ack, reg_rdata, reg_irq})) begin
+      if (x_reports < 4)
+        fail($sformatf("unknown register output: reg_ack %b reg_irq %b reg_rdata %h", reg_ack, reg_irq, reg_rdata));
+      else
+        error_count++;
+      x_reports++;
+    end
+  end
+
+  // resets
+  task automatic check_reset_state(input bit core, input bit register);
+    if (reg_ack !== 1'b0)
+      fail("reg_ack high at the end of a reset");
+    if (core) begin
+      if (axi_arvalid !== 1'b0 || axi_rready !== 1'b0)
+        fail($sformatf("arvalid %b rready %b at the end of a core reset", axi_arvalid, axi_rready));
+      if (pix_valid !== 1'b0)
+        fail("pix_valid high at the end of a core reset");
+      if (pwr_st_req !== 1'b0)
+        fail("pwr_st_req high at the end of a core reset");
+    end
+  endtask
+
+  // Resets move 3 ps off the clock grid, so no simulator orders them against an edge.
+  task automatic pulse_reset(input bit core, input bit register, input real length_ns);
+    #0.003;
+    if (core)
+      core_rst_n = 0;
+    if (register)
+      reg_rst_n = 0;
+    #(length_ns);
+    if (checks_on)
+      check_reset_state(core, register);
+    if (core)
+      core_rst_n = 1;
+    if (register)
+      reg_rst_n = 1;
+  endtask
+
+  task automatic wait_reg(input int cycles);
+    repeat (cycles) @(posedge reg_clk);
+  endtask
+
+  // power-on reset, both resets at their minimum length
+  task automatic initial_reset();
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    #(RESET_MIN_NS);
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    checks_on = 1;
+    check_reset_state(1, 1);
+  endtask
+
+  // register port
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    u_reg.access(1, address, data, unused, completed);
+    if (!completed)
+      fail($sformatf("write of 0x%02h dropped", address));
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+    bit completed;
+    u_reg.access(0, address, '0, data, completed);
+    if (!completed)
+      fail($sformatf("read of 0x%02h dropped", address));
+  endtask
+
+  task automatic check_register(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register 0x%02h reads %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int reads, input string what);
+    logic [31:0] data;
+    int count;
+    count = 0;
+    do begin
+      read_register(STATUS, data);
+      count++;
+    end while ((data & mask) !== value && count < reads);
+    if ((data & mask) !== value)
+      fail($sformatf("%s: STATUS %h after %0d reads", what, data, count));
+  endtask
+
+  task automatic wait_irq(input logic level, input string what);
+    int count;
+    count = 0;
+    while (reg_irq !== level && count < 16) begin
+      @(posedge reg_clk);
+      count++;
+    end
+    if (reg_irq !== level)
+      fail($sformatf("%s: reg_irq not %0d", what, level));
+  endtask
+
+  task automatic clear_irq(input logic [31:0] expected);
+    check_register(IRQ_STATUS, expected, '1);
+    write_register(IRQ_STATUS, expected);
+    check_register(IRQ_STATUS, 32'h0, '1);
+  endtask
+
+  // power
+  task automatic power_up();
+    write_register(CTRL, 32'h1);
+    wait_status(TILES_ON | POWER_BUSY, TILES_ON, 400, "power-up");
+    if (pwr_st_req !== 1'b1 || pwr_st_ack !== 1'b1)
+      fail($sformatf("tiles on with pwr_st_req %b pwr_st_ack %b", pwr_st_req, pwr_st_ack));
+  endtask
+
+  // test cases
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 16; i++)
+      params[i] = 32'hffff_ffff;
+    $readmemh({folder, "params.hex"}, params, 0, 8);
+    case_passes = int'(params[0]) + 1;
+    case_rows = int'(params[1]) + 1;
+    case_base = {params[3][7:0], params[2][31:5], 5'b0};
+    case_beats = int'(params[6]);
+    case_lines = int'(params[7]);
+    if (params[8] === 32'hffff_ffff || case_passes < 1 || case_passes > 128 || case_rows < 4 || case_rows > 1024) begin
+      fail($sformatf("%sparams.hex is missing or malformed", folder));
+      case_passes = 1;
+      case_rows = 4;
+      case_beats = 72;
+      case_lines = 1;
+    end
+    u_axi.load({folder, "mem.hex"}, case_base, case_lines, case_passes);
+    u_sink.load({folder, "expect.hex"}, case_beats, case_passes, case_rows);
+  endtask
+
+  task automatic configure_frame();
+    write_register(FRAME_BASE_LO, params[2]);
+    write_register(FRAME_BASE_HI, params[3]);
+    write_register(FRAME_SIZE, {6'b0, params[1][9:0], 9'b0, params[0][6:0]});
+    write_register(COEF_A, params[4]);
+    write_register(COEF_B, params[5]);
+  endtask
+
+  task automatic start_frame();
+    u_sink.arm();
+    start_cycle = cycle;
+    write_register(COMMAND, START);
+  endtask
+
+  task automatic wait_frame(input string what);
+    longint limit;
+    limit = cycle + longint'(40 * case_beats + 20000);
+    while (!u_sink.done && cycle < limit)
+      @(posedge core_clk);
+    done_cycle = cycle;
+    if (!u_sink.done)
+      fail($sformatf("%s: no pix_last, %0d of %0d beats in %0d cycles", what, u_sink.received, case_beats,
+                     cycle - start_cycle));
+  endtask
+
+  task automatic finish_frame(input logic irq_enabled);
+    check_register(IRQ_STATUS, FRAME_DONE, '1);
+    if (irq_enabled)
+      wait_irq(1, "frame done");
+    wait_status(BUSY, 32'h0, 40, "frame end");
+    if (u_axi.outstanding != 0)
+      fail($sformatf("%0d bursts outstanding after the frame", u_axi.outstanding));
+    write_register(IRQ_STATUS, FRAME_DONE);
+    check_register(IRQ_STATUS, 32'h0, '1);
+    if (irq_enabled)
+      wait_irq(0, "frame done cleared");
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    configure_frame();
+    write_register(IRQ_ENABLE, 32'hf);
+    start_frame();
+    wait_frame(name);
+    finish_frame(1);
+    $display("%t %s: %0d beats, %0d cycles from START to pix_last, at most %0d bursts outstanding", $realtime, name,
+             u_sink.received, done_cycle - start_cycle, u_axi.max_outstanding_seen);
+  endtask
+
+  // aborted frame: a correct prefix, no pix_last
+  task automatic end_aborted_frame(input string what);
+    wait_status(BUSY, 32'h0, 200, what);
+    if (u_sink.done)
+      fail($sformatf("%s: pix_last on an aborted frame", what));
+    if (u_axi.outstanding != 0)
+      fail($sformatf("%s: %0d bursts outstanding when BUSY fell", what, u_axi.outstanding));
+    u_sink.disarm();
+    $display("%t %s: %0d of %0d beats delivered before the abort", $realtime, what, u_sink.received, case_beats);
+  endtask
+
+  task automatic wait_beats(input int count);
+    longint limit;
+    limit = cycle + longint'(40 * count + 20000);
+    while (u_sink.received < count && cycle < limit)
+      @(posedge core_clk);
+    if (u_sink.received < count)
+      fail($sformatf("%0d of %0d beats before the timeout", u_sink.received, count));
+  endtask
+
+  task automatic report_rate(input string prefix);
+    longint span;
+    span = u_sink.last_cycle - u_sink.first_cycle + 1;
+    if (span < 1)
+      span = 1;
+    $display("FIGURE %sout_beats_per_kcycle %0d", prefix, longint'(u_sink.received) * 1000 / span);
+    $display("FIGURE %sout_pixels_per_kcycle %0d", prefix, u_sink.kept_pixels * 1000 / span);
+  endtask
+
+  // tests
+  task automatic test_workload(input int latency, input string prefix);
+    u_axi.configure(latency, 100, seed);
+    u_sink.configure(100, seed);
+    power_up();
+    run_case("workload");
+    report_rate(prefix);
+    $display("FIGURE %sframe_cycles %0d", prefix, done_cycle - start_cycle);
+  endtask
+
+  task automatic test_backpressure();
+    u_axi.configure(32, 70, seed);
+    u_sink.configure(60, seed);
+    power_up();
+    run_case("raw_strip");
+    report_rate("backpressure_");
+  endtask
+
+  task automatic register_checks();
+    check_register(CTRL, 32'h0, '1);
+    check_register(COMMAND, 32'h0, '1);
+    check_register(STATUS, 32'h0, '1);
+    check_register(IRQ_STATUS, 32'h0, '1);
+    check_register(IRQ_ENABLE, 32'h0, '1);
+    check_register(FRAME_BASE_LO, 32'h0, '1);
+    check_register(FRAME_BASE_HI, 32'h0, '1);
+    check_register(FRAME_SIZE, 32'h0, '1);
+    check_register(COEF_A, 32'h0, '1);
+    check_register(COEF_B, 32'h0, '1);
+
+    // field masks
+    write_register(FRAME_BASE_LO, 32'hffff_ffff);
+    write_register(FRAME_BASE_HI, 32'hffff_ffff);
+    write_register(FRAME_SIZE, 32'hffff_ffff);
+    write_register(COEF_A, 32'hffff_ffff);
+    write_register(COEF_B, 32'hffff_ffff);
+    write_register(IRQ_ENABLE, 32'hffff_ffff);
+    check_register(FRAME_BASE_LO, 32'hffff_ffe0, '1);
+    check_register(FRAME_BASE_HI, 32'h0000_00ff, '1);
+    check_register(FRAME_SIZE, 32'h03ff_007f, '1);
+    check_register(COEF_A, 32'hffff_ffff, '1);
+    check_register(COEF_B, 32'h000f_ffff, '1);
+    check_register(IRQ_ENABLE, 32'h0000_000f, '1);
+    write_register(FRAME_BASE_LO, 32'h5a5a_a5a5);
+    write_register(FRAME_BASE_HI, 32'h0000_00a5);
+    write_register(FRAME_SIZE, 32'h0155_002a);
+    write_register(COEF_A, 32'h1234_5678);
+    write_register(COEF_B, 32'h0009_abcd);
+    write_register(IRQ_ENABLE, 32'h0000_0005);
+    check_register(FRAME_BASE_LO, 32'h5a5a_a5a0, '1);
+    check_register(FRAME_BASE_HI, 32'h0000_00a5, '1);
+    check_register(FRAME_SIZE, 32'h0155_002a, '1);
+    check_register(COEF_A, 32'h1234_5678, '1);
+    check_register(COEF_B, 32'h0009_abcd, '1);
+    check_register(IRQ_ENABLE, 32'h0000_0005, '1);
+
+    // bits 1:0 of the address are ignored
+    write_register(FRAME_SIZE | 8'h3, 32'h02aa_0055);
+    check_register(FRAME_SIZE | 8'h1, 32'h02aa_0055, '1);
+    check_register(COEF_A | 8'h2, 32'h1234_5678, '1);
+
+    // unmapped addresses and read-only registers
+    write_register(8'h28, 32'hffff_ffff);
+    write_register(8'h94, 32'hffff_ffff);
+    write_register(8'h5c, 32'hffff_ffff);
+    write_register(8'ha0, 32'hffff_ffff);
+    write_register(STATUS, 32'hffff_ffff);
+    write_register(COMMAND, 32'h0);
+    check_register(8'h28, 32'h0, '1);
+    check_register(8'h40, 32'h0, '1);
+    check_register(8'h94, 32'h0, '1);
+    check_register(8'hfc, 32'h0, '1);
+    check_register(STATUS, 32'h0, '1);
+    check_register(COMMAND, 32'h0, '1);
+    check_register(FRAME_BASE_LO, 32'h5a5a_a5a0, '1);
+    check_register(FRAME_SIZE, 32'h02aa_0055, '1);
+    check_register(COEF_A, 32'h1234_5678, '1);
+    check_register(IRQ_STATUS, 32'h0, '1);
+
+    // interrupt status is write-one-to-clear only
+    write_register(IRQ_STATUS, 32'hf);
+    check_register(IRQ_STATUS, 32'h0, '1);
+
+    // ABORT while idle does nothing, START with the tiles off is rejected
+    write_register(COMMAND, ABORT);
+    check_register(STATUS, 32'h0, '1);
+    check_register(IRQ_STATUS, 32'h0, '1);
+    write_register(IRQ_ENABLE, START_REJECTED);
+    write_register(COMMAND, START);
+    check_register(IRQ_STATUS, START_REJECTED, '1);
+    wait_irq(1, "START rejected");
+    check_register(STATUS, 32'h0, BUSY);
+    if (u_axi.bursts_accepted != 0)
+      fail("reads issued after a rejected START");
+    clear_irq(START_REJECTED);
+    wait_irq(0, "START rejected cleared");
+    write_register(IRQ_ENABLE, 32'h0);
+  endtask
+
+  logic [31:0] previous [0:8];
+
+  task automatic test_small_frames();
+    u_axi.configure(32, 100, seed);
+    u_sink.configure(100, seed);
+    register_checks();
+    power_up();
+
+    // fewer than four block rows is rejected
+    write_register(FRAME_SIZE, 32'h0002_0000);
+    write_register(COMMAND, START);
+    check_register(IRQ_STATUS, START_REJECTED, '1);
+    check_register(STATUS, 32'h0, BUSY);
+    clear_irq(START_REJECTED);
+
+    // smallest frame with its interrupt masked
+    load_case("smallest");
+    configure_frame();
+    write_register(IRQ_ENABLE, 32'h0);
+    start_frame();
+    wait_frame("smallest");
+    check_register(IRQ_STATUS, FRAME_DONE, '1);
+    wait_reg(8);
+    if (reg_irq !== 1'b0)
+      fail("reg_irq high with every interrupt masked");
+    write_register(IRQ_ENABLE, FRAME_DONE);
+    wait_irq(1, "FRAME_DONE unmasked");
+    write_register(IRQ_STATUS, FRAME_DONE);
+    wait_irq(0, "FRAME_DONE cleared");
+    wait_status(BUSY, 32'h0, 40, "smallest end");
+
+    run_case("one_pass");
+
+    // second START as soon as the first frame ends
+    load_case("back_to_back_a");
+    configure_frame();
+    write_register(IRQ_ENABLE, 32'hf);
+    start_frame();
+    wait_frame("back_to_back_a");
+    if (u_axi.outstanding != 0)
+      fail($sformatf("%0d bursts outstanding at pix_last", u_axi.outstanding));
+    for (int i = 0; i < 9; i++)
+      previous[i] = params[i];
+    load_case("back_to_back_b");
+    if (params[2] !== previous[2])
+      write_register(FRAME_BASE_LO, params[2]);
+    if (params[3] !== previous[3])
+      write_register(FRAME_BASE_HI, params[3]);
+    if (params[0] !== previous[0] || params[1] !== previous[1])
+      write_register(FRAME_SIZE, {6'b0, params[1][9:0], 9'b0, params[0][6:0]});
+    if (params[4] !== previous[4])
+      write_register(COEF_A, params[4]);
+    if (params[5] !== previous[5])
+      write_register(COEF_B, params[5]);
+    start_frame();
+    wait_frame("back_to_back_b");
+    finish_frame(1);
+  endtask
+
+  task automatic test_slverr();
+    longint limit;
+    u_axi.configure(32, 100, seed);
+    u_sink.configure(100, seed);
+    power_up();
+
+    load_case("raw_strip");
+    configure_frame();
+    write_register(IRQ_ENABLE, 32'hf);
+    u_axi.inject_error(u_axi.beats_sent + case_lines / 2);
+    start_frame();
+    limit = cycle + 40000;
+    while (!u_axi.error_watch && cycle < limit)
+      @(posedge core_clk);
+    end_aborted_frame("slverr");
+    if (!u_axi.error_watch)
+      fail("the error beat was never taken");
+    check_register(IRQ_STATUS, AXI_ERROR, '1);
+    wait_irq(1, "AXI error");
+    check_register(STATUS, TILES_ON, BUSY | TILES_ON);
+    u_axi.end_error_watch();
+    clear_irq(AXI_ERROR);
+    wait_irq(0, "AXI error cleared");
+    run_case("raw_strip");
+
+    // ABORT mid-frame
+    load_case("raw_strip");
+    start_frame();
+    wait_beats(300);
+    write_register(COMMAND, ABORT);
+    end_aborted_frame("abort");
+    check_register(IRQ_STATUS, 32'h0, '1);
+
+    // START with ABORT: a start while idle, a rejected start and an abort while busy
+    load_case("one_pass");
+    configure_frame();
+    u_sink.arm();
+    write_register(COMMAND, START | ABORT);
+    wait_beats(40);
+    write_register(COMMAND, START | ABORT);
+    end_aborted_frame("abort with START");
+    clear_irq(START_REJECTED);
+    run_case("smallest");
+  endtask
+
+  task automatic test_reset_core();
+    u_axi.configure(32, 100, seed);
+    u_sink.configure(100, seed);
+    u_pmic.configure(100, 1000);
+    power_up();
+
+    load_case("raw_strip");
+    configure_frame();
+    write_register(IRQ_ENABLE, 32'hf);
+    start_frame();
+    wait_beats(300);
+    while (u_axi.outstanding < 4)
+      @(posedge core_clk);
+    $display("%t core reset with %0d bursts outstanding after %0d beats", $realtime, u_axi.outstanding,
+             u_sink.received);
+    pulse_reset(1, 0, 30.0);
+    u_sink.disarm();
+
+    // first register cycle after the reset
+    write_register(IRQ_ENABLE, 32'hf);
+    check_register(IRQ_ENABLE, 32'hf, '1);
+    check_register(CTRL, 32'h0, '1);
+    check_register(FRAME_SIZE, 32'h0, '1);
+    check_register(IRQ_STATUS, 32'h0, '1);
+    check_register(STATUS, 32'h0, BUSY | TILES_ON);
+    if (pwr_st_req !== 1'b0)
+      fail("pwr_st_req high after a core reset");
+
+    // the rail is still falling, so the power-up must wait for pwr_st_ack low
+    if (pwr_st_ack !== 1'b1)
+      fail("slow PMIC dropped pwr_st_ack too early for this test");
+    power_up();
+    u_pmic.configure(100, 100);
+    run_case("one_pass");
+  endtask
+
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    bit completed;
+    u_axi.configure(32, 100, seed);
+    u_sink.configure(100, seed);
+    power_up();
+
+    load_case("raw_strip");
+    configure_frame();
+    write_register(IRQ_ENABLE, 32'hf);
+    start_frame();
+    wait_beats(200);
+    fork
+      u_reg.access(0, STATUS, '0, data, completed);
+      begin
+        wait_reg(2);
+        #0.7;
+        pulse_reset(0, 1, 25.0);
+      end
+    join
+    if (completed)
+      fail("read of STATUS finished across a register reset");
+
+    // first register cycle after the reset
+    check_register(FRAME_SIZE, {6'b0, params[1][9:0], 9'b0, params[0][6:0]}, '1);
+    check_register(STATUS, BUSY | TILES_ON, BUSY | TILES_ON);
+    check_register(COEF_A, params[4], '1);
+    check_register(IRQ_ENABLE, 32'hf, '1);
+    wait_frame("raw_strip across a register reset");
+    finish_frame(1);
+  endtask
+
+  // one write in flight while a reset lands at a swept point
+  logic [31:0] sweep_value;
+
+  task automatic reset_in_transfer(input int kind, input int offset, input real step_ns);
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] unused;
+    real         reset_time;
+    real         release_time;
+    real         ack_time;
+    bit          completed;
+    bit          core;
+    bit          register;
+    int          errors_before;
+    errors_before = error_count + u_reg.error_count;
+    core = kind != 1;
+    register = kind != 0;
+    new_value = 32'h5a00_0000 | (32'(kind) << 16) | 32'(offset);
+    reset_time = 0.0;
+    release_time = 0.0;
+    fork
+      u_reg.access(1, COEF_A, new_value, unused, completed);
+      begin
+        @(posedge reg_req);
+        #(step_ns * offset + 0.05 + 0.01 * (next_random() % 60));
+        reset_time = $realtime;
+        pulse_reset(core, register, RESET_MIN_NS);
+        release_time = $realtime;
+      end
+    join
+    ack_time = u_reg.ack_time;
+
+    // first register cycle after the reset, unless the held request is served then
+    read_register(COEF_A, data);
+    case (kind)
+      0: begin
+        if (ack_time > 0.0 && ack_time < release_time) begin
+          if (data !== 32'h0)
+            fail($sformatf("COEF_A %h, expected 0 after a finished write", data));
+        end else if (data !== new_value) begin
+          fail($sformatf("COEF_A %h, expected the held write %h", data, new_value));
+        end
+      end
+      1: begin
+        if (ack_time > 0.0 && ack_time < reset_time) begin
+          if (data !== new_value)
+            fail($sformatf("COEF_A %h, expected %h", data, new_value));
+        end else if (data !== new_value && data !== sweep_value) begin
+          fail($sformatf("COEF_A %h, neither %h nor %h", data, sweep_value, new_value));
+        end
+      end
+      default: begin
+        if (data !== 32'h0)
+          fail($sformatf("COEF_A %h, expected 0", data));
+      end
+    endcase
+    sweep_value = data;
+    if (error_count + u_reg.error_count != errors_before)
+      $display("%t   in the %s sweep at point %0d: reset %0.3f to %0.3f ns, reg_ack seen at %0.3f ns", $realtime,
+               kind == 0 ? "core reset" : kind == 1 ? "register reset" : "double reset", offset, reset_time,
+               release_time, ack_time);
+  endtask
+
+  task automatic test_reset_min();
+    real  step_ns;
+    real  start_time;
+    int   steps;
+    logic [31:0] data;
+
+    // core reset alone from a random start, the register domain not yet reset
+    #(RESET_MIN_NS);
+    core_rst_n = 1;
+    write_register(IRQ_ENABLE, 32'ha);
+    check_register(IRQ_ENABLE, 32'ha, '1);
+    check_register(CTRL, 32'h0, '1);
+    check_register(STATUS, 32'h0, '1);
+    check_register(FRAME_SIZE, 32'h0, '1);
+
+    // register reset alone keeps the registers
+    write_register(COEF_B, 32'h0003_0201);
+    #(0.01 * (next_random() % 500));
+    pulse_reset(0, 1, RESET_MIN_NS);
+    checks_on = 1;
+    check_register(COEF_B, 32'h0003_0201, '1);
+    check_register(IRQ_ENABLE, 32'ha, '1);
+    if (pwr_st_req !== 1'b0 || axi_arvalid !== 1'b0 || pix_valid !== 1'b0)
+      fail("outputs active after the first resets");
+
+    // both together clear them
+    #(0.01 * (next_random() % 500));
+    pulse_reset(1, 1, RESET_MIN_NS);
+    check_register(COEF_B, 32'h0, '1);
+    check_register(IRQ_ENABLE, 32'h0, '1);
+
+    // length of an undisturbed write in core cycles
+    start_time = $realtime;
+    write_register(COEF_A, 32'h0);
+    sweep_value = 32'h0;
+    step_ns = core_period_ns;
+    steps = int'(($realtime - start_time) / step_ns) + 2;
+    $display("%t a register write takes %0.2f ns, sweeping every second of %0d core cycles for each reset",
+             $realtime, $realtime - start_time, steps);
+    for (int kind = 0; kind < 3; kind++) begin
+      write_register(FRAME_SIZE, 32'h0155_002a);
+      for (int offset = (kind + seed) % 2; offset < steps; offset += 2)
+        reset_in_transfer(kind, offset, step_ns);
+      check_register(FRAME_SIZE, kind == 1 ? 32'h0155_002a : 32'h0, '1);
+    end
+
+    // a frame after the sweep
+    u_axi.configure(32, 100, seed);
+    u_sink.configure(100, seed);
+    power_up();
+    run_case("smallest");
+  endtask
+
+  bit watch_stop;
+
+  task automatic watch_request_held();
+    while (!watch_stop) begin
+      @(posedge core_clk);
+      if (pwr_st_req !== 1'b1 && !u_sink.done) begin
+        fail("pwr_st_req fell while the frame ran");
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_power();
+    logic [31:0] data;
+    longint limit;
+    u_axi.configure(32, 100, seed);
+    u_sink.configure(100, seed);
+    u_pmic.configure(100, 100);
+    check_register(STATUS, 32'h0, '1);
+    power_up();
+    check_register(STATUS, TILES_ON | ACK, '1);
+
+    // power cycle with a PMIC that takes 2 us to drop pwr_st_ack
+    u_pmic.configure(100, 2000);
+    write_register(CTRL, 32'h0);
+    limit = cycle + 200;
+    while (pwr_st_req !== 1'b0 && cycle < limit)
+      @(posedge core_clk);
+    if (pwr_st_req !== 1'b0)
+      fail("pwr_st_req still high after TILE_POWER was cleared");
+    check_register(STATUS, ACK | POWER_BUSY, '1);
+    write_register(CTRL, 32'h1);
+    check_register(STATUS, ACK | POWER_BUSY, ACK | POWER_BUSY | TILES_ON);
+    while (pwr_st_ack !== 1'b0)
+      @(posedge core_clk);
+    limit = cycle + 200;
+    while (pwr_st_req !== 1'b1 && cycle < limit)
+      @(posedge core_clk);
+    if (pwr_st_req !== 1'b1)
+      fail("no power-up after pwr_st_ack fell");
+    wait_status(TILES_ON | POWER_BUSY, TILES_ON, 400, "power-up after the cycle");
+    u_pmic.configure(100, 100);
+    run_case("smallest");
+
+    // request withdrawn while the PMIC is still raising its acknowledge
+    write_register(CTRL, 32'h0);
+    wait_status(TILES_ON | POWER_BUSY | ACK, 32'h0, 400, "power-down");
+    u_pmic.configure(2000, 100);
+    write_register(CTRL, 32'h1);
+    limit = cycle + 200;
+    while (pwr_st_req !== 1'b1 && cycle < limit)
+      @(posedge core_clk);
+    if (pwr_st_req !== 1'b1)
+      fail("no pwr_st_req after TILE_POWER was set");
+    check_register(STATUS, POWER_BUSY, '1);
+    write_register(CTRL, 32'h0);
+    limit = cycle + 200;
+    while (pwr_st_req !== 1'b0 && cycle < limit)
+      @(posedge core_clk);
+    if (pwr_st_req !== 1'b0)
+      fail("pwr_st_req still high after TILE_POWER was withdrawn");
+    wait_status(POWER_BUSY | TILES_ON, 32'h0, 40, "withdrawn power-up");
+    u_pmic.configure(100, 100);
+    power_up();
+
+    // TILE_POWER cleared and set again during a frame leaves the tiles on
+    load_case("one_pass");
+    configure_frame();
+    start_frame();
+    watch_stop = 0;
+    fork
+      watch_request_held();
+      begin
+        write_register(CTRL, 32'h0);
+        write_register(CTRL, 32'h1);
+        wait_frame("one_pass with TILE_POWER cleared and set");
+        watch_stop = 1;
+      end
+    join
+    finish_frame(1);
+    wait_reg(20);
+    check_register(STATUS, TILES_ON | ACK, '1);
+    if (pwr_st_req !== 1'b1)
+      fail("tiles powered down although TILE_POWER was set again");
+
+    // loss of the rail mid-frame
+    load_case("raw_strip");
+    configure_frame();
+    write_register(IRQ_ENABLE, 32'hf);
+    start_frame();
+    wait_beats(300);
+    u_pmic.lose();
+    limit = cycle + 20;
+    while (pwr_st_req !== 1'b0 && cycle < limit)
+      @(posedge core_clk);
+    if (pwr_st_req !== 1'b0)
+      fail("pwr_st_req still high 20 cycles after the loss of pwr_st_ack");
+    end_aborted_frame("power loss");
+    check_register(IRQ_STATUS, POWER_LOST, '1);
+    wait_irq(1, "power lost");
+    check_register(CTRL, 32'h0, '1);
+    check_register(STATUS, 32'h0, BUSY | TILES_ON);
+    clear_irq(POWER_LOST);
+    power_up();
+    run_case("edges");
+
+    // power-down and a second START while a frame runs
+    load_case("raw_strip");
+    configure_frame();
+    start_frame();
+    wait_beats(100);
+    watch_stop = 0;
+    fork
+      watch_request_held();
+      begin
+        write_register(COMMAND, START);
+        write_register(FRAME_SIZE, 32'h0);
+        check_register(FRAME_SIZE, {6'b0, params[1][9:0], 9'b0, params[0][6:0]}, '1);
+        write_register(CTRL, 32'h0);
+        check_register(CTRL, 32'h0, '1);
+        wait_frame("raw_strip with TILE_POWER cleared");
+        watch_stop = 1;
+      end
+    join
+    check_register(IRQ_STATUS, FRAME_DONE | START_REJECTED, '1);
+    write_register(IRQ_STATUS, FRAME_DONE | START_REJECTED);
+    wait_status(TILES_ON | POWER_BUSY | ACK | BUSY, 32'h0, 400, "power-down after the frame");
+    if (pwr_st_req !== 1'b0)
+      fail("pwr_st_req high after the deferred power-down");
+  endtask
+
+  task automatic test_tall_h20();
+    u_axi.configure(32, 80, seed);
+    u_sink.configure(60, seed);
+    power_up();
+    run_case("tall_h20");
+  endtask
+
+  task automatic test_raw_strip();
+    u_axi.configure(32, 100, seed);
+    u_sink.configure(100, seed);
+    power_up();
+    run_case("raw_strip");
+    if (params[8][0] !== 1'b1)
+      fail("raw_strip holds no raw strip");
+    report_rate("raw_");
+  endtask
+
+  task automatic test_edges();
+    u_axi.configure(32, 100, seed);
+    u_sink.configure(100, seed);
+    power_up();
+    run_case("edges");
+    u_axi.configure(40, 60, seed + 1);
+    u_sink.configure(40, seed + 1);
+    run_case("edges");
+  endtask
+
+  // verdict
+  task automatic finish_run();
+    int total;
+    total = error_count + u_reg.error_count + u_axi.error_count + u_sink.error_count + u_pmic.error_count;
+    $display("FIGURE cycles %0d", cycle);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors (bench %0d, register port %0d, AXI %0d, output %0d, PMIC %0d)", total, error_count,
+               u_reg.error_count, u_axi.error_count, u_sink.error_count, u_pmic.error_count);
+      $display("BENCH FAIL");
+      $error("%s failed with %0d errors", test_name, total);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, $realtime));
+    finish_run();
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    checks_on = 0;
+    core_rst_n = 0;
+    reg_rst_n = test_name == "reset_min";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'(seed) * 32'h2c1b_3c6d + 32'h1;
+    if (random_state == 0)
+      random_state = 32'h1;
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, period_from_plusargs());
+
+    if (test_name != "reset_min")
+      initial_reset();
+    case (test_name)
+      "workload": test_workload(32, "");
+      "backpressure": test_backpressure();
+      "latency64": test_workload(64, "latency64_");
+      "small_frames": test_small_frames();
+      "slverr": test_slverr();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_min": test_reset_min();
+      "power": test_power();
+      "tall_h20": test_tall_h20();
+      "raw_strip": test_raw_strip();
+      "edges": test_edges();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
