@@ -397,8 +397,19 @@ module ste_fetch
   assign idle = (outstanding == 5'd0) && !push;
 
   // checks
+  // checks start once the reset has been seen
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (local_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!local_rst) begin
+    if (checks_armed && !local_rst) begin
       assert (!(beat_arrives && outstanding == 5'd0))
         else $error("read beat with no burst outstanding");
       assert (!(beat_arrives && axi_rlast != burst_done))

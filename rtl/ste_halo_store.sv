@@ -173,8 +173,19 @@ module ste_halo_store (
   end
 
   // checks
+  // checks start once the reset has been seen
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (local_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!local_rst) begin
+    if (checks_armed && !local_rst) begin
       assert (!(read_mid && !zero_mid && write_mid))
         else $error("halo store read and write in one cycle");
       assert (!(ram_write && !edge_lost && edge_open && edge_fresh != 4'b1111))

@@ -634,9 +634,19 @@ module ste_lane
   assign halo_valid = halo_send;
   assign halo_data = {pixel, pixel_left, pixel_older, pixel_oldest};
 
-`ifndef SYNTHESIS
+  // checks start once the reset has been seen
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (!reset && decoding) begin
+    if (checks_armed && !reset && decoding) begin
       assert (window_row)
         else $error("lane %0d decodes without a row", INDEX);
       assert (dec_start == (count == 4'd0))
@@ -646,11 +656,10 @@ module ste_lane
           else $error("lane %0d ran out of words", INDEX);
       end
     end
-    if (!reset && starting) begin
+    if (checks_armed && !reset && starting) begin
       assert (!attached || ready[win_ring])
         else $error("lane %0d row start before its words", INDEX);
     end
   end
-`endif
 
 endmodule

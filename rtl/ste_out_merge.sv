@@ -166,8 +166,19 @@ module ste_out_merge (
   assign idle = !pix_valid && (count == 4'd0) && !write_valid && (edge_valid == 8'd0);
 
   // checks
+  // checks start once the reset has been seen
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (local_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!local_rst) begin
+    if (checks_armed && !local_rst) begin
       assert (tile_valid == 8'd0 || tile_valid == 8'hFF)
         else $error("tiles raised out_valid in different cycles: %b", tile_valid);
       assert (!(push && count == 4'(DEPTH)))

@@ -444,8 +444,19 @@ module ste_sequencer
   end
 
   // checks
+  // checks start once the reset has been seen
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (local_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!local_rst) begin
+    if (checks_armed && !local_rst) begin
       assert (!(take && credit_count == 5'd0 && !credit_return))
         else $error("output credit taken with none free");
       assert (credit_count <= 5'(CREDITS))

@@ -282,7 +282,6 @@ module ste_tile_header
     end
   end
 
-`ifndef SYNTHESIS
   logic ready_given;
 
   always_ff @(posedge core_clk) begin
@@ -293,12 +292,22 @@ module ste_tile_header
     end
   end
 
+  // checks start once the reset has been seen
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (!reset && pop) begin
+    if (checks_armed && !reset && pop) begin
       assert (ready_given || seq_ready)
         else $error("block row start without seq_ready");
     end
   end
-`endif
 
 endmodule

@@ -152,9 +152,19 @@ module ste_tile_ibuf
     end
   end
 
-`ifndef SYNTHESIS
+  // checks start once the reset has been seen
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (filled_next <= 6'(STE_IBUF_BEATS))
         else $error("input buffer overflow");
       for (int p = 0; p < HEADER; p++) begin
@@ -175,6 +185,5 @@ module ste_tile_ibuf
       end
     end
   end
-`endif
 
 endmodule

@@ -205,7 +205,6 @@ module ste_tile_lines
     halo_rows[7] = halo_store[slot_after][1];
   end
 
-`ifndef SYNTHESIS
   // each halo row must hold its own block row when the window reads it
   logic [5:0] write_block;
   logic [5:0] read_block;
@@ -229,12 +228,23 @@ module ste_tile_lines
     end
   end
 
+  // checks start once the reset has been seen
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (reset) begin
       read_block <= 6'd0;
     end else if (step && win_valid && win_first) begin
       read_block <= read_block + 6'd1;
-      if (!win_left) begin
+      if (checks_armed && !win_left) begin
         for (int r = 0; r < 4; r++) begin
           assert (row_written[block_slot][r] && row_block[block_slot][r] == read_block)
             else $error("halo row %0d of block row %0d missing at the window", r, read_block);
@@ -254,6 +264,5 @@ module ste_tile_lines
       end
     end
   end
-`endif
 
 endmodule
