@@ -1,0 +1,9 @@
+SYNTH := gatesyn
+PNR := laypnr -no_init -no_splash -exit -threads 4
+SIM := poppy
+EQUIV := eqcheck
+
+synthesize = $(SYNTH) tools/synth.tcl $(1)
+place_and_route = $(PNR) -log $(2) $(1)
+run_bench = bash tools/run_bench.sh poppy
+prove_equal = bash tools/equiv.sh $(1) $(2)
