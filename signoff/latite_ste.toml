@@ -1,0 +1,89 @@
+include = "signoff/latite_ste.limits.toml"
+design = "design.json"
+
+[vars]
+tile_views = "build/ste_tile"
+
+[files]
+synth = "build/latite_ste/1_synth.v"
+def = "build/latite_ste/6_final.def"
+gds = "build/latite_ste/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/latite_ste/func.sdc"]
+
+[[mode]]
+name = "tiles_off"
+sdc = ["constraints/latite_ste/tiles_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/latite_ste/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "ste_tile"
+lef = "$tile_views/ste_tile.lef"
+gds = "build/ste_tile/6_final.gds"
+lib = { slow = "$tile_views/ste_tile_ss.lib", typical = "$tile_views/ste_tile_tt.lib", fast = "$tile_views/ste_tile_ff.lib" }
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "tiles_off"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the rtl ties the top's scan_out bits low"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan mode takes both raw resets past their synchronizers to the registers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "tiles_off"]
+reason = "each raw reset asserts into a synchronizer of each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_st_ack"]
+reason = "the acknowledge of the supply switch comes from outside with no clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.req_hold"]
+reason = "request of the four-phase handshake, into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.core_ack"]
+reason = "acknowledge of the four-phase handshake, into reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq"]
+reason = "interrupt level, into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.write_hold", "u_reg_bridge.addr_hold", "u_reg_bridge.wdata_hold"]
+reason = "held by the master until the acknowledge, and taken in core_clk only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.rdata_hold"]
+reason = "held in core_clk from before the acknowledge, and taken in reg_clk only on the synchronized acknowledge"
+
+[power]
+mode = "func"
+# sources: the bumps of VDD and VDD_ST, from the power grid
