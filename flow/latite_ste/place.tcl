@@ -6,6 +6,23 @@ source [file join $script_dir settings.tcl]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The mesh over the channels between tiles is VDD_ST and VSS, so the top's cells stay out of them.
+# The blockages are soft, because the rows there hold fixed taps and end caps.
+set by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    set box [$inst getBBox]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+dict for {bottom tiles} $by_row {
+  set tiles [lsort -integer -index 0 $tiles]
+  foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
+    set blockage [odb::dbBlockage_create $block [lindex $left 1] $bottom [lindex $right 0] [lindex $left 2]]
+    $blockage setSoft
+  }
+}
+
 # first placement, only to order the chains
 global_placement -density $place_density
 scan_stitch_chains $scan_chains
@@ -14,6 +31,10 @@ scan_stitch_chains $scan_chains
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# setup repair on the placement, ideal clocks
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 

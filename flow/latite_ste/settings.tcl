@@ -25,6 +25,7 @@ set pin_edge_margin 2.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+set place_setup_margin 0
 set scan_chains {
   {scan_in[16] scan_out[16] core_clk}
   {scan_in[17] scan_out[17] reg_clk}
@@ -34,3 +35,26 @@ set mesh_strap_step 4.0
 set mesh_offset 2.0
 set bump_pitch_um 50.0
 set bump_pad_um 16.0
+set repair_corners {SS FF}
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_delay_buffer BUFx2_ASAP7_75t_R
+set clock_trunk_step 70.0
+set clock_trunk_inset 4.0
+set clock_delay_least 20
+set clock_enable_cells 6
+set clock_max_skew 40
+set setup_margin 10
+set hold_margin 15
+set route_wns_limit -34
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+# The spine holds all the top's logic and is routed far more densely than the rest of the die,
+# where usage stays near 16 %, so the usual reserves on M2 and M3 only move overflow into it.
+set route_adjustments {M2 0.2 M3 0.1 M4-M7 0.0}
+set supply_voltage 0.7

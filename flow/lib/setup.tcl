@@ -34,19 +34,31 @@ if {[info exists ::env(IN)]} {
   }
 }
 
-# liberty of one corner
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+# liberty, one corner or several
+if {![info exists corners]} {
+  set corners [list $corner]
 }
-if {$level eq "latite_ste"} {
-  # the memory has a typical view only, so it is read at every corner
-  read_liberty $lib_dir/fakeram_256x64.lib
-  read_liberty $tile_views/ste_tile_[string tolower $corner].lib
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
+}
+set lib_dir $platform_dir/lib/NLDM
+foreach lib_corner $corners {
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner [string tolower $lib_corner]]
+  }
+  foreach vt {RVT LVT SLVT} {
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+  }
+  if {$level eq "latite_ste"} {
+    # the memory has a typical view only, so it is read at every corner
+    read_liberty {*}$corner_option $lib_dir/fakeram_256x64.lib
+    read_liberty {*}$corner_option $tile_views/ste_tile_[string tolower $lib_corner].lib
+  }
 }
 
 if {![info exists ::env(IN)]} {

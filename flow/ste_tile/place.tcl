@@ -15,6 +15,10 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# setup repair on the placement, ideal clocks
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
 check_placement -verbose
 
 set core [$block getCoreArea]
