@@ -7,7 +7,7 @@ Each finding below was shown with a concrete failing case, and the plan was
 changed before any RTL was written. A second check followed the first
 changes to the architecture (cases S1 to S5). The last column names the
 testbench run, the tile assertion or the sign-off check that covers the
-case.
+case. Every case is closed except S4.
 
 Plan review
 ===========
@@ -107,8 +107,8 @@ Plan review
        buffers.
      - serious
      - West block about 80 um wide with unrotated macros, a mirrored pair
-       facing one pin channel and the third facing the tile channel. Die
-       about 490 x 225 um.
+       facing one pin channel and the third facing the tile channel. The
+       die follows from the tile size, 660.1 x 326.2 um in run R05.
      - Sign-off macro check, the floorplan check in CI, hold buffer count
        on the SRAM inputs.
    * - R10
@@ -125,7 +125,9 @@ Plan review
      - minor
      - The goal is 1000 and the tile's supply layer is M7. The cell limit
        stays a ceiling against synthesis spread, and each level's count is
-       reported against 36,000 and 30,000.
+       reported against the estimates of 36,000 and 30,000. The tile has
+       55,831 cells (run R03) and the top 49,960 (commit 3d7c67f), under
+       the limits of 72,000 and 60,000.
      - Sign-off goals at the top and the size report of every synthesis.
    * - R12
      - The two extra steps of each last-pass block row cost output slots,
@@ -178,7 +180,8 @@ Second review
        frame averages 7 bits a pixel.
      - serious
      - The input buffer holds 24 beats.
-     - Run ``raw_strip``.
+     - Open. Run ``raw_strip`` gives 953 output beats per 1,000 cycles
+       (commit 5c51a8f), against 1,000.
    * - S5
      - When ``H/4 mod 4 = 1`` the halo store's read and write can meet on
        one bank at a pass boundary.

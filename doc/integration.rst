@@ -120,7 +120,7 @@ Bumps and pins
 
 The top's mesh is on M8 and M9 and is fed by bumps at 50 um pitch: VDD_ST
 over the tiles, VDD over the spine and the SRAMs, and VSS between them.
-The die is about 490 x 225 um.
+The die is 660.1 x 326.2 um (run R05).
 
 .. list-table::
    :header-rows: 1
@@ -146,10 +146,10 @@ Tile abstracts
 The tile is delivered as its own hard block with a LEF abstract, Liberty
 timing views for the slow and fast corners, a netlist and GDS. Its signal
 pins are on M5 along the edge that faces the spine, its signals are routed
-up to M6, and its supply pins (VDD_ST and VSS) are its M7 straps, which the top's
-mesh contacts from M8. The top places the eight copies in two rows, the south
-row rotated by 180 degrees. The tile's own clock tree is on VDD_ST and
-starts at the clock pin in the middle of its spine edge.
+up to M6, and its supply pins (VDD_ST and VSS) are its M7 straps, which the
+top's mesh contacts from M8. The top places the eight copies in two rows,
+the south row rotated by 180 degrees. The tile's own clock tree is on
+VDD_ST and starts at the clock pin in the middle of its spine edge.
 
 The abstracts are needed only to rebuild the top. The SoC integrates
 ``latite_ste`` as one block from its own LEF, Liberty, netlist, SPEF, SDC

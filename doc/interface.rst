@@ -208,7 +208,8 @@ Power handshake and scan
      - out
      - 1
      - ``core_clk``
-     - Request that VDD_ST be on. Driven from a register.
+     - Request that VDD_ST be on. The power controller's request register
+       ORed with ``scan_mode``.
    * - ``pwr_st_ack``
      - in
      - 1
@@ -318,11 +319,12 @@ Interrupt events
      - the beat with ``pix_last`` is taken on the output stream.
    * - ``AXI_ERROR``
      - a read beat returns a response other than OKAY. The frame is
-       aborted.
+       aborted unless its last beat has entered the output FIFO.
    * - ``POWER_LOST``
      - ``pwr_st_ack`` falls while ``pwr_st_req`` is high after the
-       acknowledge was seen high. A running frame is aborted and
-       ``TILE_POWER`` is cleared.
+       acknowledge was seen high. A running frame is aborted unless its
+       last beat has entered the output FIFO, and ``TILE_POWER`` is
+       cleared.
    * - ``START_REJECTED``
      - ``START`` is written while ``BUSY`` is 1, while ``TILES_ON`` is 0,
        or while ``M - 1`` is less than 3.
@@ -333,17 +335,18 @@ Frame control
 A frame starts when ``START`` is written while ``BUSY`` is 0,
 ``TILES_ON`` is 1 and ``M - 1`` is at least 3. ``BUSY`` then rises, the
 tiles clear their frame state and the fetch reads the first pass table
-entry. ``FRAME_DONE`` is set and ``BUSY`` falls two cycles after the beat with
-``pix_last`` is taken. The frame registers (0x14 to 0x24) must not change during a frame, so
-writes to them are ignored while ``BUSY`` is 1.
+entry. ``FRAME_DONE`` is set and ``BUSY`` falls two cycles after the beat
+with ``pix_last`` is taken. The frame registers (0x14 to 0x24) must not
+change during a frame, so writes to them are ignored while ``BUSY`` is 1.
 
 ``ABORT``, an error response on the read port and a loss of VDD_ST each
-abort a running frame. The fetch starts no more reads and takes every beat
-still outstanding, dropping its data. The tiles stop stepping and are
-cleared once the read port is drained. Beats already in the output FIFO
-are still delivered, and no beat of an aborted frame carries
-``pix_last``. ``BUSY`` falls when all of this has drained, which needs the
-output stream to take the remaining beats.
+abort a running frame, until its last beat has entered the output FIFO.
+The fetch starts no more bursts (one already in its address registers is
+still sent) and takes every beat still outstanding, dropping its data. The
+tiles stop stepping and are cleared once the read port is drained. Beats
+already in the output FIFO are still delivered, and no beat of an aborted
+frame carries ``pix_last``. ``BUSY`` falls when all of this has drained,
+which needs the output stream to take the remaining beats.
 
 Handshakes
 ==========
@@ -370,9 +373,10 @@ drives ``reg_ack``. A write has taken effect in the core
 domain before ``reg_ack`` rises, and a read returns the register as it
 was in one ``core_clk`` cycle of the transfer.
 
-While either reset is asserted, no transfer is accepted and ``reg_ack``
-stays 0. A request that is high when both resets have ended is served
-normally.
+While either reset is asserted, no transfer is accepted. ``reg_ack`` is 0
+from the second ``reg_clk`` edge after either reset is asserted and stays
+0 until the reset ends. A request that is high when both resets have ended
+is served normally.
 
 AXI4 read
 ---------
@@ -427,9 +431,10 @@ falls. The engine sets no time limit on either phase.
 Tile ports
 ==========
 
-Every tile port is on ``core_clk``. Every input is registered at the tile
-edge and every output is driven from a register. Every output is active
-high and idles at 0, which is also the value that the clamps force.
+Every tile port is on ``core_clk``. Every input but the clock and the scan
+ports is registered at the tile edge, and every output is driven from a
+register. Every output is active high and idles at 0, which is also the
+value that the clamps force.
 
 Inputs
 ------
@@ -470,7 +475,9 @@ Inputs
        nothing.
    * - ``seq_dec_valid``
      - 1
-     - Lane 0 decodes real data at this step.
+     - A decode step: 1 on every step of the decode positions, the idle
+       steps 16 and 17 of a last-pass block row included, and 0 only in
+       flush steps.
    * - ``seq_win_valid``
      - 1
      - The window position loaded at this step is a real output position.
@@ -547,7 +554,8 @@ Outputs
    * - ``seq_ready``
      - 1
      - The next block, header and all its bits, is wholly in the input
-       buffer and the parser holds its header.
+       buffer, the parser holds its header, and every lane holds the first
+       words of its row of the block.
    * - ``halo_out_data``
      - 48
      - Columns 12 to 15 of one decoded row, column 12 in bits 11:0 and
@@ -589,8 +597,9 @@ none. The receiver takes ``halo_in_data`` in every cycle with
 after ``seq_clear`` is row ``k mod 4`` of block row ``k / 4``, where block
 rows are counted through all passes of the frame.
 
-Each beat leaves the tile on ``out_data`` a fixed number of steps after
-the step that loaded its window position. ``out_keep``, ``out_last`` and
+Each beat is loaded into the tile's output register ``STE_OUT_STEPS`` = 6
+steps after the step that loaded its window position, and ``out_valid`` is
+high in the next cycle. ``out_keep``, ``out_last`` and
 ``out_data`` are valid in the cycle of ``out_valid``.
 
 Requests that meet
@@ -625,8 +634,8 @@ either outcome can occur and both are correct.
      - Nothing more happens.
    * - ``ABORT``, an error response or a loss of VDD_ST after the frame's
        last beat has entered the output FIFO
-     - The frame is not aborted and ends with ``FRAME_DONE``. The
-       interrupt bit of the event is still set.
+     - The frame is not aborted and ends with ``pix_last`` and
+       ``FRAME_DONE``. The interrupt bit of the event is still set.
    * - Error response on a beat that is dropped because the frame is
        already aborting
      - ``AXI_ERROR`` is set. Only the first error of a frame raises it.
@@ -648,6 +657,10 @@ either outcome can occur and both are correct.
        acknowledge
      - The request is withdrawn, and the controller waits for the
        acknowledge to be low before it can power up again.
+   * - ``TILE_POWER`` written 0 after the acknowledge has risen, before
+       ``TILES_ON``
+     - The power-up completes to ``TILES_ON``, and the power-down follows
+       at once.
    * - ``START`` in the cycle after the last beat is taken
      - ``BUSY`` and ``FRAME_DONE`` change two cycles after the beat with
        ``pix_last`` is taken. A ``START`` performed from then on is

@@ -95,8 +95,9 @@ pass. Entry ``p`` lies at ``FRAME_BASE + 64p`` and holds 16 little-endian
      - Length of strip ``s`` in 32-byte beats, at least 1.
 
 ``LENGTH[s]`` is exactly the number of beats that hold the strip's blocks,
-at most 3,248 (1024 raw blocks). The engine reads bits 15:0 of it and bits
-31:5 of ``START[s]``.
+at most 3,248 (1024 raw blocks). The engine uses bits 15:0 of ``LENGTH[s]``
+and bits 31:5 of ``START[s]``, so a strip can be at most 65,535 beats long,
+which every valid strip is.
 The fetch reads the beats from ``START[s]`` to ``START[s] + 32 LENGTH[s]
 - 1`` and no others. The strips may lie anywhere in memory and in any
 order.
@@ -312,7 +313,7 @@ through the block rows of each pass and through the columns of each block
 row, 16 steps per block row and 18 in the last pass, whose last two steps
 decode nothing. The ``seq_dec_`` flags describe lane 0 at the step, and the
 ``seq_win_`` flags describe the window position loaded at the step, which
-is the decode position of exactly ``STE_WIN_LAG`` = 44 steps before.
+is the decode position of exactly ``STE_WIN_LAG`` = 46 steps before.
 
 Lanes
 -----
@@ -321,34 +322,89 @@ Lane ``r`` decodes row ``r`` of the tile's current block, one pixel per
 step, starting at bit ``OFFr`` of the block. Lane ``r`` follows lane 0
 ``2r`` steps later, so the pixels above (``b`` and ``c``) come from lane
 ``r - 1`` through registers, and lane 0 takes them from row 3 of the block
-row before.
+row before, out of lane 3's line store.
 
-A code passes three stages, each enabled by the step: the bit unpacker,
-the Rice stage and the prediction stage, so a pixel is in the lane's pixel
-register two steps after the step that decoded its code. Two loops must
-close in one cycle:
+A code passes four stages, each enabled by the step, so a pixel is in the
+lane's pixel register three steps after the step that decoded its code.
 
-* The bit position. The lane holds up to four 32-bit words of its row and
-  takes a 28-bit field at the current bit offset. The offset advances by
-  the number of leading zeros plus 1 plus ``k``, or by 28 for an escape and
-  12 for a raw pixel, and a word is retired and a new one read from the
-  buffer when the offset passes 32.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Work
+   * - Field
+     - Bit position loop. The 28-bit field at the bit position and its
+       leading one within the first 16 bits are registered.
+   * - Value
+     - The Rice value: zero count and low bits give ``e``, and ``e`` gives
+       ``d``. A raw or escaped pixel passes as it is.
+   * - Prediction
+     - The lower and higher of ``b`` and ``c``, and the two terms that the
+       loop may add to ``a``.
+   * - Pixel
+     - Prediction loop into the pixel register.
+
+Two loops must close in one cycle:
+
+* The bit position. The lane holds two 32-bit words of its row and takes
+  a 28-bit field at the bit position. The position is kept one-hot, and
+  the next one is the field's leading one rotated by the position plus 1
+  plus ``k``, so no decoder sits in the loop. An escape advances it by 28
+  and a raw pixel by 12. When it reaches 32 the low word retires, the high
+  word moves down and the next word of the row takes its place.
 * The prediction. The new pixel is the next pixel's ``a``. The loop
-  compares ``a`` with ``b`` and with ``c`` and adds ``a`` to ``d`` and to
-  ``b - c + d`` side by side, then selects the result, all modulo 4096.
-  Everything that does not depend on ``a`` (``b + d``, ``b - c + d`` and
-  the compare of ``b`` with ``c``) is formed a step earlier.
+  compares ``a`` with the lower and with the higher of ``b`` and ``c`` in
+  parallel and, by the two results, selects ``a`` plus the low term, ``a``
+  plus the high term, or a value prepared a step earlier (column 0, and
+  raw or escaped pixels), all modulo 4096. The terms are ``d`` and
+  ``b - c + d``. ``b - c`` comes as a registered difference from the lane
+  above, which forms it in its own loop as its new pixel minus its last.
+  Lane 0 takes it from two taps of lane 3's line store, registered one
+  step ahead. In frame row 0 the lower bound is set to 4095, so the loop
+  always takes ``a + d``.
 
 Input buffer
 ------------
 
 Each tile keeps its strip in a circular buffer of 24 beats of 256 bits. The
-header parser raises ``seq_ready`` when the next block, with its header and
-all ``L`` bits, is wholly in the buffer and the parser holds its header.
-Beats are freed a block at a time. When lane 3 starts a block row, every
-beat that lies wholly before the beat holding that block's start is freed,
-and the tile returns one ``in_credit`` pulse for each freed beat. After the
-``M``-th block of a pass the next block starts at the next beat boundary.
+buffer is banked by word: bits ``32w+31:32w`` of every beat lie in bank
+``w``, so there are eight banks of 24 words with one read port each. The
+five readers have fixed rotating bank slots. In cycle ``c`` lane ``r``
+reads bank ``(c + 2r) mod 8``, and the header parser reads a bank at an
+odd offset from ``c``, so no two readers ever meet on a bank. A reader
+chooses each read in the cycle before its slot, and the word arrives in
+the cycle after the slot.
+
+Each lane keeps three row rings: the row that it decodes and the rows of
+the next two blocks. A ring holds words 0 and 1 of its row in two spare
+words and each later word in the entry of its bank, as long as the word
+lies within the eight words that follow the two being decoded. The lane
+fills its rings in its own slots, the decoding ring first. When a word
+retires, the entry of its bank is freed and waits for the word eight
+further on.
+
+A lane never starves, even when it steps in every cycle. Since a code is
+at most 28 bits and a word 32, a step retires at most one word, and just
+after a retire the bit position is at most 31 + 28 - 32 = 27. The entry
+freed by a retire is read again at the eighth retire after it, which needs
+at least 8 x 32 - 27 = 229 more bits, so at least 9 steps. The refill is
+read in the lane's next slot for that bank, at most 8 cycles after the
+retire, and arrives in the cycle after that slot, at most 9 cycles after
+the retire. A word that arrives in the cycle in which it is needed goes
+straight to the lane. The slot in the cycle right after the retire must be
+chosen while the entry is still full, so the lane asks ahead for the word
+of its head entry and drops the word on arrival if no retire has freed
+the entry.
+
+The header parser raises ``seq_ready`` when the next block, with its
+header and all ``L`` bits, is wholly in the buffer, the parser holds its
+header, and every lane has taken the block and holds the first words of
+its row (words 0 and 1 and up to eight more). Beats are freed a block at a
+time. When lane 3 starts a block row, every beat that lies wholly before
+the beat holding that block's start is freed, and the tile returns one
+``in_credit`` pulse for each freed beat. After the ``M``-th block of a
+pass the next block starts at the next beat boundary.
 
 The buffer size follows from a raw strip. At 7 bits per pixel on average
 the engine needs 224 bits per cycle, but one strip may be raw while the
@@ -357,7 +413,9 @@ every 16-step block row. Each buffer slot is busy for about 86 cycles from
 one release to the next: the credit return, the wait for a four-beat burst,
 a 32-cycle read latency, the input bus, and the time the beat stays until
 its block row is decoded. The strip therefore needs 86 x 3.2 / 16 = 17.2
-slots, more than 16, and the buffer holds 24 beats.
+slots, more than 16, and the buffer holds 24 beats. The frame of the
+``raw_strip`` run still reaches only 953 output beats per 1,000 cycles
+(commit 5c51a8f), so this size is not yet shown to be enough.
 
 Halo exchange
 -------------
@@ -391,12 +449,13 @@ The lag is set by the latest halo row. Output block row ``m`` needs the
 neighbour's rows 0 and 1 of block row ``m + 1``. In the last pass, with
 18-step block rows, the neighbour's lane 1 decodes the code of column 15 of
 block row ``m + 1`` 18 + 2 + 15 = 35 steps after block row ``m`` began.
-The prediction stage and the ``halo_out`` register add 2 steps. The
-relay and the receiver's port register may take up to 5 cycles (3 as
-built, 4 across the spine), so the row is in the line store at the latest
-42 steps after the start of block row ``m``. The window could load it at
-step 43, and one step of margin gives ``STE_WIN_LAG`` = 44. A stall delays the steps but not the link, so it can only make a halo
-row arrive earlier in steps.
+The pixel is in its pixel register three steps later, at step 38, and the
+tile's ``halo_out`` register loads in the next cycle, so at the latest at
+step 39. The relay, the receiver's port register and the line store write
+may take up to 5 cycles (3 as built, 4 across the spine), so the row can
+be read from step 45, and one step of margin gives ``STE_WIN_LAG`` = 46. A
+stall delays the steps but not the link, so it can only make a halo row
+arrive earlier in steps.
 
 Line stores
 -----------
@@ -406,12 +465,13 @@ has read them for the last time.
 
 The window at output block row ``m`` reads the tile's own rows of block
 rows ``m - 1`` (rows 2 and 3), ``m`` and ``m + 1`` (rows 0 and 1). Each
-lane's pixels pass into a delay line that advances with the step, starting
-at the lane's pixel register. A pixel reaches that register two steps
-after the step that decoded its code, and the window loads it one step
-later, so of the 44 steps of lag 41 are left to the line. With ``R`` steps
-per block row (16, or 18 in the last pass), the window takes the pixel of
-lane ``r`` from this tap of its line:
+lane's pixels pass into a delay line that advances with the step, and tap
+``k`` of the line holds the pixel ``k`` steps after the lane's pixel
+register took it. A pixel reaches that register three steps after the step
+that decoded its code, and the window loads it one step after the tap, so
+of the 46 steps of lag 42 are left to the line. With ``R`` steps per block
+row (16, or 18 in the last pass), the window takes the pixel of lane ``r``
+from this tap of its line:
 
 .. list-table::
    :header-rows: 1
@@ -422,29 +482,31 @@ lane ``r`` from this tap of its line:
      - Block row ``m``
      - Block row ``m - 1``
    * - 0
-     - 41 - R
-     - 41
+     - 42 - R
+     - 42
      -
    * - 1
-     - 39 - R
-     - 39
+     - 40 - R
+     - 40
      -
    * - 2
      -
-     - 37
-     - 37 + R
+     - 38
+     - 38 + R
    * - 3
      -
-     - 35
-     - 35 + R
+     - 36
+     - 36 + R
 
-The lines of lanes 0 to 3 therefore hold 41, 39, 55 and 53 pixels of 12
-bits, 2,256 flops in all. Lane 3's line also gives lane 0 the pixels
-above it, from tap ``R - 8``.
+The lines of lanes 0 to 3 therefore hold 42, 40, 56 and 54 pixels of 12
+bits, 2,304 flops in all. Lane 3's line also gives lane 0 the pixels
+above it, ``b`` from tap ``R - 8`` and ``c`` from tap ``R - 7``, and the
+difference ``b - c`` from taps ``R - 9`` and ``R - 8`` a step earlier.
+``R`` is 18 from the first idle step of the last pass on.
 
 The halo line store keeps four block rows of four rows of four columns, 64
 pixels of 12 bits (768 bits). The halo of block row ``n`` is read last for
-output block row ``n + 1``, at most 18 + 44 = 62 steps after block row
+output block row ``n + 1``, at most 18 + 46 = 64 steps after block row
 ``n`` began. The halo of block row ``n + 4``, which takes its place, is
 decoded at the earliest 4 x 16 + 15 = 79 steps after that start. A
 tile assertion checks every halo row against both limits.
@@ -454,10 +516,10 @@ Stencil and output
 
 The stencil forms the six group sums, multiplies them by their
 coefficients, adds, rounds, shifts and clamps, in a pipeline enabled by the
-step. A beat leaves the tile on ``out_data`` ``STE_OUT_STEPS`` = 6 steps
-after the step that loaded its window position. ``out_valid`` is high for
-exactly one cycle for each beat, even when a stall follows, and the merge
-captures only on it.
+step. A beat is in the tile's output register ``STE_OUT_STEPS`` = 6 steps
+after the step that loaded its window position, and ``out_valid`` is high
+in the cycle that follows. ``out_valid`` is high for exactly one cycle for
+each beat, even when a stall follows, and the merge captures only on it.
 
 Frame control
 =============
@@ -488,7 +550,7 @@ Step and credit loops
 ---------------------
 
 A frame begins with ``seq_clear`` to every tile and the start of the
-fetch. The sequencer then waits 16 cycles and begins to step. It gives a
+fetch. The sequencer then waits 17 cycles and begins to step. It gives a
 step in a cycle when both of these hold:
 
 * An output credit is free, or the window position of this step is not
@@ -497,7 +559,10 @@ step in a cycle when both of these hold:
   ``seq_ready`` is 1. Flush steps do not wait for ``seq_ready``.
 
 Decoding runs through passes 0 to P - 1 and block rows 0 to M - 1, with 16
-steps per block row and 18 in the last pass.
+steps per block row and 18 in the last pass. ``seq_dec_valid`` is 1 on
+every decode step, the idle steps 16 and 17 of a last-pass block row
+included, and 0 only in flush steps. The tile tells the idle steps by
+``seq_dec_idle``.
 
 The decision is registered and broadcast through one more register in the
 spine and one register for each tile, so every tile's ``seq_step`` rises 3
@@ -548,26 +613,31 @@ End of frame
 After the last decode step the sequencer gives flush steps, with
 ``seq_dec_valid`` at 0, until the last window position and the
 ``STE_OUT_STEPS`` steps after it have been given. The flush is therefore
-``STE_WIN_LAG + STE_OUT_STEPS`` = 50 steps long. Flush steps take output
+``STE_WIN_LAG + STE_OUT_STEPS`` = 52 steps long. Flush steps take output
 credits while their window position is valid, and the last 6 need none.
-The last beat carries ``pix_last``. ``FRAME_DONE`` is set when it is
-taken, and ``BUSY`` falls in the next cycle once the fetch is idle, so a
-``START`` in the following cycle is accepted.
+The last beat carries ``pix_last``. The merge registers the handshake
+that takes it, and at the next edge ``FRAME_DONE`` is set and, once the
+fetch is idle, the sequencer returns to idle. ``BUSY`` is therefore 0 from
+the second cycle after the handshake, and a ``START`` performed from that
+cycle on is accepted.
 
 Abort
 -----
 
 ``ABORT``, an error response on the read port and a loss of VDD_ST abort a
-frame. The sequencer stops stepping and the fetch starts no more reads and
-takes every outstanding beat, dropping it. After at least 32 cycles, and
+frame. The sequencer stops stepping, and the fetch starts no more bursts
+(one already in its address registers is still sent) and takes every
+outstanding beat, dropping it. After at least 32 cycles, and
 once the fetch is idle, the credits of beats that will not come are
 returned, and the tiles get ``seq_clear``. Beats already in the output FIFO
 are still delivered, and no beat of an aborted frame carries ``pix_last``.
 ``BUSY`` falls at least 16 cycles after the clear, once the FIFO is empty.
 The output stream must therefore drain for ``BUSY`` to fall.
 
-An abort has no effect once the frame's last beat has entered the output
-FIFO. The frame then ends normally with ``FRAME_DONE``.
+Once the frame's last beat has entered the output FIFO, none of these
+events aborts the frame any more. It ends normally with ``pix_last`` and
+``FRAME_DONE``, and the event's own interrupt bit (``AXI_ERROR`` or
+``POWER_LOST``) is still set.
 
 Halo store schedule
 -------------------
@@ -583,21 +653,22 @@ Reads and writes have fixed step slots in the block row:
 
 * Entry ``n`` is written at decode step 12 (``STE_HALO_WRITE_STEP``) of
   the block row after ``n``. For the last block row of a pass that is
-  block row 0 of the next pass. The last pass writes nothing, since no pass
-  follows it.
+  block row 0 of the next pass. Entries of the last pass are never read,
+  so they are not written.
 * Entry ``n`` is read for tile 0 at decode step 0
   (``STE_HALO_READ_STEP``) of block row ``n``, and its four rows follow to
   tile 0 on the next cycles. In pass 0 the four rows are zero.
 
 A bank has one port, so a read and a write must never meet on it in one
-cycle. Both requests pass the same three registers from the step
-decision to the macro, so each reaches its bank exactly three cycles after
-the decision of its step, and two steps are never decided in one cycle. The read takes step 0 of a block row and the write step 12,
-so a read and a write never share a step, and hence never a cycle,
-whatever the banks. The case that needs this rule is a pass boundary with
-``M mod 4 = 1``. Block row 0 of the next pass then reads entry 0 in bank 0
-and writes entry ``M - 1``, also in bank 0, in the same block row, and
-only the different slots keep them apart.
+cycle. Both requests pass the same three registers from the step decision
+to the macro, so each reaches its bank exactly three cycles after the
+decision of its step, and two steps are never decided in one cycle. The
+read takes step 0 of a block row and the write step 12, so a read and a
+write never share a step, and hence never a cycle, whatever the banks. The
+case that needs this rule is a pass boundary with ``M mod 4 = 1``. Block
+row 0 of the next pass then reads entry 0 in bank 0 and writes entry
+``M - 1``, also in bank 0, in the same block row, and only the different
+slots keep them apart.
 
 The slots also order the data. The write of entry ``n`` of a pass comes
 at block row ``n + 1`` (at the latest block row 0 of the next pass), so
@@ -608,13 +679,13 @@ of the pass before.
 
 The store collects tile 7's four rows in a 192-bit register as they
 arrive, and the write of entry ``n`` takes them from there. At full rate
-row 3 of block row ``n`` is in the register two cycles before the write,
+row 3 of block row ``n`` is in the register one cycle before the write,
 and a stall only widens that gap. Row 0 of block row ``n + 1``, which
-replaces the register's first row, arrives at least seven cycles after the
+replaces the register's first row, arrives at least nine cycles after the
 write. An assertion in the store checks that all four rows are new at
-every write and that no read meets a write. A read sends its four rows to
-tile 0 from the fifth to the eighth cycle after its decision, and tile 0
-first needs them at least 26 steps later.
+every write and that no read meets a write. A read presents its four rows
+to tile 0 in the sixth to ninth cycle after its decision, and tile 0 first
+needs them at least 28 steps later.
 
 Resets
 ======
@@ -646,18 +717,24 @@ No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` stays 0 during either reset, and the read port and output
 stream are idle during ``core_rst_n``.
 
-Minimum length
---------------
+Latency and minimum length
+--------------------------
 
-Both resets must be asserted for at least 20 ns, four ``reg_clk``
-periods. The slower clock sets the figure. The synchronizer output asserts
-at once, the reset register behind it takes the next edge of its clock,
-and the synchronously reset flops take the edge after that, so a reset
-reaches every ``reg_clk`` flop within two edges, the first of which can
-come up to a period late. Four periods cover this with two edges to spare.
-In the core domain they are 29 cycles, against the three edges that the
-core reset pipeline (two stages after the synchronizer) and the core side
-of the register bridge need.
+A synchronizer output asserts as soon as its reset input falls. In the
+``reg_clk`` domain the flops act on the next edge, which can come too soon
+after the assertion to take it, so ``reg_ack`` is 0 from the second
+``reg_clk`` edge after either reset is asserted and stays 0 until that
+reset ends. In the ``core_clk`` domain the reset passes two pipeline
+stages after the synchronizer, and several units register it once more at
+their own place on the die. The core logic is therefore in reset within 3
+``core_clk`` cycles of the fall of ``core_rst_n`` (two pipeline stages and
+the unit's register), and leaves it 5 cycles after the rise (two
+synchronizer stages, two pipeline stages and the unit's register).
+
+Both resets must be asserted for at least 20 ns, four ``reg_clk`` periods.
+The slower clock sets the figure, and four periods cover the two edges
+that the ``reg_clk`` side needs with two to spare. In the core domain they
+are 29 cycles, against the 3 that the core logic needs.
 
 Power sequence
 ==============
@@ -677,7 +754,7 @@ Power sequence
    * - REQ
      - ``pwr_st_req`` = 1, otherwise as OFF
      - The synchronized acknowledge is 1, to FLUSH. ``TILE_POWER`` = 0, to
-       WAIT_LOW.
+       WAIT_LOW, which withdraws the request.
    * - FLUSH
      - Tile clock on, ``tile_rst`` = 1
      - After ``STE_TILE_FLUSH`` = 8 cycles, to RELEASE.
@@ -702,17 +779,23 @@ A power-down sets the clamps, stops the tile clock, asserts ``tile_rst``
 and lowers ``pwr_st_req`` in one cycle, then waits in WAIT_LOW. A power-up
 starts only from OFF, so a stale acknowledge from the last power-down is
 never taken for a new one. ``core_rst_n`` puts the controller into
-WAIT_LOW.
+WAIT_LOW. ``TILE_POWER`` written 0 in FLUSH or RELEASE does not stop the
+sequence. The power-up completes to ON, and the power-down follows from
+there.
+
+``pwr_st_req`` is the controller's request register ORed with
+``scan_mode``. The clamp enable is the raw ``pwr_st_ack`` ANDed with the
+controller's registered clamp enable ORed with ``scan_mode``.
 
 Loss of VDD_ST
 --------------
 
 A fall of the synchronized acknowledge in FLUSH, RELEASE or ON is a loss.
-The clamp enable is the AND of the raw ``pwr_st_ack`` and the controller's
-own enable, so the clamps are set as soon as the raw acknowledge falls,
-before it has passed the synchronizer. The tile clock is then stopped, ``tile_rst`` is asserted and ``pwr_st_req`` falls. A running frame
-is aborted, ``POWER_LOST`` is set, ``CTRL.TILE_POWER`` is cleared, and the
-controller waits in WAIT_LOW for the acknowledge to be low.
+Since the raw acknowledge enters the clamp enable, the clamps are set as
+soon as it falls, before it has passed the synchronizer. The tile clock is
+then stopped, ``tile_rst`` is asserted and ``pwr_st_req`` falls. A running
+frame is aborted, ``POWER_LOST`` is set, ``CTRL.TILE_POWER`` is cleared,
+and the controller waits in WAIT_LOW for the acknowledge to be low.
 
 Modes
 =====
@@ -742,7 +825,7 @@ tile has two chains, and the top has one on ``core_clk`` and one on
 Floorplan
 =========
 
-The die is a rectangle of about 490 x 225 um. The tiles stand in two rows
+The die is 660.1 x 326.2 um (run R05). The tiles stand in two rows
 of four on either side of a spine that runs west to east. Strips follow a
 snake order: tiles 0 to 3 run west to east in the north row and tiles 4 to
 7 east to west in the south row, so tile 3 to tile 4 at the east end is the
@@ -759,23 +842,34 @@ controller sits.
 Sizes
 -----
 
-A tile has about 36,000 cells at ``LANES`` = 4. With an average cell of
-about 0.146 um², 68% utilization needs 7,730 um², a square of about 88 um.
+The tile synthesizes to 55,831 cells (run R03, commit 4380a36), against a
+first estimate of 36,000 and a limit of 72,000. The floorplan counts every
+flop as its scan flop and sizes a square core for 68% utilization. In run
+R05 this gave a core of 128.0 x 127.9 um at 68.4%, so about 11,200 um² of
+cells, 0.20 um² a cell on average. With a margin of 1.08 um on each side
+the tile is 130.2 x 130.1 um.
+
+The top synthesizes to 49,960 cells (commit 3d7c67f), against a first
+estimate of 30,000 and a limit of 60,000. Its logic is placed in the
+spine.
 
 The west block holds the halo store. A macro is 16.72 x 42 um with every
 pin on one 42 um edge, and every macro stands unrotated. A bank is one row
 of three: a mirrored pair facing one pin channel and the third facing the
 channel beside the tile. Three macros take 50.2 um of the 80 um width,
 which leaves about 30 um for the two pin channels and the hold buffers on
-every SRAM input. Two banks, 84 um high, stand north of the spine and two
-south, each pair within the 88 um of a tile row. The southwest corner is
-kept free for the clock controller.
+every SRAM input. Two banks, 88 um high with the 4 um between them, stand
+north of the spine and two south, each pair within the 130.1 um of a tile
+row. The southwest corner is kept free for the clock controller.
 
-The width is 80 um for the west block, 4 x 88 um for the tiles and about
-30 um for the east strip, 462 um in all, plus four channels (west block to
-tile 0 and between tiles) of at most 12 um each, so between 462 and 510 um.
-At 490 um the channels are 7 um. The height is two tile rows and a spine of
-about 50 um, 2 x 88 + 50 = 226 um.
+The width is 80 um for the west block, 4 x 130.2 um for the tiles, three
+channels between tiles and 30 um for the east strip. The channels are set
+to 10 um and come out at 9.8 um once the tiles are aligned to the 0.432 um
+grid that keeps their pins on the top's tracks, within the limit of 12 um,
+so the width is 80 + 520.8 + 29.4 + 30 = 660.2 um, 660.1 um on that grid.
+The height is a south margin of 12 um, two tile
+rows, a spine of 50 um and a north margin of 4 um, 12 + 2 x 130.1 + 50 + 4
+= 326.2 um.
 
 Layers and supplies
 -------------------
@@ -834,6 +928,12 @@ skew and a clock derate of 5% on each side of the roughly 600 ps of clock
 path that its two ends do not have in common (60 ps), so 680 - 20 - 120 -
 60 - 140 = 340 ps, and 340 / 1.05 = 324 ps. Every path between levels
 therefore has a register at both ends.
+
+The tile is timed alone with 340 ps of input delay on every input and 340
+ps of output delay on every output. Of the 660 ps that the period leaves
+after the setup uncertainty, the tile keeps 320 ps for its side of such a
+path (port buffer, wire and setup of its edge register, or clock to output
+and wire to its pin), and the top gets the other 340 ps.
 
 IR drop and threshold voltage
 -----------------------------
