@@ -3,6 +3,8 @@ set -euo pipefail
 
 level=$1
 netlist=$2
+name=$(basename "$netlist" .v)
+work=${3:-build/$level/equiv_$name}
 
 if [ "$level" = latite_ste ]; then
   design=design.json
@@ -13,7 +15,7 @@ else
 fi
 
 # eqcheck refuses paths through links and inputs in its own folder
-work=$(realpath -m build)/syn/equiv_$level
+work=$(realpath -m "$work")
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -33,7 +35,8 @@ done
 # reference from the rtl, without the scan outputs that the flow rewires
 read -r -a files < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 gatesyn ref --top "$level" "${lib_flags[@]}" "${boxes[@]}" --remove-port scan_out \
-  --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${files[@]}"
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${files[@]}" > "$work/ref.log" 2>&1 \
+  || { tail -20 "$work/ref.log"; exit 4; }
 
 # the netlist loses the same outputs, which become plain wires
 python3 - "$netlist" "$work/in/net.v" <<'EOF'
@@ -43,8 +46,10 @@ import sys
 text = open(sys.argv[1]).read()
 start = text.index("module ")
 end = text.index(");", start)
-header = re.sub(r",\s*scan_out\b", "", text[start:end])
-body = re.sub(r"^(\s*)output(\s+\[\d+:0\]\s+scan_out\s*;)", r"\1wire\2", text[end:], count=1, flags=re.M)
+header, count = re.subn(r",\s*scan_out\b", "", text[start:end])
+body, found = re.subn(r"^(\s*)output(\s+\[\d+:0\]\s+scan_out\s*;)", r"\1wire\2", text[end:], count=1, flags=re.M)
+if count != 1 or found != 1:
+    sys.exit(f"{sys.argv[1]}: no scan_out port to take off")
 open(sys.argv[2], "w").write(text[:start] + header + body)
 EOF
 
@@ -70,4 +75,8 @@ job=$work/job.yaml
 } > "$job"
 
 cd "$work"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep -h "Verdict" eqcheck.log run.log | tail -1 || tail -5 run.log
+echo "eqcheck $level $netlist: exit $status"
+exit $status

@@ -71,6 +71,39 @@ synthesize -stages $out_dir/1_synth_stages
 write_netlist $out_dir/1_synth.v
 file copy -force constraints/$level/func.sdc $out_dir/1_synth.sdc
 
+# Registers that the rtl copies on purpose are equal from reset on, and a policy that joins equal
+# registers would merge them. Stop if any copy is missing from the netlist.
+if {$level eq "latite_ste"} {
+  set copies {}
+  foreach module {u_fetch u_in_bus u_sequencer u_halo_relay u_halo_store u_out_merge} {
+    lappend copies $module.local_rst
+  }
+} else {
+  set copies {u_ctrl.out_keep}
+  foreach module {u_ibuf u_header u_lines u_window u_stencil} {
+    lappend copies $module.reset
+  }
+  foreach lane {0 1 2 3} {
+    lappend copies g_lane\[$lane\].u_lane.reset
+    foreach name {row_coef row_shift row_rounding} {
+      lappend copies u_stencil.$name\[$lane\]
+    }
+  }
+}
+set channel [open $out_dir/1_synth.v r]
+set netlist [read $channel]
+close $channel
+set lost {}
+foreach copy $copies {
+  if {[string first "\\$copy\[" $netlist] < 0 && [string first "\\$copy\$" $netlist] < 0} {
+    lappend lost $copy
+  }
+}
+if {[llength $lost]} {
+  error "registers lost in synthesis: $lost"
+}
+puts "kept register copies: [llength $copies]"
+
 # reports
 report_results > $out_dir/synth_results.txt
 report_checks -path_count 5 > $out_dir/synth_paths.txt

@@ -6,4 +6,5 @@ EQUIV := eqcheck
 synthesize = $(SYNTH) tools/synth.tcl $(1)
 place_and_route = $(PNR) -log $(2) $(1)
 run_bench = bash tools/run_bench.sh poppy
-prove_equal = bash tools/equiv.sh $(1) $(2)
+run_xprop = sh tools/run_xprop.sh
+prove_equal = bash tools/equiv.sh $(1) $(2) $(3)
