@@ -8,34 +8,53 @@ TILE := ste_tile
 TOP := latite_ste
 TILE_DIR := build/$(TILE)
 TOP_DIR := build/$(TOP)
-TILE_SDC := constraints/$(TILE)/func.sdc
-TOP_SDC := constraints/$(TOP)/func.sdc
+STAMP_DIR := build/stamps
 
-RTL := $(wildcard rtl/*.sv)
+design_file = $(if $(filter $(TOP),$(1)),design.json,designs/$(1).json)
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_file,$(1)))
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
+constraints = $(wildcard constraints/$(1)/*.sdc)
 
 .PHONY: all synth synth-tile synth-top flow-tile flow-top views-tile \
-        floorplan-tile place-tile cts-tile route-tile final-tile \
-        floorplan-top place-top cts-top route-top final-top \
+        floorplan-tile pdn-tile place-tile cts-tile route-tile final-tile \
+        floorplan-top pdn-top place-top cts-top route-top final-top \
         bench model-test lock-tile lock-top early early-tile early-top \
-        equiv-tile equiv-top floorplan-check signoff signoff-tile signoff-top ci clean
+        equiv equiv-tile equiv-top floorplan-check clamp-check xprop \
+        signoff signoff-tile signoff-top ci clean FORCE
 
 all: flow-top
+
+# Content stamps. A stamp holds the hashes of a target's inputs and is rewritten only when one of them
+# changes, so that a file that is touched but not changed redoes nothing. Targets depend on their stamp.
+write_stamp = @mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+FORCE:
+
+# A stage that failed is not run again on the same inputs unless RETRY is set, so that later steps of
+# one run do not repeat a long failure.
+check_failed = @if [ -z "$(RETRY)" ] && cmp -s $< $<.failed; then \
+  echo "$@ failed before on the same inputs (RETRY=1 runs it again)"; exit 1; fi
+mark_failed = { cp $< $<.failed; exit 1; }
 
 # synthesis
 synth: synth-tile synth-top
 synth-tile: $(TILE_DIR)/1_synth.v
 synth-top: $(TOP_DIR)/1_synth.v
 
-$(TILE_DIR)/1_synth.v: tools/synth.tcl designs/$(TILE).json $(RTL) $(wildcard constraints/$(TILE)/*.sdc)
-	mkdir -p $(TILE_DIR)
-	$(call synthesize,$(TILE)) > $(TILE_DIR)/synth.log 2>&1 || { tail -20 $(TILE_DIR)/synth.log; exit 1; }
-	cat $(TILE_DIR)/synth_size.txt
+define synth_rule
+$(STAMP_DIR)/$(1)/synth: tools/synth.tcl $(call design_file,$(1)) $(call rtl_files,$(1)) $(call constraints,$(1)) FORCE
+	$$(write_stamp)
 
-$(TOP_DIR)/1_synth.v: tools/synth.tcl design.json $(RTL) $(wildcard constraints/$(TOP)/*.sdc)
-	mkdir -p $(TOP_DIR)
-	$(call synthesize,$(TOP)) > $(TOP_DIR)/synth.log 2>&1 || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
-	cat $(TOP_DIR)/synth_size.txt
+build/$(1)/1_synth.v: $(STAMP_DIR)/$(1)/synth
+	$$(check_failed)
+	mkdir -p build/$(1)
+	$$(call synthesize,$(1)) > build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; $$(mark_failed); }
+	cat build/$(1)/synth_size.txt
+endef
+
+$(eval $(call synth_rule,$(TILE)))
+$(eval $(call synth_rule,$(TOP)))
 
 # layout stages, one script each; a level runs as far as its scripts go
 STAGES := floorplan pdn place cts route final
@@ -50,12 +69,25 @@ present_stages = $(foreach stage,$(STAGES),$(if $(wildcard flow/$(1)/$(stage).tc
 last_stage = $(lastword $(call present_stages,$(1)))
 last_odb = $(if $(call last_stage,$(1)),build/$(1)/$(stage_file_$(call last_stage,$(1))).odb,build/$(1)/1_synth.v)
 
-# rule for one stage: level, stage, input
+# Equivalence takes the last netlist that the flow has written, so that it still judges a level whose
+# flow stops early. Before any is written it asks for the first.
+netlist_stages = $(foreach stage,$(filter place cts route final,$(call present_stages,$(1))),$(if $(shell grep -l write_verilog flow/$(1)/$(stage).tcl),$(stage)))
+last_written = $(firstword $(lastword $(wildcard $(1))) $(firstword $(1)))
+layout_netlist = $(if $(call netlist_stages,$(1)),$(call last_written,$(foreach stage,$(call netlist_stages,$(1)),build/$(1)/$(stage_file_$(stage)).v)))
+placed_def = $(if $(wildcard flow/$(1)/place.tcl),build/$(1)/3_place.def,missing-flow/$(1)/place.tcl)
+
+# rule for one stage: level, stage, input, more inputs
 define stage_rule
-build/$(1)/$(stage_file_$(2)).odb: $(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(FLOW_LIB) $(wildcard constraints/$(1)/*.sdc) $(4)
+$(STAMP_DIR)/$(1)/$(2): $(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(FLOW_LIB) $(call constraints,$(1)) $(4) FORCE
+	$$(write_stamp)
+
+build/$(1)/$(stage_file_$(2)).odb: $(STAMP_DIR)/$(1)/$(2)
+	$$(check_failed)
 	LEVEL=$(1) $(if $(filter %.v,$(3)),NETLIST,IN)=$(3) SDC=constraints/$(1)/func.sdc \
 	  $$(call place_and_route,flow/$(1)/$(2).tcl,build/$(1)/$(stage_file_$(2)).log) > /dev/null \
-	  || { tail -30 build/$(1)/$(stage_file_$(2)).log; exit 1; }
+	  || { tail -30 build/$(1)/$(stage_file_$(2)).log; $$(mark_failed); }
+
+build/$(1)/$(stage_file_$(2)).def build/$(1)/$(stage_file_$(2)).v: build/$(1)/$(stage_file_$(2)).odb ;
 endef
 
 define level_rules
@@ -73,26 +105,34 @@ flow-top: $(call last_odb,$(TOP))
 
 stage_target = $(if $(wildcard flow/$(1)/$(2).tcl),build/$(1)/$(stage_file_$(2)).odb,missing-flow/$(1)/$(2).tcl)
 floorplan-tile: $(call stage_target,$(TILE),pdn)
+pdn-tile: $(call stage_target,$(TILE),pdn)
 place-tile: $(call stage_target,$(TILE),place)
 cts-tile: $(call stage_target,$(TILE),cts)
 route-tile: $(call stage_target,$(TILE),route)
 final-tile: $(call stage_target,$(TILE),final)
 floorplan-top: $(call stage_target,$(TOP),pdn)
+pdn-top: $(call stage_target,$(TOP),pdn)
 place-top: $(call stage_target,$(TOP),place)
 cts-top: $(call stage_target,$(TOP),cts)
 route-top: $(call stage_target,$(TOP),route)
 final-top: $(call stage_target,$(TOP),final)
 
 missing-flow/%:
-	@echo "no layout script $*"; exit 1
+	@echo "no layout script or output for $*"; exit 1
 
 # tile abstract and timing views, one session a corner
 views-tile: $(TILE_VIEWS)
-$(TILE_VIEWS) &: $(call last_odb,$(TILE)) flow/$(TILE)/views.tcl
+
+$(STAMP_DIR)/$(TILE)/views: $(call last_odb,$(TILE)) flow/$(TILE)/views.tcl flow/$(TILE)/settings.tcl $(FLOW_LIB) \
+    $(call constraints,$(TILE)) FORCE
+	$(write_stamp)
+
+$(TILE_VIEWS) &: $(STAMP_DIR)/$(TILE)/views
+	$(check_failed)
 	for corner in SS TT FF; do \
-	  LEVEL=$(TILE) IN=$(call last_odb,$(TILE)) SDC=$(TILE_SDC) CORNER=$$corner \
+	  LEVEL=$(TILE) IN=$(call last_odb,$(TILE)) SDC=constraints/$(TILE)/func.sdc CORNER=$$corner \
 	    $(call place_and_route,flow/$(TILE)/views.tcl,$(TILE_DIR)/views_$$corner.log) > /dev/null \
-	    || { tail -30 $(TILE_DIR)/views_$$corner.log; exit 1; }; \
+	    || { tail -30 $(TILE_DIR)/views_$$corner.log; $(mark_failed); }; \
 	done
 
 # testbench on the rtl, every run of the design file
@@ -108,26 +148,34 @@ lock-tile:
 lock-top:
 	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --only lock,design,bench
 
-early_input = $(firstword $(wildcard build/$(1)/3_place.def) build/$(1)/1_synth.v)
 early: early-tile early-top
-early-tile: $(TILE_DIR)/1_synth.v
-	$(SIGNOFF) run signoff/$(TILE).toml -j 4 --early $(call early_input,$(TILE))
-early-top: $(TOP_DIR)/1_synth.v
-	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --early $(call early_input,$(TOP))
+early-tile: $(call placed_def,$(TILE))
+	$(SIGNOFF) run signoff/$(TILE).toml -j 4 --early $<
+early-top: $(call placed_def,$(TOP)) $(TILE_VIEWS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --early $<
 
-# equivalence of each level's last netlist with the rtl
-last_netlist = $(firstword $(wildcard build/$(1)/6_final.v build/$(1)/5_route.v build/$(1)/4_cts.v build/$(1)/3_place.v) build/$(1)/1_synth.v)
-equiv-tile: $(TILE_DIR)/1_synth.v
-	$(call prove_equal,$(TILE),$(call last_netlist,$(TILE)))
-equiv-top: $(TOP_DIR)/1_synth.v
-	$(call prove_equal,$(TOP),$(call last_netlist,$(TOP)))
+# equivalence with the rtl of the synthesized and of the last netlist of each level
+equiv_rule = $(call prove_equal,$(1),$(2),build/$(1)/equiv_$(basename $(notdir $(2))))
+equiv: equiv-tile equiv-top
+equiv-tile: $(TILE_DIR)/1_synth.v $(call layout_netlist,$(TILE))
+	$(foreach netlist,$^,$(call equiv_rule,$(TILE),$(netlist)) &&) true
+equiv-top: $(TOP_DIR)/1_synth.v $(call layout_netlist,$(TOP))
+	$(foreach netlist,$^,$(call equiv_rule,$(TOP),$(netlist)) &&) true
 
-placed_def = $(firstword $(wildcard build/$(1)/5_route.def build/$(1)/4_cts.def build/$(1)/3_place.def) build/$(1)/3_place.def)
-floorplan-check:
+# floorplan rules on each level's placement
+floorplan-check: $(call placed_def,$(TILE)) $(TILE_DIR)/2_floorplan.def $(call placed_def,$(TOP)) $(TOP_DIR)/2_floorplan.def
 	LEVEL=$(TILE) DEF=$(call placed_def,$(TILE)) FLOORPLAN_DEF=$(TILE_DIR)/2_floorplan.def \
 	  $(call place_and_route,scripts/check_floorplan.tcl,$(TILE_DIR)/floorplan_check.log)
 	LEVEL=$(TOP) DEF=$(call placed_def,$(TOP)) FLOORPLAN_DEF=$(TOP_DIR)/2_floorplan.def TILE_LEF=$(TILE_DIR)/$(TILE).lef \
 	  $(call place_and_route,scripts/check_floorplan.tcl,$(TOP_DIR)/floorplan_check.log)
+
+# every tile output through a clamp
+clamp-check: $(TOP_DIR)/1_synth.v
+	$(PYTHON) scripts/check_clamps.py $<
+
+# four-state runs of the power sequence
+xprop:
+	$(run_xprop)
 
 # whole sign-off, one level at a time
 signoff: signoff-tile signoff-top
@@ -136,18 +184,48 @@ signoff-tile: flow-tile
 signoff-top: flow-top signoff-tile
 	$(SIGNOFF) run signoff/$(TOP).toml
 
-CI_STEPS := model-test lock-tile lock-top synth-tile synth-top flow-tile views-tile flow-top \
-            early-tile early-top equiv-tile equiv-top floorplan-check
+# CI runs lanes at once: the simulations; the layout of the tile, after which its checks run beside the
+# layout of the top; and the checks of the top, beside its early constraints check. Every step runs even
+# after a failure, so that one run shows all that is broken, and a step whose inputs failed to build
+# fails too. Each step writes build/ci/STEP.log.
+CI_SIMULATION := model-test lock-tile lock-top xprop
+CI_TILE := synth-tile flow-tile
+CI_TILE_CHECKS := equiv-tile early-tile
+CI_TOP := views-tile synth-top flow-top
+CI_TOP_EARLY := early-top
+CI_TOP_CHECKS := clamp-check equiv-top floorplan-check
+CI_STEPS := $(CI_SIMULATION) $(CI_TILE) $(CI_TILE_CHECKS) $(CI_TOP) $(CI_TOP_EARLY) $(CI_TOP_CHECKS)
+CI_DIR := build/ci
+
+ci_lane = for step in $(1); do \
+  begin=$$SECONDS; \
+  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=ok; else result=FAILED; fi; \
+  printf '%-7s %-16s %6d s\n' $$result $$step $$((SECONDS - begin)) | tee $(CI_DIR)/$$step.result; \
+done
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); start=$$SECONDS; \
+	echo "ci: $$(git rev-parse --short HEAD 2> /dev/null) $$(date -u +%FT%TZ)"; \
+	{ $(call ci_lane,$(CI_SIMULATION)); } & \
+	{ $(call ci_lane,$(CI_TILE)); \
+	  { $(call ci_lane,$(CI_TILE_CHECKS)); } & \
+	  { $(call ci_lane,$(CI_TOP)); \
+	    { $(call ci_lane,$(CI_TOP_EARLY)); } & \
+	    { $(call ci_lane,$(CI_TOP_CHECKS)); }; \
+	    wait; }; \
+	  wait; } & \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ok $$step"; \
-	  else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	  if grep -qs '^ok ' $(CI_DIR)/$$step.result; then passed=$$((passed + 1)); continue; fi; \
+	  failed=$$((failed + 1)); \
+	  echo "== $$step failed, end of $(CI_DIR)/$$step.log"; tail -n 25 $(CI_DIR)/$$step.log; \
 	done; \
+	echo "== summary"; \
+	for step in $(CI_STEPS); do cat $(CI_DIR)/$$step.result 2> /dev/null || printf '%-7s %-16s\n' FAILED $$step; done; \
+	echo "total $$((SECONDS - start)) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(TILE_DIR) $(TOP_DIR) $(BENCH_DIR) build/syn build/signoff
+	rm -rf $(TILE_DIR) $(TOP_DIR) $(STAMP_DIR) build/signoff

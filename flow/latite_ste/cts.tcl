@@ -64,8 +64,20 @@ foreach iterm $tile_pins {
   lappend columns $x
   lappend rows $y
 }
-set columns [lsort -integer -unique $columns]
-set rows [lsort -integer -unique $rows]
+# a mirrored tile puts its clock pin on the track nearest the middle from the other side, up to a
+# track pitch away, so pins closer than a micron count as one column
+proc merge_close {values limit} {
+  set merged {}
+  foreach value [lsort -integer $values] {
+    if {[llength $merged] > 0 && $value - [lindex $merged end] < $limit} {
+      continue
+    }
+    lappend merged $value
+  }
+  return $merged
+}
+set columns [merge_close $columns $dbu]
+set rows [merge_close $rows $dbu]
 if {[llength $columns] != 4 || [llength $rows] != 2} {
   error "cts: tile clock pins on [llength $columns] columns and [llength $rows] rows"
 }
@@ -169,7 +181,14 @@ foreach side {west east} mid $half_x pair $pair_x index {0 1} {
   }
 }
 foreach iterm $tile_pins {
-  $iterm connect [dict get $column_nets [lindex [iterm_center $iterm] 0]]
+  set pin_x [lindex [iterm_center $iterm] 0]
+  set nearest [lindex $columns 0]
+  foreach column $columns {
+    if {abs($column - $pin_x) < abs($nearest - $pin_x)} {
+      set nearest $column
+    }
+  }
+  $iterm connect [dict get $column_nets $nearest]
 }
 foreach inst $::clock_tree_cells {
   set_dont_touch [get_cells [$inst getName]]
