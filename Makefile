@@ -18,7 +18,8 @@ constraints = $(wildcard constraints/$(1)/*.sdc)
 .PHONY: all synth synth-tile synth-top flow-tile flow-top views-tile \
         floorplan-tile pdn-tile place-tile cts-tile route-tile final-tile \
         floorplan-top pdn-top place-top cts-top route-top final-top \
-        bench model-test lock-tile lock-top early early-tile early-top \
+        bench model-test lock-tile lock-top mutants-tile mutants-top flow-check-tile flow-check-top \
+        gds-tile early early-tile early-top \
         equiv equiv-tile equiv-top floorplan-check clamp-check xprop \
         signoff signoff-tile signoff-top ci clean FORCE
 
@@ -144,9 +145,23 @@ model-test:
 
 # sign-off command, quick groups and early constraints
 lock-tile:
-	$(SIGNOFF) run signoff/$(TILE).toml -j 4 --only lock,design,bench
+	$(SIGNOFF) run signoff/$(TILE).toml -j 4 --only lock,design,bench --out build/signoff/$(TILE).bench
 lock-top:
-	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --only lock,design,bench
+	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --only lock,design,bench --out build/signoff/$(TOP).bench
+
+# mutants and coverage of the bench, one level each
+mutants-tile:
+	$(SIGNOFF) run signoff/$(TILE).toml -j 4 --only coverage,mutants --out build/signoff/$(TILE).mutants
+mutants-top:
+	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --only coverage,mutants --out build/signoff/$(TOP).mutants
+
+# a level's flow as far as it goes, held to the open items
+flow-check-tile:
+	$(MAKE) --no-print-directory flow-tile; status=$$?; \
+	  $(PYTHON) scripts/check_flow.py $(TILE) $(TILE_DIR) signoff/pending $$status
+flow-check-top:
+	$(MAKE) --no-print-directory flow-top; status=$$?; \
+	  $(PYTHON) scripts/check_flow.py $(TOP) $(TOP_DIR) signoff/pending $$status
 
 early: early-tile early-top
 early-tile: $(call placed_def,$(TILE))
@@ -179,7 +194,13 @@ xprop:
 
 # whole sign-off, one level at a time
 signoff: signoff-tile signoff-top
-signoff-tile: flow-tile
+# GDS of a level from its final DEF, with the kit's cell layouts
+PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb scripts/stream_gds.py
+	$(PYTHON_KLAYOUT) scripts/stream_gds.py $(TILE_DIR)/6_final.def $@ --top $(TILE)
+gds-tile: $(TILE_DIR)/6_final.gds
+
+signoff-tile: flow-tile gds-tile views-tile
 	$(SIGNOFF) run signoff/$(TILE).toml
 signoff-top: flow-top signoff-tile
 	$(SIGNOFF) run signoff/$(TOP).toml
@@ -188,10 +209,10 @@ signoff-top: flow-top signoff-tile
 # layout of the top; and the checks of the top, beside its early constraints check. Every step runs even
 # after a failure, so that one run shows all that is broken, and a step whose inputs failed to build
 # fails too. Each step writes build/ci/STEP.log.
-CI_SIMULATION := model-test lock-tile lock-top xprop
-CI_TILE := synth-tile flow-tile
+CI_SIMULATION := model-test lock-tile lock-top xprop mutants-tile mutants-top
+CI_TILE := synth-tile flow-check-tile
 CI_TILE_CHECKS := equiv-tile early-tile
-CI_TOP := views-tile synth-top flow-top
+CI_TOP := views-tile synth-top flow-check-top
 CI_TOP_EARLY := early-top
 CI_TOP_CHECKS := clamp-check equiv-top floorplan-check
 CI_STEPS := $(CI_SIMULATION) $(CI_TILE) $(CI_TILE_CHECKS) $(CI_TOP) $(CI_TOP_EARLY) $(CI_TOP_CHECKS)
