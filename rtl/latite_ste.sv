@@ -133,6 +133,7 @@ module latite_ste
 
   // tile power
   logic [7:0] tile_rst;
+  logic [8:0] clamp_open;
   logic       clamp_enable;
 
   ste_power_ctrl u_power_ctrl (
@@ -145,12 +146,16 @@ module latite_ste
     .pwr_st_req        (pwr_st_req),
     .tile_clock_enable (tile_clock_enable),
     .tile_rst          (tile_rst),
-    .clamp_enable      (clamp_enable),
+    .clamp_open        (clamp_open),
     .tiles_on          (tiles_on),
     .power_busy        (power_busy),
     .power_ack         (power_ack),
     .power_lost        (power_lost)
   );
+
+  // The raw acknowledge closes the clamps at once on a loss. It reaches one gate per clamp bank, each with
+  // its own registered copy of the open state, and this one for the scan outputs and the halo store.
+  assign clamp_enable = pwr_st_ack && (clamp_open[8] || scan_mode);
 
   // tile outputs after the clamps
   logic [7:0]  in_credit;
@@ -168,8 +173,7 @@ module latite_ste
   logic       fetch_idle;
   logic       credit_return;
   logic       beat_written;
-  logic       write_valid;
-  logic       write_last;
+  logic       last_edge;
   logic       merge_idle;
   logic       aborting;
   logic       halo_read;
@@ -208,8 +212,7 @@ module latite_ste
     .fetch_idle     (fetch_idle),
     .credit_return  (credit_return),
     .beat_written   (beat_written),
-    .write_valid    (write_valid),
-    .write_last     (write_last),
+    .last_edge      (last_edge),
     .merge_idle     (merge_idle),
     .frame_done     (frame_done),
     .aborting       (aborting),
@@ -245,6 +248,7 @@ module latite_ste
   ste_fetch u_fetch (
     .clk         (core_clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .start       (fetch_start),
     .stop        (fetch_stop),
     .frame_base  (frame_base),
@@ -270,6 +274,7 @@ module latite_ste
   ste_in_bus u_in_bus (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .beat_valid (beat_valid),
     .beat_data  (beat_data),
     .in_data    (in_data),
@@ -316,6 +321,7 @@ module latite_ste
   ste_out_merge u_out_merge (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .tile_data     (out_data),
     .tile_keep     (out_keep),
     .tile_valid    (out_valid),
@@ -326,8 +332,7 @@ module latite_ste
     .pix_data      (pix_data),
     .pix_keep      (pix_keep),
     .pix_last      (pix_last),
-    .write_valid   (write_valid),
-    .write_last    (write_last),
+    .last_edge     (last_edge),
     .beat_written  (beat_written),
     .credit_return (credit_return),
     .frame_done    (frame_done),
@@ -345,18 +350,38 @@ module latite_ste
   logic [3:0]  raw_out_keep [8];
   logic        raw_out_valid [8];
   logic        raw_out_last [8];
+  logic [15:0] raw_scan_bits;
+  logic [15:0] scan_bits;
+
+  ste_clamp #(
+    .WIDTH (16)
+  ) u_scan_clamp (
+    .data_in  (raw_scan_bits),
+    .enable   (clamp_enable),
+    .data_out (scan_bits)
+  );
 
   for (genvar t = 0; t < 8; t++) begin : g_clamp
+    // the bank's enable keeps the name of the top-level one, because the four-state clamp test patches
+    // this connection by name
+    /* verilator lint_off VARHIDDEN */
+    logic clamp_enable;
+    /* verilator lint_on VARHIDDEN */
+
+    assign clamp_enable = pwr_st_ack && (clamp_open[t] || scan_mode);
+
     ste_clamp #(
-      .WIDTH (123)
+      .WIDTH (121)
     ) u_clamp (
-      .data_in  ({raw_scan_out[t], raw_out_last[t], raw_out_valid[t], raw_out_keep[t], raw_out_data[t],
+      .data_in  ({raw_out_last[t], raw_out_valid[t], raw_out_keep[t], raw_out_data[t],
                   raw_halo_valid[t], raw_halo_data[t], raw_seq_ready[t], raw_in_credit[t]}),
       .enable   (clamp_enable),
-      .data_out ({tile_scan_out[t], out_last[t], out_valid[t], out_keep[t], out_data[t],
+      .data_out ({out_last[t], out_valid[t], out_keep[t], out_data[t],
                   halo_out_valid[t], halo_out_data[t], seq_ready[t], in_credit[t]})
     );
 
+    assign raw_scan_bits[2*t +: 2] = raw_scan_out[t];
+    assign tile_scan_out[t] = scan_bits[2*t +: 2];
     assign scan_out[2*t +: 2] = tile_scan_out[t];
   end
 

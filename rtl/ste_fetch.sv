@@ -3,6 +3,7 @@ module ste_fetch
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic         stop,
@@ -59,10 +60,11 @@ module ste_fetch
   logic        dropping;
   logic        active;
 
-  // pass table entry, the low address bits are added as it arrives and the carry at the load
+  // pass table entry, the low address bits are added as the first beat arrives and the high bits with the second
   logic [34:0]  base;
   logic [26:0]  slot_low [8];
   logic         slot_carry [8];
+  logic [7:0]   slot_high [8];
   logic [15:0]  slot_length [8];
   logic         slot_full;
   logic         slot_second;
@@ -189,7 +191,7 @@ module ste_fetch
           address[t] <= address[t] + {32'd0, push_size};
           remaining[t] <= remaining[t] - {13'd0, push_size};
         end else if (load) begin
-          address[t] <= {base[34:27] + {7'd0, slot_carry[t]}, slot_low[t]};
+          address[t] <= {slot_high[t], slot_low[t]};
           remaining[t] <= slot_length[t];
         end
         credit[t] <= credit[t] - (pick[t] ? {2'b00, push_size} : 5'd0) + {4'd0, credit_seen[t]};
@@ -210,12 +212,14 @@ module ste_fetch
       if (local_rst) begin
         slot_low[t] <= '0;
         slot_carry[t] <= 1'b0;
+        slot_high[t] <= '0;
         slot_length[t] <= '0;
       end else if (table_write) begin
         if (!slot_second) begin
           {slot_carry[t], slot_low[t]} <= {1'b0, base[26:0]} + {1'b0, beat_data[32*t+5 +: 27]};
         end else begin
           slot_length[t] <= beat_data[32*t +: 16];
+          slot_high[t] <= base[34:27] + {7'd0, slot_carry[t]};
         end
       end
     end
@@ -257,41 +261,52 @@ module ste_fetch
     end
   end
 
-  // read address, two entries so that arready only steers the output register
+  // read address, two entries so that arready only enables the output register
   logic [34:0] spare_address;
   logic [1:0]  spare_length;
-  logic        ar_pop;
+  logic        ar_load;
+  logic        ar_fill;
+  logic        ar_clk;
+  logic        take_spare;
+  logic        take_push;
 
-  assign ar_pop = axi_arvalid && axi_arready;
+  assign ar_load = !axi_arvalid || axi_arready;
+  assign ar_fill = ar_load && (spare_valid || push);
+
+  // a request that meets a busy output register waits in the spare, which is free whenever one is picked
+  always_ff @(posedge clk) begin
+    if (push) begin
+      spare_address <= push_address;
+      spare_length <= push_length;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
       axi_arvalid <= 1'b0;
-      axi_araddr <= '0;
-      axi_arlen <= '0;
       spare_valid <= 1'b0;
-      spare_address <= '0;
-      spare_length <= '0;
+    end else if (ar_load) begin
+      axi_arvalid <= spare_valid || push;
+      spare_valid <= spare_valid && push;
     end else begin
-      if (!axi_arvalid || ar_pop) begin
-        if (spare_valid) begin
-          axi_arvalid <= 1'b1;
-          axi_araddr <= {spare_address, 5'd0};
-          axi_arlen <= {6'd0, spare_length};
-          spare_valid <= push;
-          spare_address <= push_address;
-          spare_length <= push_length;
-        end else begin
-          axi_arvalid <= push;
-          axi_araddr <= {push_address, 5'd0};
-          axi_arlen <= {6'd0, push_length};
-        end
-      end else if (push) begin
-        spare_valid <= 1'b1;
-        spare_address <= push_address;
-        spare_length <= push_length;
-      end
+      spare_valid <= spare_valid || push;
     end
+  end
+
+  // selecting nothing during reset clears the output register
+  assign take_spare = spare_valid && !local_rst;
+  assign take_push = !spare_valid && !local_rst;
+
+  ste_icg u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_fill || local_rst),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    axi_araddr <= {(spare_address & {35{take_spare}}) | (push_address & {35{take_push}}), 5'd0};
+    axi_arlen <= {6'd0, (spare_length & {2{take_spare}}) | (push_length & {2{take_push}})};
   end
 
   assign axi_arsize = 3'd5;
@@ -303,25 +318,41 @@ module ste_fetch
   logic [3:0] write_pointer;
   logic [3:0] read_pointer;
   logic [1:0] beat_count;
-  logic       beat_arrives;
-  logic       burst_done;
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
       write_pointer <= '0;
-      for (int i = 0; i < OUTSTANDING; i++) begin
-        burst_stream[i] <= '0;
-        burst_length[i] <= '0;
-      end
     end else if (push) begin
-      burst_stream[write_pointer] <= push_stream;
-      burst_length[write_pointer] <= push_length;
       write_pointer <= write_pointer + 1'b1;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (push) begin
+      burst_stream[write_pointer] <= push_stream;
+      burst_length[write_pointer] <= push_length;
+    end
+  end
+
+  // Everything about the next read beat is prepared from registers, so that rvalid and rresp
+  // only meet a last gate in front of each register.
+  logic [3:0] head_stream;
+  logic       head_last;
+  logic       head_open;
+  logic       beat_arrives;
+  logic       beat_good;
+  logic       burst_done;
+  logic [4:0] outstanding_hold;
+  logic [4:0] outstanding_done;
+
+  assign head_stream = burst_stream[read_pointer];
+  assign head_last = (beat_count == burst_length[read_pointer]);
+  assign head_open = axi_rready && !dropping && !stop;
   assign beat_arrives = axi_rvalid && axi_rready;
-  assign burst_done = beat_arrives && (beat_count == burst_length[read_pointer]);
+  assign beat_good = axi_rvalid && (axi_rresp == 2'b00);
+  assign burst_done = beat_arrives && head_last;
+  assign outstanding_hold = outstanding + {4'd0, push};
+  assign outstanding_done = outstanding + {4'd0, push} - 5'd1;
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
@@ -330,43 +361,45 @@ module ste_fetch
       outstanding <= '0;
     end else begin
       if (beat_arrives) begin
-        if (burst_done) begin
-          read_pointer <= read_pointer + 1'b1;
-          beat_count <= '0;
-        end else begin
-          beat_count <= beat_count + 1'b1;
-        end
+        read_pointer <= head_last ? read_pointer + 1'b1 : read_pointer;
+        beat_count <= head_last ? 2'd0 : beat_count + 1'b1;
       end
-      outstanding <= outstanding + {4'd0, push} - {4'd0, burst_done};
+      outstanding <= burst_done ? outstanding_done : outstanding_hold;
     end
   end
 
   // read data, steered to its strip as it is registered
-  logic [3:0] head_stream;
-  logic       beat_error;
-  logic       beat_keep;
   logic       table_beat;
+  logic       data_clk;
+  logic [8:0] head_target;
 
-  assign head_stream = burst_stream[read_pointer];
-  assign beat_error = beat_arrives && (axi_rresp != 2'b00);
-  assign beat_keep = beat_arrives && (axi_rresp == 2'b00) && !dropping && !stop;
+  for (genvar s = 0; s < STREAMS; s++) begin : g_target
+    assign head_target[s] = head_open && (head_stream == 4'(s));
+  end
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
       axi_rready <= 1'b0;
       beat_valid <= '0;
       table_beat <= 1'b0;
-      beat_data <= '0;
     end else begin
       axi_rready <= 1'b1;
-      table_beat <= beat_keep && head_stream[3];
+      table_beat <= beat_good && head_target[TABLE];
       for (int t = 0; t < 8; t++) begin
-        beat_valid[t] <= beat_keep && (head_stream == 4'(t));
-      end
-      if (beat_arrives) begin
-        beat_data <= axi_rdata;
+        beat_valid[t] <= beat_good && head_target[t];
       end
     end
+  end
+
+  ste_icg u_data_gate (
+    .clk         (clk),
+    .enable      (beat_arrives),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    beat_data <= axi_rdata;
   end
 
   assign table_write = table_beat;
@@ -387,8 +420,8 @@ module ste_fetch
       dropping <= 1'b0;
       axi_error <= 1'b0;
     end else begin
-      axi_error <= beat_error && !dropping;
-      if (beat_error) begin
+      axi_error <= beat_arrives && (axi_rresp != 2'b00) && !dropping;
+      if (beat_arrives && axi_rresp != 2'b00) begin
         dropping <= 1'b1;
       end
     end
@@ -412,7 +445,7 @@ module ste_fetch
     if (checks_armed && !local_rst) begin
       assert (!(beat_arrives && outstanding == 5'd0))
         else $error("read beat with no burst outstanding");
-      assert (!(beat_arrives && axi_rlast != burst_done))
+      assert (!(beat_arrives && axi_rlast != head_last))
         else $error("rlast does not match the burst length");
       assert (outstanding <= 5'(OUTSTANDING))
         else $error("more than %0d bursts outstanding", OUTSTANDING);

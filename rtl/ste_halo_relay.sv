@@ -21,13 +21,14 @@ module ste_halo_relay (
     always_ff @(posedge clk) begin
       if (local_rst) begin
         near_valid <= 1'b0;
-        near_data <= '0;
       end else begin
         near_valid <= sender_valid[k];
-        if (sender_valid[k]) begin
-          near_data <= sender_data[k];
-        end
       end
+    end
+
+    // the receiver takes the data only with its valid
+    always_ff @(posedge clk) begin
+      near_data <= sender_data[k];
     end
 
     if (k == 3) begin : g_spine
@@ -37,13 +38,13 @@ module ste_halo_relay (
       always_ff @(posedge clk) begin
         if (local_rst) begin
           far_valid <= 1'b0;
-          far_data <= '0;
         end else begin
           far_valid <= near_valid;
-          if (near_valid) begin
-            far_data <= near_data;
-          end
         end
+      end
+
+      always_ff @(posedge clk) begin
+        far_data <= near_data;
       end
 
       assign receiver_data[k] = far_data;

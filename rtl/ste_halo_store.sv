@@ -51,7 +51,11 @@ module ste_halo_store (
     if (local_rst) begin
       edge_rows <= '0;
     end else if (edge_valid) begin
-      edge_rows[48*edge_index +: 48] <= edge_data;
+      for (int row = 0; row < 4; row++) begin
+        if (edge_index == 2'(row)) begin
+          edge_rows[48*row +: 48] <= edge_data;
+        end
+      end
     end
   end
 

@@ -1,6 +1,7 @@
 module ste_in_bus (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [7:0]   beat_valid,
   input  logic [255:0] beat_data,
   output logic [255:0] in_data [8],
@@ -29,14 +30,26 @@ module ste_in_bus (
     always_ff @(posedge clk) begin
       if (local_rst) begin
         stage_valid[c] <= '0;
-        stage_data[c] <= '0;
       end else begin
         stage_valid[c] <= onward;
-        if (onward != 8'd0) begin
-          stage_data[c] <= stage_data[c-1];
-        end
       end
     end
+
+    logic         stage_clk;
+    logic [255:0] data;
+
+    ste_icg u_gate (
+      .clk         (clk),
+      .enable      (onward != 8'd0),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      data <= stage_data[c-1];
+    end
+
+    assign stage_data[c] = data;
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_tap

@@ -10,7 +10,7 @@ module ste_power_ctrl
   output logic pwr_st_req,
   output logic tile_clock_enable,
   output logic [7:0] tile_rst,
-  output logic clamp_enable,
+  output logic [8:0] clamp_open,
   output logic tiles_on,
   output logic power_busy,
   output logic power_ack,
@@ -33,7 +33,6 @@ module ste_power_ctrl
   logic                  request;
   logic                  clock_on;
   logic                  reset_on;
-  logic                  clamp_open;
   logic                  ack_lost;
 
   ste_sync u_ack_sync (
@@ -52,7 +51,7 @@ module ste_power_ctrl
       request <= 1'b0;
       clock_on <= 1'b0;
       reset_on <= 1'b1;
-      clamp_open <= 1'b0;
+      clamp_open <= '0;
       power_lost <= 1'b0;
     end else begin
       power_lost <= 1'b0;
@@ -61,7 +60,7 @@ module ste_power_ctrl
         request <= 1'b0;
         clock_on <= 1'b0;
         reset_on <= 1'b1;
-        clamp_open <= 1'b0;
+        clamp_open <= '0;
         power_lost <= 1'b1;
       end else begin
         case (state)
@@ -90,7 +89,7 @@ module ste_power_ctrl
             end
           end
           POWER_RELEASE: begin
-            clamp_open <= 1'b1;
+            clamp_open <= '1;
             state <= POWER_ON;
           end
           POWER_ON: begin
@@ -98,7 +97,7 @@ module ste_power_ctrl
               request <= 1'b0;
               clock_on <= 1'b0;
               reset_on <= 1'b1;
-              clamp_open <= 1'b0;
+              clamp_open <= '0;
               state <= POWER_WAIT_LOW;
             end
           end
@@ -123,12 +122,10 @@ module ste_power_ctrl
     end
   end
 
-  // scan holds the rail on, and the raw acknowledge closes the clamps ahead of its synchronizer
-
+  // scan holds the rail on
   assign pwr_st_req = request || scan_mode;
   assign tile_clock_enable = clock_on || scan_mode;
   assign tile_rst = tile_reset | {8{scan_mode}};
-  assign clamp_enable = pwr_st_ack && (clamp_open || scan_mode);
 
   assign tiles_on = (state == POWER_ON);
   assign power_busy = (state != POWER_OFF) && (state != POWER_ON);

@@ -153,18 +153,12 @@ module ste_regs (
     end
   end
 
-  // settings per tile column
+  // settings per tile column, copies of reset registers
   for (genvar c = 0; c < 4; c++) begin : g_column
     always_ff @(posedge clk) begin
-      if (rst) begin
-        cfg_coef[c] <= '0;
-        cfg_shift[c] <= '0;
-        cfg_rows[c] <= '0;
-      end else begin
-        cfg_coef[c] <= coef;
-        cfg_shift[c] <= shift;
-        cfg_rows[c] <= row_last;
-      end
+      cfg_coef[c] <= coef;
+      cfg_shift[c] <= shift;
+      cfg_rows[c] <= row_last;
     end
   end
 

@@ -18,8 +18,7 @@ module ste_sequencer
 
   input  logic        credit_return,
   input  logic        beat_written,
-  input  logic        write_valid,
-  input  logic        write_last,
+  input  logic        last_edge,
   input  logic        merge_idle,
   input  logic        frame_done,
   output logic        aborting,
@@ -93,6 +92,29 @@ module ste_sequencer
 
   assign all_ready = &ready_seen;
 
+  // Requests from the far ends of the spine are registered here first, a start together with the aborts
+  // so that an abort in the cycle of a start still finds the sequencer idle. The last beat is taken from
+  // the merge's edge stage, so that it is seen here in the cycle in which the merge writes it, and an
+  // abort never meets a last flag that the merge has already kept.
+  logic start_request;
+  logic abort_request;
+  logic last_write;
+  logic fetch_quiet;
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      start_request <= 1'b0;
+      abort_request <= 1'b0;
+      last_write <= 1'b0;
+      fetch_quiet <= 1'b0;
+    end else begin
+      start_request <= start;
+      abort_request <= abort || axi_error || power_lost;
+      last_write <= last_edge;
+      fetch_quiet <= fetch_idle;
+    end
+  end
+
   // decode and window positions
   logic                 dec_on;
   logic [6:0]           dec_pass;
@@ -139,7 +161,7 @@ module ste_sequencer
              && (!block_start || all_ready)
              && (!win_on || credit_free);
   assign take = step && win_on;
-  assign refund = (state == FRAME_DRAIN) && (wait_count == 6'd0) && fetch_idle;
+  assign refund = (state == FRAME_DRAIN) && (wait_count == 6'd0) && fetch_quiet;
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
@@ -235,8 +257,8 @@ module ste_sequencer
   logic abort_event;
   logic last_commit;
 
-  assign last_commit = write_valid && write_last && !aborting;
-  assign abort_event = (abort || axi_error || power_lost) && !aborting && !committed && !last_commit
+  assign last_commit = last_write && !aborting;
+  assign abort_event = abort_request && !aborting && !committed && !last_commit
                     && (state == FRAME_CLEAR || state == FRAME_SETTLE || state == FRAME_RUN || state == FRAME_FINISH);
 
   always_ff @(posedge clk) begin
@@ -264,7 +286,7 @@ module ste_sequencer
       end else begin
         case (state)
           FRAME_IDLE: begin
-            if (start) begin
+            if (start_request) begin
               aborting <= 1'b0;
               committed <= 1'b0;
               done_seen <= 1'b0;
@@ -286,7 +308,7 @@ module ste_sequencer
             end
           end
           FRAME_FINISH: begin
-            if ((done_seen || frame_done) && fetch_idle) begin
+            if ((done_seen || frame_done) && fetch_quiet) begin
               state <= FRAME_IDLE;
             end
           end
