@@ -27,6 +27,8 @@ module latite_ste_tb;
   localparam real RESET_MIN_NS = 20.0;
   localparam real REG_HALF_NS = 2.5;
   localparam real WATCHDOG_NS = 400000.0;
+  localparam int MEMORY_LINES = 16384;
+  localparam int OUTPUT_BEATS = 8192;
 
   // clocks and resets
   real    core_period_ns;
@@ -160,7 +162,9 @@ module latite_ste_tb;
   );
 
   // the AXI fabric shares core_rst_n
-  ste_tb_axi_slave u_axi (
+  ste_tb_axi_slave #(
+    .MEMORY_BEATS (MEMORY_LINES)
+  ) u_axi (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .checks_on (checks_on),
@@ -177,7 +181,9 @@ module latite_ste_tb;
     .rready    (axi_rready)
   );
 
-  ste_tb_pixel_sink u_sink (
+  ste_tb_pixel_sink #(
+    .MAX_BEATS (OUTPUT_BEATS)
+  ) u_sink (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .checks_on (checks_on),
@@ -434,6 +440,303 @@ module latite_ste_tb;
              u_sink.received, done_cycle - start_cycle, u_axi.max_outstanding_seen);
   endtask
 
+  // frames built by the bench with the format and the filter of the specification
+  int           built_passes;
+  int           built_rows;
+  int           built_width;
+  int           built_height;
+  int           built_lines;
+  int           built_raw_blocks;
+  int           built_escapes;
+  int           built_long_rows;
+  int           built_coef [6];
+  int           built_shift;
+  logic [11:0]  image [];
+  logic [255:0] stream [$];
+  int           stream_bits;
+
+  function automatic int pixel_at(input int y, input int x);
+    return int'(image[y * built_width + x]);
+  endfunction
+
+  function automatic int prediction(input int y, input int x, input int strip_left);
+    int a;
+    int b;
+    int c;
+    int low;
+    int high;
+    if (y == 0 && x == strip_left)
+      return 2048;
+    if (x == strip_left)
+      return pixel_at(y - 1, x);
+    if (y == 0)
+      return pixel_at(y, x - 1);
+    a = pixel_at(y, x - 1);
+    b = pixel_at(y - 1, x);
+    c = pixel_at(y - 1, x - 1);
+    low = a < b ? a : b;
+    high = a < b ? b : a;
+    if (c >= high)
+      return low;
+    if (c <= low)
+      return high;
+    return a + b - c;
+  endfunction
+
+  function automatic int mapped_residual(input int x, input int predicted);
+    int d;
+    d = (x - predicted) & 4095;
+    if (d >= 2048)
+      d -= 4096;
+    return d >= 0 ? 2 * d : -2 * d - 1;
+  endfunction
+
+  function automatic int code_bits(input int e, input int k);
+    return (e >> k) < 16 ? (e >> k) + 1 + k : 28;
+  endfunction
+
+  task automatic put_bits(input logic [31:0] value, input int count);
+    logic [255:0] beat;
+    for (int i = 0; i < count; i++) begin
+      if (stream_bits / 256 >= stream.size())
+        stream.push_back('0);
+      beat = stream[stream_bits / 256];
+      beat[stream_bits % 256] = value[i];
+      stream[stream_bits / 256] = beat;
+      stream_bits++;
+    end
+  endtask
+
+  task automatic encode_block(input int pass, input int strip, input int block_row);
+    int strip_left;
+    int e [64];
+    int x [64];
+    int size [12];
+    int row_size [4];
+    int k;
+    int q;
+    strip_left = 128 * pass + 16 * strip;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 64; i++) begin
+      x[i] = pixel_at(4 * block_row + i / 16, strip_left + i % 16);
+      e[i] = mapped_residual(x[i], prediction(4 * block_row + i / 16, strip_left + i % 16, strip_left));
+    end
+    k = 0;
+    /* verilator unroll_disable */
+    for (int j = 0; j < 12; j++) begin
+      size[j] = 0;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 64; i++) begin
+        size[j] += code_bits(e[i], j);
+      end
+      if (size[j] < size[k])
+        k = j;
+    end
+
+    if (44 + size[k] > 812) begin
+      built_raw_blocks++;
+      put_bits(812, 10);
+      put_bits(44 + 192, 10);
+      put_bits(44 + 384, 10);
+      put_bits(44 + 576, 10);
+      put_bits(15, 4);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 64; i++) begin
+        put_bits(32'(x[i]), 12);
+      end
+      return;
+    end
+
+    row_size = '{0, 0, 0, 0};
+    /* verilator unroll_disable */
+    for (int i = 0; i < 64; i++) begin
+      row_size[i / 16] += code_bits(e[i], k);
+    end
+    /* verilator unroll_disable */
+    for (int r = 0; r < 4; r++) begin
+      if (row_size[r] > 320)
+        built_long_rows++;
+    end
+    put_bits(32'(44 + size[k]), 10);
+    put_bits(32'(44 + row_size[0]), 10);
+    put_bits(32'(44 + row_size[0] + row_size[1]), 10);
+    put_bits(32'(44 + row_size[0] + row_size[1] + row_size[2]), 10);
+    put_bits(32'(k), 4);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 64; i++) begin
+      q = e[i] >> k;
+      if (q < 16) begin
+        put_bits(0, q);
+        put_bits(1, 1);
+        put_bits(32'(e[i]), k);
+      end else begin
+        built_escapes++;
+        put_bits(0, 16);
+        put_bits(32'(x[i]), 12);
+      end
+    end
+  endtask
+
+  // strips follow the pass table in memory, strip by strip
+  task automatic encode_frame();
+    int line;
+    logic [255:0] starts;
+    logic [255:0] lengths;
+    u_axi.erase();
+    built_raw_blocks = 0;
+    built_escapes = 0;
+    built_long_rows = 0;
+    line = 2 * built_passes;
+    for (int p = 0; p < built_passes; p++) begin
+      /* verilator unroll_disable */
+      for (int s = 0; s < 8; s++) begin
+        stream.delete();
+        stream_bits = 0;
+        for (int m = 0; m < built_rows; m++)
+          encode_block(p, s, m);
+        starts[32*s +: 32] = 32'(32 * line);
+        lengths[32*s +: 32] = 32'(stream.size());
+        foreach (stream[i]) begin
+          if (line < MEMORY_LINES)
+            u_axi.memory[line] = stream[i];
+          line++;
+        end
+      end
+      u_axi.memory[2 * p] = starts;
+      u_axi.memory[2 * p + 1] = lengths;
+    end
+    built_lines = line;
+    if (line > MEMORY_LINES)
+      fail($sformatf("built frame needs %0d memory lines", line));
+  endtask
+
+  function automatic logic [15:0] filtered(input int y, input int x);
+    int sum;
+    int vertical;
+    int horizontal;
+    int low;
+    int high;
+    int group;
+    int row;
+    int column;
+    sum = 0;
+    /* verilator unroll_disable */
+    for (int dy = -2; dy <= 2; dy++) begin
+      /* verilator unroll_disable */
+      for (int dx = -2; dx <= 2; dx++) begin
+        vertical = dy < 0 ? -dy : dy;
+        horizontal = dx < 0 ? -dx : dx;
+        low = vertical < horizontal ? vertical : horizontal;
+        high = vertical < horizontal ? horizontal : vertical;
+        group = high == 0 ? 0 : high == 1 ? 1 + low : 3 + low;
+        row = y + dy < 0 ? 0 : y + dy >= built_height ? built_height - 1 : y + dy;
+        column = x + dx < 0 ? 0 : x + dx >= built_width ? built_width - 1 : x + dx;
+        sum += built_coef[group] * pixel_at(row, column);
+      end
+    end
+    if (built_shift > 0)
+      sum += 1 << (built_shift - 1);
+    sum = sum >>> built_shift;
+    return sum < 0 ? 16'd0 : sum > 65535 ? 16'hffff : 16'(sum);
+  endfunction
+
+  task automatic expect_frame(input string name);
+    int index;
+    int column;
+    logic [547:0] beat;
+    u_sink.erase();
+    index = 0;
+    for (int p = 0; p < built_passes; p++) begin
+      for (int m = 0; m < built_rows; m++) begin
+        for (int j = 0; j < (p == built_passes - 1 ? 18 : 16); j++) begin
+          beat = '0;
+          /* verilator unroll_disable */
+          for (int t = 0; t < 8; t++) begin
+            column = 128 * p + 16 * t + j - 2;
+            if (column < 0 || (j >= 16 && t != 7))
+              continue;
+            /* verilator unroll_disable */
+            for (int r = 0; r < 4; r++) begin
+              beat[512 + 4 * t + r] = 1'b1;
+              beat[16 * (4 * t + r) +: 16] = filtered(4 * m + r, column);
+            end
+          end
+          if (index < OUTPUT_BEATS)
+            u_sink.expected[index] = beat;
+          index++;
+        end
+      end
+    end
+    if (index > OUTPUT_BEATS)
+      fail($sformatf("%s has %0d beats", name, index));
+    else
+      u_sink.expected[index - 1][544] = 1'b1;
+    u_sink.take(name, index, built_passes, built_rows);
+  endtask
+
+  function automatic int planted_difference(input int zeros);
+    return zeros % 2 == 0 ? zeros / 2 : -(zeros + 1) / 2;
+  endfunction
+
+  // One row of each block row is new and random, rows 0, 3, 2 and 1 in turn, and the others copy
+  // the row above, which the median predictor gives exactly. So every lane gets rows of escapes.
+  // Every fourth pixel of a new row is placed for a code of q zeros at k = 0, an escape mostly
+  // follows it, and q runs through 0 to 15 over the columns and block rows.
+  task automatic draw_frame(input int passes, input int rows, input int pattern_seed);
+    logic [31:0] state;
+    int fresh;
+    int zeros;
+    built_passes = passes;
+    built_rows = rows;
+    built_width = 128 * passes;
+    built_height = 4 * rows;
+    image = new[built_width * built_height];
+    state = 32'(pattern_seed) * 32'h9e37_79b9 + 32'h7f4a_7c15;
+    for (int y = 0; y < built_height; y++) begin
+      fresh = y % 4 == (4 - (y / 4) % 4) % 4;
+      for (int x = 0; x < built_width; x++) begin
+        state = state ^ (state << 13);
+        state = state ^ (state >> 17);
+        state = state ^ (state << 5);
+        if (!fresh)
+          image[y * built_width + x] = image[(y - 1) * built_width + x];
+        else if (x % 4 == 1) begin
+          zeros = (4 * (y / 16) + x % 16 / 4) % 16;
+          image[y * built_width + x] = 12'(prediction(y, x, x - x % 16) + planted_difference(zeros));
+        end else
+          image[y * built_width + x] = state[11:0];
+      end
+    end
+  endtask
+
+  task automatic run_built(input string name, input int passes, input int rows, input int pattern_seed);
+    draw_frame(passes, rows, pattern_seed);
+    built_coef = '{40, 8, 4, -2, 1, -1};
+    built_shift = 6;
+    encode_frame();
+    expect_frame(name);
+    case_passes = passes;
+    case_rows = rows;
+    case_base = 40'h00_1000_0000;
+    case_beats = 16 * rows * passes + 2 * rows;
+    case_lines = built_lines;
+    u_axi.map(case_base, built_lines, passes);
+    params[0] = 32'(passes - 1);
+    params[1] = 32'(rows - 1);
+    params[2] = case_base[31:0];
+    params[3] = 32'(case_base[39:32]);
+    params[4] = {8'(built_coef[3]), 8'(built_coef[2]), 8'(built_coef[1]), 8'(built_coef[0])};
+    params[5] = {12'd0, 4'(built_shift), 8'(built_coef[5]), 8'(built_coef[4])};
+    configure_frame();
+    write_register(IRQ_ENABLE, 32'hf);
+    start_frame();
+    wait_frame(name);
+    finish_frame(1);
+    $display("%t %s: %0d x %0d, %0d memory lines, %0d raw blocks, %0d escapes, %0d rows over 320 bits, %0d cycles",
+             $realtime, name, built_width, built_height, built_lines, built_raw_blocks, built_escapes, built_long_rows,
+             done_cycle - start_cycle);
+  endtask
+
   // aborted frame: a correct prefix, no pix_last
   task automatic end_aborted_frame(input string what);
     wait_status(BUSY, 32'h0, 200, what);
@@ -523,6 +826,9 @@ module latite_ste_tb;
     write_register(FRAME_SIZE | 8'h3, 32'h02aa_0055);
     check_register(FRAME_SIZE | 8'h1, 32'h02aa_0055, '1);
     check_register(COEF_A | 8'h2, 32'h1234_5678, '1);
+
+    // reads leave the registers as they are
+    check_register(COEF_B, 32'h0009_abcd, '1);
 
     // unmapped addresses and read-only registers
     write_register(8'h28, 32'hffff_ffff);
@@ -968,6 +1274,8 @@ module latite_ste_tb;
         write_register(COMMAND, START);
         write_register(FRAME_SIZE, 32'h0);
         check_register(FRAME_SIZE, {6'b0, params[1][9:0], 9'b0, params[0][6:0]}, '1);
+        write_register(COEF_B, 32'h0);
+        check_register(COEF_B, params[5], '1);
         write_register(CTRL, 32'h0);
         check_register(CTRL, 32'h0, '1);
         wait_frame("raw_strip with TILE_POWER cleared");
@@ -986,6 +1294,11 @@ module latite_ste_tb;
     u_sink.configure(60, seed);
     power_up();
     run_case("tall_h20");
+
+    // 257 block rows, one more than eight bits count
+    u_axi.configure(32, 100, seed);
+    u_sink.configure(100, seed);
+    run_built("tall_m257", 1, 257, seed);
   endtask
 
   task automatic test_raw_strip();
@@ -1006,6 +1319,9 @@ module latite_ste_tb;
     u_axi.configure(40, 60, seed + 1);
     u_sink.configure(40, seed + 1);
     run_case("edges");
+
+    // long rows in lanes 0 and 3 under stalls
+    run_built("long_rows", 2, 32, seed);
   endtask
 
   // verdict

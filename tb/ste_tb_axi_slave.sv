@@ -110,15 +110,24 @@ module ste_tb_axi_slave #(
 
   // memory image and strip bounds
   task automatic load(input string name, input logic [39:0] frame_base, input int lines, input int passes);
-    logic [39:0] start;
-    logic [31:0] length;
     if (lines > MEMORY_BEATS) begin
       fail($sformatf("%s needs %0d memory beats, the model holds %0d", name, lines, MEMORY_BEATS));
       lines = MEMORY_BEATS;
     end
+    erase();
+    $readmemh(name, memory, 0, lines - 1);
+    map(frame_base, lines, passes);
+  endtask
+
+  task automatic erase();
     for (int i = 0; i < MEMORY_BEATS; i++)
       memory[i] = '0;
-    $readmemh(name, memory, 0, lines - 1);
+  endtask
+
+  // the image is in memory already, from line 0 at frame_base
+  task automatic map(input logic [39:0] frame_base, input int lines, input int passes);
+    logic [39:0] start;
+    logic [31:0] length;
     base = frame_base;
     memory_lines = lines;
     max_outstanding_seen = 0;

@@ -81,9 +81,18 @@ module ste_tb_pixel_sink #(
       fail($sformatf("%s holds %0d beats, the checker holds %0d", name, frame_beats, MAX_BEATS));
       frame_beats = MAX_BEATS;
     end
+    erase();
+    $readmemh(name, expected, 0, frame_beats - 1);
+    take(name, frame_beats, frame_passes, frame_rows);
+  endtask
+
+  task automatic erase();
     for (int i = 0; i < MAX_BEATS; i++)
       expected[i] = '0;
-    $readmemh(name, expected, 0, frame_beats - 1);
+  endtask
+
+  // the expected beats are in place already
+  task automatic take(input string name, input int frame_beats, input int frame_passes, input int frame_rows);
     beats = frame_beats;
     passes = frame_passes;
     block_rows = frame_rows;
