@@ -23,6 +23,10 @@ R05     3d7c67f     latite_ste  placement       -171.0    -82.7      +17.6      
 R06     f6e277b     ste_tile    clock tree      +14.4     0.0        +12.0      -         -      12,263 um2, 74.9%
 R06     f6e277b     ste_tile    global route    +16.9     0.0        +12.0      0         -      12,411 um2, 75.8%
 R06     f6e277b     ste_tile    detailed route  +16.8     0.0        +12.0      0         0      12,411 um2, 75.8%
+R07     f6e277b     ste_tile    sign-off        +21.8     -          +9.4       -         0      FAIL, 18 checks pass
+R08     5c87a54     latite_ste  placement       -96.9     -0.6       +2.5       -         -      30,474 cells
+R08     5c87a54     latite_ste  clock tree      -314.5    -29.8      -92.4      -         -      8,783 um2
+R08     5c87a54     latite_ste  global route    -212.9    -38.8      +2.9       0         -      10,084 um2
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -31,3 +35,5 @@ Records
 - `tile_size_and_timing.rst`: runs R01 to R03, the tile RTL from its first synthesis to 680 ps.
 - `first_placement.rst`: runs R04 and R05, both levels placed at full size.
 - `tile_first_route.rst`: run R06, the tile through its clock tree and routing.
+- `tile_first_signoff.rst`: run R07, the tile's first whole sign-off.
+- `top_second_pass.rst`: run R08, the reworked top through its clock tree and global route.

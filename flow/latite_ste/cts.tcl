@@ -40,8 +40,14 @@ proc clock_buffer {name master_name x y input_net} {
 set port_net [[$block findBTerm core_clk] getNet]
 set gate NULL
 foreach iterm [$port_net getITerms] {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    set gate [$iterm getInst]
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]] || [$iterm getMTerm] ne [[$inst getMaster] findMTerm CLK]} {
+    continue
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set gate $inst
+    }
   }
 }
 if {$gate eq "NULL"} {
@@ -213,8 +219,21 @@ foreach inst [$block getInsts] {
 
 # register trees of both clocks, balanced against the tiles afterwards
 set reg_net [[$block findBTerm reg_clk] getNet]
+set register_nets [list [$tap_net getName] [$reg_net getName]]
+
+# the registers' own clock gates get their trees too, since only listed nets are built
+foreach root [list $tap_net $reg_net] {
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $gate && [string match ICG* [[$inst getMaster] getName]] \
+        && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+      lappend register_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+}
+puts "cts: register trees on [llength $register_nets] nets"
 detailed_placement
-clock_tree_synthesis -clk_nets [list [$tap_net getName] [$reg_net getName]] -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets $register_nets -buf_list $clock_buffers \
   -root_buf $clock_root_buffer -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
