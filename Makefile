@@ -18,7 +18,7 @@ constraints = $(wildcard constraints/$(1)/*.sdc)
 .PHONY: all synth synth-tile synth-top flow-tile flow-top views-tile \
         floorplan-tile pdn-tile place-tile cts-tile route-tile final-tile \
         floorplan-top pdn-top place-top cts-top route-top final-top \
-        bench model-test lock-tile lock-top mutants-tile mutants-top flow-check-tile flow-check-top \
+        bench model-test lock-tile lock-top mutants-tile mutants-top flow-check-tile flow-check-top flow-check-bad \
         gds-tile early early-tile early-top \
         equiv equiv-tile equiv-top floorplan-check clamp-check xprop \
         signoff signoff-tile signoff-top ci clean FORCE
@@ -159,6 +159,8 @@ mutants-top:
 flow-check-tile:
 	$(MAKE) --no-print-directory flow-tile; status=$$?; \
 	  $(PYTHON) scripts/check_flow.py $(TILE) $(TILE_DIR) signoff/pending $$status
+flow-check-bad:
+	! $(PYTHON) scripts/check_flow.py $(TOP) tests/cases/flow_bad tests/cases/flow_bad/pending 2
 flow-check-top:
 	$(MAKE) --no-print-directory flow-top; status=$$?; \
 	  $(PYTHON) scripts/check_flow.py $(TOP) $(TOP_DIR) signoff/pending $$status
@@ -209,7 +211,7 @@ signoff-top: flow-top signoff-tile
 # layout of the top; and the checks of the top, beside its early constraints check. Every step runs even
 # after a failure, so that one run shows all that is broken, and a step whose inputs failed to build
 # fails too. Each step writes build/ci/STEP.log.
-CI_SIMULATION := model-test lock-tile lock-top xprop mutants-tile mutants-top
+CI_SIMULATION := model-test flow-check-bad lock-tile lock-top xprop mutants-tile mutants-top
 CI_TILE := synth-tile flow-check-tile
 CI_TILE_CHECKS := equiv-tile early-tile
 CI_TOP := views-tile synth-top flow-check-top

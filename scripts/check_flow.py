@@ -68,8 +68,8 @@ def main():
                 placed = PLACED_HOLD.match(line)
                 if placed and name == "3_place.log":
                     last = (name, "place", [placed_setup, float(placed.group(1)), placed_setup, 0.0])
-                if line.startswith("route: no detailed route"):
-                    stopped = line.strip()
+                if "route: no detailed route" in line:
+                    stopped = line[line.index("route: no detailed route"):].strip()
     if last is None:
         print(f"check_flow: {level}: no stage reported its slack in {build}")
         return 1
