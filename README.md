@@ -35,8 +35,9 @@ Figures come from the commit and run named in each row; runs are described in `r
 ## Closed and open
 
 Closed: the specification and reference model; the RTL of both levels; the testbench (twelve runs, all passing
-in the simulator and in Verilator, with coverage above 99% of lines); the design and bench checks of the sign-off
-command at both levels; equivalence of each level's synthesized and last layout netlist with its RTL; UPF for
+in the simulator and in Verilator); the design, bench, coverage and mutant checks of the sign-off command at
+both levels (100% of lines and 99.1% of branches at the top; 26 of 30 mutants caught at each level and 17 of 20
+in control logic, commit 75e4c24); equivalence of each level's synthesized and last layout netlist with its RTL; UPF for
 both rails; the four-state power simulations and the clamp netlist check; the tile through GDS, with equiv, rtl,
 lvs, drc, routing, gatesim and bench passing in its sign-off run.
 
