@@ -43,7 +43,9 @@ lvs, drc, routing, gatesim and bench passing in its sign-off run.
 
 Open, each listed with its figure in `signoff/pending`: the tile's port buffers, shift-mode hold, VDD_ST drop
 and the constraint audit that ran out of time; the top's timing at 680 ps, its register tree, detailed routing,
-GDS and its whole sign-off run, which has not been made; the top's VDD drop; the raw-strip rate. The plan's cell
+GDS and its whole sign-off run, which has not been made; the top's VDD drop; the raw-strip rate. The cycle counts that the specification gives for the top (step
+broadcast, credit loop, start and abort latency) were derived before the top's rework of commit 5c87a54, which
+registers start and abort one cycle later, and have not been derived again. The plan's cell
 estimates are exceeded by the tile (55,831 against 36,000). The figures in this file come from the commits and
 runs named in the table; the README itself was last brought up to date at commit 8708e00.
 
