@@ -154,7 +154,7 @@ module latite_ste
   );
 
   // The raw acknowledge closes the clamps at once on a loss. It reaches one gate per clamp bank, each with
-  // its own registered copy of the open state, and this one for the scan outputs and the halo store.
+  // its own registered copy of the open state, and this one for the halo store.
   assign clamp_enable = pwr_st_ack && (clamp_open[8] || scan_mode);
 
   // tile outputs after the clamps
@@ -352,12 +352,19 @@ module latite_ste
   logic        raw_out_last [8];
   logic [15:0] raw_scan_bits;
   logic [15:0] scan_bits;
+  logic [15:0] tile_scan_in;
+  logic        scan_clamp_enable;
+
+  // Outside scan mode the tile chains see 0 and their outputs stay clamped, so the scan ports carry no
+  // functional path across the die and do not toggle.
+  assign tile_scan_in = scan_in[15:0] & {16{scan_mode}};
+  assign scan_clamp_enable = pwr_st_ack && scan_mode;
 
   ste_clamp #(
     .WIDTH (16)
   ) u_scan_clamp (
     .data_in  (raw_scan_bits),
-    .enable   (clamp_enable),
+    .enable   (scan_clamp_enable),
     .data_out (scan_bits)
   );
 
@@ -421,7 +428,7 @@ module latite_ste
     .out_valid      (raw_out_valid[0]),
     .out_last       (raw_out_last[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[1:0]),
+    .scan_in        (tile_scan_in[1:0]),
     .scan_out       (raw_scan_out[0])
   );
 
@@ -458,7 +465,7 @@ module latite_ste
     .out_valid      (raw_out_valid[1]),
     .out_last       (raw_out_last[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[3:2]),
+    .scan_in        (tile_scan_in[3:2]),
     .scan_out       (raw_scan_out[1])
   );
 
@@ -495,7 +502,7 @@ module latite_ste
     .out_valid      (raw_out_valid[2]),
     .out_last       (raw_out_last[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[5:4]),
+    .scan_in        (tile_scan_in[5:4]),
     .scan_out       (raw_scan_out[2])
   );
 
@@ -532,7 +539,7 @@ module latite_ste
     .out_valid      (raw_out_valid[3]),
     .out_last       (raw_out_last[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:6]),
+    .scan_in        (tile_scan_in[7:6]),
     .scan_out       (raw_scan_out[3])
   );
 
@@ -569,7 +576,7 @@ module latite_ste
     .out_valid      (raw_out_valid[4]),
     .out_last       (raw_out_last[4]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[9:8]),
+    .scan_in        (tile_scan_in[9:8]),
     .scan_out       (raw_scan_out[4])
   );
 
@@ -606,7 +613,7 @@ module latite_ste
     .out_valid      (raw_out_valid[5]),
     .out_last       (raw_out_last[5]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:10]),
+    .scan_in        (tile_scan_in[11:10]),
     .scan_out       (raw_scan_out[5])
   );
 
@@ -643,7 +650,7 @@ module latite_ste
     .out_valid      (raw_out_valid[6]),
     .out_last       (raw_out_last[6]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[13:12]),
+    .scan_in        (tile_scan_in[13:12]),
     .scan_out       (raw_scan_out[6])
   );
 
@@ -680,7 +687,7 @@ module latite_ste
     .out_valid      (raw_out_valid[7]),
     .out_last       (raw_out_last[7]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:14]),
+    .scan_in        (tile_scan_in[15:14]),
     .scan_out       (raw_scan_out[7])
   );
 

@@ -33,10 +33,22 @@ module ste_clock_ctrl (
 
   assign core_rst = reset_pipe[1];
 
+  // The tile clock gate sits at the end of the clock trunk, some 300 ps ahead of the registers that
+  // decide its enable, so the enable is registered once more beside the gate.
+  logic enable_hold;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      enable_hold <= 1'b0;
+    end else begin
+      enable_hold <= tile_clock_enable;
+    end
+  end
+
   // tile clock gate
   ste_icg u_tile_icg (
     .clk         (core_clk),
-    .enable      (tile_clock_enable),
+    .enable      (enable_hold),
     .test_enable (scan_mode),
     .gated_clk   (tile_clk)
   );
