@@ -10,6 +10,10 @@ TILE_DIR := build/$(TILE)
 TOP_DIR := build/$(TOP)
 STAMP_DIR := build/stamps
 
+# threads a layout session of each level, fixed so that runs repeat
+threads_$(TILE) := 8
+threads_$(TOP) := 4
+
 design_file = $(if $(filter $(TOP),$(1)),design.json,designs/$(1).json)
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_file,$(1)))
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
@@ -19,9 +23,9 @@ constraints = $(wildcard constraints/$(1)/*.sdc)
         floorplan-tile pdn-tile place-tile cts-tile route-tile final-tile \
         floorplan-top pdn-top place-top cts-top route-top final-top \
         bench model-test lock-tile lock-top mutants-tile mutants-top flow-check-tile flow-check-top flow-check-bad \
-        gds-tile early early-tile early-top \
+        gds-tile gds-top early early-tile early-top \
         equiv equiv-tile equiv-top floorplan-check clamp-check xprop \
-        signoff signoff-tile signoff-top ci clean FORCE
+        signoff signoff-tile signoff-top scan-shift targets flat-timing ir-maps own-checks ci clean FORCE
 
 all: flow-top
 
@@ -85,7 +89,7 @@ $(STAMP_DIR)/$(1)/$(2): $(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(FLOW_LI
 build/$(1)/$(stage_file_$(2)).odb: $(STAMP_DIR)/$(1)/$(2)
 	$$(check_failed)
 	LEVEL=$(1) $(if $(filter %.v,$(3)),NETLIST,IN)=$(3) SDC=constraints/$(1)/func.sdc \
-	  $$(call place_and_route,flow/$(1)/$(2).tcl,build/$(1)/$(stage_file_$(2)).log) > /dev/null \
+	  $$(call place_and_route,flow/$(1)/$(2).tcl,build/$(1)/$(stage_file_$(2)).log,$(threads_$(1))) > /dev/null \
 	  || { tail -30 build/$(1)/$(stage_file_$(2)).log; $$(mark_failed); }
 
 build/$(1)/$(stage_file_$(2)).def build/$(1)/$(stage_file_$(2)).v: build/$(1)/$(stage_file_$(2)).odb ;
@@ -194,18 +198,43 @@ clamp-check: $(TOP_DIR)/1_synth.v
 xprop:
 	$(run_xprop)
 
-# whole sign-off, one level at a time
+# whole sign-off, one level at a time, then the own checks
 signoff: signoff-tile signoff-top
+	$(MAKE) --no-print-directory own-checks
 # GDS of a level from its final DEF, with the kit's cell layouts
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb scripts/stream_gds.py
 	$(PYTHON_KLAYOUT) scripts/stream_gds.py $(TILE_DIR)/6_final.def $@ --top $(TILE)
 gds-tile: $(TILE_DIR)/6_final.gds
+# the memory is a black box of the kit, with no layout
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds $(TILE_DIR)/$(TILE).lef scripts/stream_gds.py
+	$(PYTHON_KLAYOUT) scripts/stream_gds.py $(TOP_DIR)/6_final.def $@ --top $(TOP) \
+	  --lef $(TILE_DIR)/$(TILE).lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  --gds $(TILE_DIR)/6_final.gds --black-box fakeram_256x64
+gds-top: $(TOP_DIR)/6_final.gds
 
 signoff-tile: flow-tile gds-tile views-tile
-	$(SIGNOFF) run signoff/$(TILE).toml
-signoff-top: flow-top signoff-tile
-	$(SIGNOFF) run signoff/$(TOP).toml
+	$(SIGNOFF) run signoff/$(TILE).toml -j 8 --record
+signoff-top: flow-top gds-top signoff-tile
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --record
+
+# own checks of the targets that sign-off leaves out, on the final layouts
+scan-shift: $(TILE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	$(PYTHON) scripts/scan_shift.py --level tile
+	$(PYTHON) scripts/scan_shift.py --level top
+targets: $(TILE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb $(TILE_VIEWS)
+	$(PYTHON) scripts/check_targets.py
+# setup, hold, insertion and skew across both levels, every mode at both corners
+flat-timing: $(TILE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	PNR="$(PNR) -threads 2" THREADS=2 bash scripts/flat_timing.sh
+# drop maps from the voltage files of the last whole sign-off of each level
+IR_NETS_$(TILE) := VDD_ST VSS
+IR_NETS_$(TOP) := VDD VDD_ST VSS
+ir-maps:
+	$(foreach level,$(TILE) $(TOP),$(foreach net,$(IR_NETS_$(level)), \
+	  $(PYTHON_KLAYOUT) scripts/ir_map.py build/signoff/$(level)/ir/$(net).voltage.csv --def build/$(level)/6_final.def \
+	    --supply 0.7 --net $(net) -o doc/pictures/ir_$(level)_$(net).png &&)) true
+own-checks: scan-shift targets flat-timing ir-maps
 
 # CI runs lanes at once: the simulations; the layout of the tile, after which its checks run beside the
 # layout of the top; and the checks of the top, beside its early constraints check. Every step runs even

@@ -18,7 +18,11 @@ if {[info exists ::env(TILE_VIEWS)]} {
   set tile_views $::env(TILE_VIEWS)
 }
 
-set_thread_count 4
+set threads 4
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
 
 # technology, cells and design
 if {[info exists ::env(IN)]} {
@@ -74,3 +78,21 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Hold in shift mode is repaired under the functional clock with the scan controls set as in shift,
+# because a hold check does not depend on the period. The functional constraints hold the scan enable
+# at 0, so the scan enable and the shift paths are otherwise never repaired. Their setup at the
+# functional period means nothing, so hold buffers may break it.
+proc repair_shift_hold {margin shift_cases func_cases} {
+  foreach {port value} $shift_cases {
+    if {$value eq "free"} {
+      unset_case_analysis [get_ports $port]
+    } else {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+  repair_timing -hold -hold_margin $margin -allow_setup_violations
+  foreach {port value} $func_cases {
+    set_case_analysis $value [get_ports $port]
+  }
+}

@@ -27,6 +27,7 @@ stage_summary tree $scenes
 # setup and hold at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin $shift_cases $func_cases
 detailed_placement
 check_placement -verbose
 

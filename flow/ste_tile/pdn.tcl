@@ -23,8 +23,10 @@ define_pdn_grid -name tile -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
+# M6 straps go in pairs, so that both supplies have one within a micron of the pin edge, where the
+# input registers sit densely; M7 carries no signals and is doubled
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.432 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}

@@ -13,6 +13,9 @@ scan_stitch_chains $scan_chains
 # timing-driven placement of the stitched netlist
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
+
+# every input gets a buffer of its own, which repair alone leaves out where a port has slack
+buffer_ports -inputs
 repair_design
 detailed_placement
 

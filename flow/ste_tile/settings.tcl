@@ -22,6 +22,8 @@ set clock_max_skew 40
 set clock_tree_options {}
 set repair_corners {SS FF}
 set setup_margin 10
+set shift_cases {scan_en free}
+set func_cases {scan_en 0}
 set hold_margin 12
 set route_wns_limit -34
 set filler_cells {}
