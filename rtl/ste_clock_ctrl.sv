@@ -34,15 +34,13 @@ module ste_clock_ctrl (
   assign core_rst = reset_pipe[1];
 
   // The tile clock gate sits at the end of the clock trunk, some 300 ps ahead of the registers that
-  // decide its enable, so the enable is registered once more beside the gate.
+  // decide its enable, so the enable is registered once more beside the gate. The register has no
+  // reset of its own, because the reset tree would reach it late; it follows the power controller's
+  // enable, which reset clears, one cycle later.
   logic enable_hold;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      enable_hold <= 1'b0;
-    end else begin
-      enable_hold <= tile_clock_enable;
-    end
+    enable_hold <= tile_clock_enable;
   end
 
   // tile clock gate
