@@ -32,6 +32,9 @@ module ste_fetch
   localparam int STREAMS = 9;
   localparam int TABLE = 8;
   localparam int OUTSTANDING = 16;
+  localparam int SHALLOW = 10;
+  localparam int HUNGRY = 6;
+  localparam int WINDOW_BITS = 4;
 
   logic local_rst;
 
@@ -78,6 +81,7 @@ module ste_fetch
   // burst sizes, one cycle behind the stream state
   logic [2:0]         burst [STREAMS];
   logic [STREAMS-1:0] eligible;
+  logic [STREAMS-1:0] hungry;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_burst
     logic [7:0] page_left;
@@ -91,45 +95,98 @@ module ste_fetch
     assign page_cap = (page_left >= 8'd4) ? 3'd4 : page_left[2:0];
     assign size = (length_cap < page_cap) ? length_cap : page_cap;
 
+    logic       credit_high;
+
     if (s == TABLE) begin : g_table
       assign credit_ok = 1'b1;
+      assign credit_high = 1'b1;
     end else begin : g_strip
       assign credit_ok = ({2'b00, size} <= credit[s]);
+      assign credit_high = (credit[s] >= 5'(HUNGRY));
     end
 
     always_ff @(posedge clk) begin
       if (local_rst || start) begin
         burst[s] <= '0;
         eligible[s] <= 1'b0;
+        hungry[s] <= 1'b0;
       end else begin
         burst[s] <= size;
         eligible[s] <= (remaining[s] != 16'd0) && credit_ok;
+        hungry[s] <= credit_high;
       end
     end
   end
 
-  // arbitration, the pass table first, then the strips in turn
+  // Arbitration: the pass table first, then the strip that drained most in the last block row, then the
+  // one with the most free credits. A raw strip drains three beats a block row, more than an even share
+  // of the port, and round robin served it only once every other buffer was full.
   logic [4:0]         outstanding;
   logic               spare_valid;
   logic [STREAMS-1:0] pick;
   logic [STREAMS-1:0] pushed;
   logic [STREAMS-1:0] request;
-  logic [2:0]         turn;
-  logic [15:0]        rotated;
   logic [7:0]         strip_pick;
   logic               arbitrate;
+  logic [7:0]         ahead [8];
+
+  // drain rate, credits returned in the last 16 cycles
+  logic [WINDOW_BITS-1:0] window_count;
+  logic [4:0]             returned [8];
+  logic [4:0]             rate [8];
+
+  always_ff @(posedge clk) begin
+    if (local_rst || start) begin
+      window_count <= '0;
+      for (int t = 0; t < 8; t++) begin
+        returned[t] <= '0;
+        rate[t] <= '0;
+      end
+    end else begin
+      window_count <= window_count + 1'b1;
+      for (int t = 0; t < 8; t++) begin
+        if (window_count == '1) begin
+          returned[t] <= {4'd0, credit_seen[t]};
+          rate[t] <= returned[t];
+        end else if (credit_seen[t] && returned[t] != 5'd31) begin
+          returned[t] <= returned[t] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // ahead[i][j], used for i < j only: strip i goes before strip j, ties to the lower index
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (local_rst || start) begin
+          ahead[i][j] <= 1'b0;
+        end else begin
+          ahead[i][j] <= (i < j) && ({rate[i], credit[i]} >= {rate[j], credit[j]});
+        end
+      end
+    end
+  end
 
   // a stream pushed in the last cycle still shows its old burst size, so it sits out one round
-  assign request = eligible & ~pushed;
-  assign rotated = {request[7:0], request[7:0]} >> turn;
+  // Beyond SHALLOW bursts in flight only strips with HUNGRY free credits are served. A full read queue
+  // is a FIFO of 64 beats, which delays a raw strip's next burst by four block rows.
+  logic shallow;
+
+  assign shallow = (outstanding < 5'(SHALLOW));
+  assign request = eligible & ~pushed & (hungry | {STREAMS{shallow}});
   assign arbitrate = active && (pick == '0) && (outstanding < 5'(OUTSTANDING)) && !spare_valid && !dropping && !stop;
 
   always_comb begin
-    strip_pick = '0;
-    for (int i = 7; i >= 0; i--) begin
-      if (rotated[i]) begin
-        strip_pick = '0;
-        strip_pick[(i + int'(turn)) % 8] = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      strip_pick[i] = request[i];
+      for (int j = 0; j < 8; j++) begin
+        if (j < i && request[j] && ahead[j][i]) begin
+          strip_pick[i] = 1'b0;
+        end
+        if (j > i && request[j] && !ahead[i][j]) begin
+          strip_pick[i] = 1'b0;
+        end
       end
     end
   end
@@ -144,7 +201,6 @@ module ste_fetch
     if (local_rst || start) begin
       pick <= '0;
       pushed <= '0;
-      turn <= '0;
       push_size <= '0;
       push_address <= '0;
       push_stream <= '0;
@@ -164,7 +220,6 @@ module ste_fetch
               push_size <= burst[t];
               push_address <= address[t];
               push_stream <= 4'(t);
-              turn <= 3'(t + 1);
             end
           end
         end
