@@ -44,7 +44,7 @@ module latite_ste
 );
 
   // clocks and resets
-  logic tile_clk;
+  logic [7:0] tile_clk;
   logic core_rst;
   logic tile_clock_enable;
 
@@ -396,7 +396,7 @@ module latite_ste
   assign scan_out[17:16] = 2'b00;
 
   ste_tile u_tile0 (
-    .core_clk       (tile_clk),
+    .core_clk       (tile_clk[0]),
     .tile_rst       (tile_rst[0]),
     .in_data        (in_data[0]),
     .in_valid       (in_valid[0]),
@@ -433,7 +433,7 @@ module latite_ste
   );
 
   ste_tile u_tile1 (
-    .core_clk       (tile_clk),
+    .core_clk       (tile_clk[1]),
     .tile_rst       (tile_rst[1]),
     .in_data        (in_data[1]),
     .in_valid       (in_valid[1]),
@@ -470,7 +470,7 @@ module latite_ste
   );
 
   ste_tile u_tile2 (
-    .core_clk       (tile_clk),
+    .core_clk       (tile_clk[2]),
     .tile_rst       (tile_rst[2]),
     .in_data        (in_data[2]),
     .in_valid       (in_valid[2]),
@@ -507,7 +507,7 @@ module latite_ste
   );
 
   ste_tile u_tile3 (
-    .core_clk       (tile_clk),
+    .core_clk       (tile_clk[3]),
     .tile_rst       (tile_rst[3]),
     .in_data        (in_data[3]),
     .in_valid       (in_valid[3]),
@@ -544,7 +544,7 @@ module latite_ste
   );
 
   ste_tile u_tile4 (
-    .core_clk       (tile_clk),
+    .core_clk       (tile_clk[4]),
     .tile_rst       (tile_rst[4]),
     .in_data        (in_data[4]),
     .in_valid       (in_valid[4]),
@@ -581,7 +581,7 @@ module latite_ste
   );
 
   ste_tile u_tile5 (
-    .core_clk       (tile_clk),
+    .core_clk       (tile_clk[5]),
     .tile_rst       (tile_rst[5]),
     .in_data        (in_data[5]),
     .in_valid       (in_valid[5]),
@@ -618,7 +618,7 @@ module latite_ste
   );
 
   ste_tile u_tile6 (
-    .core_clk       (tile_clk),
+    .core_clk       (tile_clk[6]),
     .tile_rst       (tile_rst[6]),
     .in_data        (in_data[6]),
     .in_valid       (in_valid[6]),
@@ -655,7 +655,7 @@ module latite_ste
   );
 
   ste_tile u_tile7 (
-    .core_clk       (tile_clk),
+    .core_clk       (tile_clk[7]),
     .tile_rst       (tile_rst[7]),
     .in_data        (in_data[7]),
     .in_valid       (in_valid[7]),

@@ -3,7 +3,7 @@ module ste_clock_ctrl (
   input  logic core_rst_n,
   input  logic scan_mode,
   input  logic tile_clock_enable,
-  output logic tile_clk,
+  output logic [7:0] tile_clk,
   output logic core_rst
 );
 
@@ -33,22 +33,14 @@ module ste_clock_ctrl (
 
   assign core_rst = reset_pipe[1];
 
-  // The tile clock gate sits at the end of the clock trunk, some 300 ps ahead of the registers that
-  // decide its enable, so the enable is registered once more beside the gate. The register has no
-  // reset of its own, because the reset tree would reach it late; it follows the power controller's
-  // enable, which reset clears, one cycle later.
-  logic enable_hold;
-
-  always_ff @(posedge core_clk) begin
-    enable_hold <= tile_clock_enable;
+  // One gate for each tile, placed beside its clock pin, so that each gate sees the clock only a
+  // little ahead of the registers that decide its enable.
+  for (genvar t = 0; t < 8; t++) begin : g_tile
+    ste_icg u_tile_icg (
+      .clk         (core_clk),
+      .enable      (tile_clock_enable),
+      .test_enable (scan_mode),
+      .gated_clk   (tile_clk[t])
+    );
   end
-
-  // tile clock gate
-  ste_icg u_tile_icg (
-    .clk         (core_clk),
-    .enable      (enable_hold),
-    .test_enable (scan_mode),
-    .gated_clk   (tile_clk)
-  );
-
 endmodule
