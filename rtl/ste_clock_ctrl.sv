@@ -33,12 +33,20 @@ module ste_clock_ctrl (
 
   assign core_rst = reset_pipe[1];
 
-  // One gate for each tile, placed beside its clock pin, so that each gate sees the clock only a
-  // little ahead of the registers that decide its enable.
+  // One gate for each tile, placed beside its clock pin, so that each gate sees the clock only the
+  // tile's own tree ahead of the top's registers. The enable crosses the die to the gates, so each
+  // gate takes it from a register of its own beside it, one cycle later. These registers have no
+  // reset, since they follow the power controller's enable, which the reset clears.
   for (genvar t = 0; t < 8; t++) begin : g_tile
+    logic enable_hold;
+
+    always_ff @(posedge core_clk) begin
+      enable_hold <= tile_clock_enable;
+    end
+
     ste_icg u_tile_icg (
       .clk         (core_clk),
-      .enable      (tile_clock_enable),
+      .enable      (enable_hold),
       .test_enable (scan_mode),
       .gated_clk   (tile_clk[t])
     );
