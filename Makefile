@@ -25,7 +25,7 @@ constraints = $(wildcard constraints/$(1)/*.sdc)
         bench model-test lock-tile lock-top mutants-tile mutants-top flow-check-tile flow-check-top flow-check-bad \
         gds-tile gds-top early early-tile early-top \
         equiv equiv-tile equiv-top floorplan-check clamp-check xprop \
-        signoff signoff-tile signoff-top scan-shift targets flat-timing ir-maps own-checks ci clean FORCE
+        bumps-check signoff signoff-tile signoff-top scan-shift targets flat-timing ir-maps own-checks ci clean FORCE
 
 all: flow-top
 
@@ -218,6 +218,10 @@ signoff-tile: flow-tile gds-tile views-tile
 signoff-top: flow-top gds-top signoff-tile
 	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --record
 
+# The bump points that sign-off reads are a committed copy of what the grid stage writes.
+bumps-check: $(TOP_DIR)/2_floorplan.odb
+	cmp $(TOP_DIR)/power_sources.toml signoff/$(TOP).sources.toml
+
 # own checks of the targets that sign-off leaves out, on the final layouts
 scan-shift: $(TILE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	$(PYTHON) scripts/scan_shift.py --level tile
@@ -245,7 +249,7 @@ CI_TILE := synth-tile flow-check-tile
 CI_TILE_CHECKS := equiv-tile early-tile
 CI_TOP := views-tile synth-top flow-check-top
 CI_TOP_EARLY := early-top
-CI_TOP_CHECKS := clamp-check equiv-top floorplan-check
+CI_TOP_CHECKS := clamp-check equiv-top floorplan-check bumps-check
 CI_STEPS := $(CI_SIMULATION) $(CI_TILE) $(CI_TILE_CHECKS) $(CI_TOP) $(CI_TOP_EARLY) $(CI_TOP_CHECKS)
 CI_DIR := build/ci
 

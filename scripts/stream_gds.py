@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--top", default="ste_tile")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as a macro's abstract")
     parser.add_argument("--gds", action="append", default=[], help="extra GDS, such as a macro's layout")
+    parser.add_argument("--black-box", action="append", default=[],
+                        help="macro that the kit ships without a layout, left as an empty cell")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -45,7 +47,8 @@ def main():
 
     # cells without a layout
     empty = sorted(cell.name for cell in layout.each_cell()
-                   if cell.cell_index() != top.cell_index() and cell.is_empty() and not cell.name.startswith("VIA"))
+                   if cell.cell_index() != top.cell_index() and cell.is_empty() and not cell.name.startswith("VIA")
+                   and cell.name not in arguments.black_box)
     if empty:
         sys.exit(f"stream: {len(empty)} cells have no layout, among them {', '.join(empty[:10])}")
 

@@ -1,5 +1,7 @@
-include = "signoff/latite_ste.limits.toml"
+include = ["signoff/latite_ste.limits.toml", "signoff/latite_ste.sources.toml"]
 design = "design.json"
+# the constraint audit takes about ten seconds a port and mode, more than its usual time limit
+patience = 3
 
 [vars]
 tile_views = "build/ste_tile"
@@ -86,4 +88,4 @@ reason = "held in core_clk from before the acknowledge, and taken in reg_clk onl
 
 [power]
 mode = "func"
-# sources: the bumps of VDD and VDD_ST, from the power grid
+# sources: the bump points of each supply, in signoff/latite_ste.sources.toml

@@ -1,5 +1,7 @@
 include = "signoff/ste_tile.limits.toml"
 design = "designs/ste_tile.json"
+# the constraint audit takes about ten seconds a port and mode, more than its usual time limit
+patience = 3
 
 [files]
 synth = "build/ste_tile/1_synth.v"

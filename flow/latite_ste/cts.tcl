@@ -36,9 +36,10 @@ proc clock_buffer {name master_name x y input_net} {
   return $net
 }
 
-# clock nets: the port feeds the top's registers and the tile clock gate
+# clock nets: the port feeds the top's registers and one clock gate for each tile
 set port_net [[$block findBTerm core_clk] getNet]
-set gate NULL
+set gates {}
+set tile_pins {}
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   if {![string match ICG* [[$inst getMaster] getName]] || [$iterm getMTerm] ne [[$inst getMaster] findMTerm CLK]} {
@@ -46,21 +47,15 @@ foreach iterm [$port_net getITerms] {
   }
   foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[[[$load getInst] getMaster] isBlock]} {
-      set gate $inst
+      lappend gates $inst
+      lappend tile_pins $load
     }
   }
 }
-if {$gate eq "NULL"} {
-  error "cts: no clock gate on core_clk"
+if {[llength $gates] != 8} {
+  error "cts: [llength $gates] clock gates drive tile clock pins, not 8"
 }
-set tile_net [[$gate findITerm GCLK] getNet]
-set tile_pins {}
-foreach iterm [$tile_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend tile_pins $iterm
-  }
-}
-puts "cts: [$gate getName] drives [llength $tile_pins] tile clock pins"
+puts "cts: [llength $gates] tile clock gates"
 
 # H-tree points from the tile pins: four columns, two rows facing the spine
 set columns {}
@@ -92,10 +87,32 @@ set center_y [expr {([lindex $rows 0] + [lindex $rows 1]) / 2}]
 set pair_x [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
   [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
 
+# The memories' clock pins leave the register tree's sinks, because the tree builder would put them on a
+# tree of their own that comes early. They get buffers beside the register tree's leaves afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# The tile gates leave the port too, so that the tree builder balances the registers and the gated
+# branches from the port alone. The trunk and the H-tree to the tiles are built by hand afterwards.
+foreach gate $gates {
+  [$gate findITerm CLK] disconnect
+}
+detailed_placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  {*}$clock_tree_options
+set register_root_loads [$port_net getITerms]
+
+set ::clock_tree_cells {}
+set ::clock_tree_nets {}
 # The trunk runs from the clock port east under the west block, north in the channel west of the
-# tiles and along the spine to its centre, where the tile clock gate and the register tree take the
-# clock. The tiles' clock then shares the trunk with the top's registers, and the gate's enable sees
-# only the skew of the H-tree and the tiles' own trees.
+# tiles and along the spine to its centre, where the H-tree to the tile clock gates begins. It hangs on
+# the port beside the root of the register tree.
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[$port_box yMax] + round($clock_trunk_inset * $dbu)}]
@@ -122,60 +139,20 @@ proc point_on_path {path distance} {
 }
 
 # trunk, the first buffer beside the port and the last at the spine centre
-set ::clock_tree_cells {}
-set ::clock_tree_nets [list $tile_net]
-set port_loads {}
-foreach iterm [$port_net getITerms] {
-  lappend port_loads $iterm
-  $iterm disconnect
-}
 set net $port_net
 for {set i 0} {$i <= $trunk_count} {incr i} {
   lassign [point_on_path $trunk_path [expr {$i * $step}]] x y
   set net [clock_buffer clock_trunk_$i $clock_trunk_buffer $x $y $net]
 }
-set tap_net $net
-foreach iterm $port_loads {
-  $iterm connect $tap_net
-}
+set trunk_net $net
 lassign [point_on_path $trunk_path $length] x y
-place_at_center $gate $x [expr {$y + round(1.0 * $dbu)}]
 
-# The gate is clocked ahead of the registers by the H-tree and a tile's own tree, so its enable has
-# that much less time. The few cells that make the enable, up to its register, go beside the gate.
-set enable_cells {}
-set inputs [list [$gate findITerm ENA]]
-while {[llength $inputs] && [llength $enable_cells] < $clock_enable_cells} {
-  set net [[lindex $inputs 0] getNet]
-  set inputs [lrange $inputs 1 end]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [lsearch -exact $enable_cells [$driver getInst]] >= 0} {
-    continue
-  }
-  set inst [$driver getInst]
-  lappend enable_cells $inst
-  if {![[$inst getMaster] isSequential]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs $iterm
-      }
-    }
-  }
-}
-foreach inst $enable_cells {
-  place_at_center $inst $x [expr {$y - round(1.0 * $dbu)}]
-}
-puts "cts: [llength $enable_cells] cells of the gate enable moved beside it: [lmap inst $enable_cells {$inst getName}]"
 puts "cts: trunk of [expr {$trunk_count + 1}] buffers over [format %.1f [expr {double($length) / $dbu}]] um"
 
-# H-tree behind the gate: root, halfway repeaters, pair centres, column points, then the tile pins
-foreach iterm $tile_pins {
-  $iterm disconnect
-}
-set net [clock_buffer clock_h0 $clock_trunk_buffer $center_x [expr {$center_y + round(2.0 * $dbu)}] $tile_net]
+# H-tree from the trunk: root, halfway repeaters, pair centres and column points, which clock the
+# gates. Each gate stands beside its tile's clock pin, on the spine side.
+set net [clock_buffer clock_h0 $clock_trunk_buffer $center_x [expr {$center_y + round(2.0 * $dbu)}] $trunk_net]
+set tree_root [[lindex $::clock_tree_cells end] findITerm A]
 set half_x [list [expr {($center_x + [lindex $pair_x 0]) / 2}] [expr {($center_x + [lindex $pair_x 1]) / 2}]]
 set column_nets {}
 foreach side {west east} mid $half_x pair $pair_x index {0 1} {
@@ -186,65 +163,27 @@ foreach side {west east} mid $half_x pair $pair_x index {0 1} {
       $column $center_y $pair_net]
   }
 }
-foreach iterm $tile_pins {
-  set pin_x [lindex [iterm_center $iterm] 0]
+foreach gate $gates iterm $tile_pins {
+  lassign [iterm_center $iterm] pin_x pin_y
   set nearest [lindex $columns 0]
   foreach column $columns {
     if {abs($column - $pin_x) < abs($nearest - $pin_x)} {
       set nearest $column
     }
   }
-  $iterm connect [dict get $column_nets $nearest]
+  [$gate findITerm CLK] connect [dict get $column_nets $nearest]
+  set side [expr {$pin_y > $center_y ? -1 : 1}]
+  place_at_center $gate $pin_x [expr {$pin_y + $side * round(2.0 * $dbu)}]
 }
 foreach inst $::clock_tree_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
 foreach net $::clock_tree_nets {
-  if {$net ne $tap_net} {
-    set_dont_touch [get_nets [$net getName]]
-  }
+  set_dont_touch [get_nets [$net getName]]
 }
-puts "cts: H-tree of [expr {[llength $::clock_tree_cells] - $trunk_count - 1}] buffers to [llength $tile_pins] tiles"
+puts "cts: H-tree of [expr {[llength $::clock_tree_cells] - $trunk_count - 1}] buffers to [llength $gates] tile clock gates"
 
-# The memories' clock pins leave the register tree's sinks, because the tree builder would put them on a
-# tree of their own that comes early. They get buffers beside the register tree's leaves afterwards.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clocks $iterm
-    $iterm disconnect
-  }
-}
-
-# register trees of both clocks, balanced against the tiles afterwards
-set reg_net [[$block findBTerm reg_clk] getNet]
-set register_nets [list [$tap_net getName] [$reg_net getName]]
-
-# the registers' own clock gates get their trees too, since only listed nets are built
-foreach root [list $tap_net $reg_net] {
-  foreach iterm [$root getITerms] {
-    set inst [$iterm getInst]
-    if {$inst ne $gate && [string match ICG* [[$inst getMaster] getName]] \
-        && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
-      lappend register_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-  }
-}
-puts "cts: register trees on [llength $register_nets] nets"
-detailed_placement
-clock_tree_synthesis -clk_nets $register_nets -buf_list $clock_buffers \
-  -root_buf $clock_root_buffer -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
-
-# the clock gate stays on the trunk, ahead of the register tree
-set gate_clock [$gate findITerm CLK]
-if {[$gate_clock getNet] ne $tap_net} {
-  set old [$gate_clock getNet]
-  $gate_clock disconnect
-  $gate_clock connect $tap_net
-  puts "cts: clock gate moved from [$old getName] to the trunk"
-}
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -297,56 +236,108 @@ set target [tile_target $first $tile_pins $tile_views]
 set mean [mean_clock_arrival core_clk $first]
 puts "cts: at $first the tiles' registers see the clock at [format %.1f $target] ps, the top's at [format %.1f $mean] ps"
 
-# Delay at the root of the register tree until the two means meet: one buffer first, to learn the
-# delay of a stage, then the rest at once.
-proc root_loads {port_net gate} {
-  set loads {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $gate} {
-      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  return $loads
-}
-
-proc delay_root {count master port_net gate} {
+# The earlier side gets delay buffers, one at a time, until the two means meet. The register tree is
+# delayed at its root, the tiles at the root of their H-tree.
+proc delay_before {count master iterms {estimate 1}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  lassign [iterm_center [$gate findITerm CLK]] x y
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  lassign [iterm_center [lindex $iterms 0]] x y
   for {set i 0} {$i < $count} {incr i} {
     set name clock_delay_$::delay_count
-    insert_buffer -buffer_cell $master -load_pins [root_loads $port_net $gate] \
+    insert_buffer -buffer_cell $master -load_pins $pins \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
       -buffer_name $name -net_name $name
     incr ::delay_count
   }
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+}
+
+proc balance_gap {scene tile_pins tile_views} {
+  return [expr {[tile_target $scene $tile_pins $tile_views] - [mean_clock_arrival core_clk $scene]}]
 }
 
 set ::delay_count 0
-if {$target - $mean > $clock_delay_least} {
-  delay_root 1 $clock_delay_buffer $tap_net $gate
-  set stage [expr {[mean_clock_arrival core_clk $first] - $mean}]
-  set mean [expr {$mean + $stage}]
-  set more [expr {int(round(($target - $mean) / $stage))}]
-  if {$more > 0} {
-    delay_root $more $clock_delay_buffer $tap_net $gate
-    set mean [mean_clock_arrival core_clk $first]
-  }
-  puts "cts: stage delay [format %.1f $stage] ps"
+set gap [expr {$target - $mean}]
+set delayed [list $tree_root]
+if {$gap > 0} {
+  set delayed $register_root_loads
 }
-puts "cts: $::delay_count delay buffers, the top's registers at [format %.1f $mean] ps"
+while {abs($gap) > $clock_delay_least && $::delay_count < $clock_delay_most} {
+  delay_before 1 $clock_delay_buffer $delayed
+  set left [balance_gap $first $tile_pins $tile_views]
+  if {abs($left) >= abs($gap)} {
+    break
+  }
+  set gap $left
+}
+set target [tile_target $first $tile_pins $tile_views]
+set mean [mean_clock_arrival core_clk $first]
+puts "cts: $::delay_count delay buffers, tiles at [format %.1f $target] ps, the top's registers at [format %.1f $mean] ps"
 
-# Each memory gets a buffer beside the leaf buffer of its nearest registers, on that buffer's input.
+# Port budgets count from the mean arrival, and a register on a port path that the tree clocks early
+# loses the difference. Such registers get delay cells ahead of their clock pins, shared by the
+# registers of one leaf net, until they are within reach of the mean.
+set port_registers {}
+foreach port [get_ports {axi_* pix_*}] {
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} {
+      continue
+    }
+    set inst [$db_pin getInst]
+    if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      dict set port_registers [$inst getName] $inst
+    }
+  }
+}
+set mean [mean_clock_arrival core_clk $first]
+set early {}
+dict for {name inst} $port_registers {
+  set clock_pin [$inst findITerm CLK]
+  set arrival [pin_arrival [get_pins "$name/CLK"] $first]
+  if {$arrival < $mean - $port_register_spread} {
+    dict lappend early [[$clock_pin getNet] getName] [list $clock_pin [expr {$mean - $arrival}]]
+  }
+}
+set port_delays 0
+dict for {net_name entries} $early {
+  set pins {}
+  set shortfall 0
+  foreach entry $entries {
+    lappend pins [lindex $entry 0]
+    set shortfall [expr {$shortfall + [lindex $entry 1]}]
+  }
+  set count [expr {int(round($shortfall / [llength $entries] / $clock_delay_stage))}]
+  if {$count > 0} {
+    delay_before $count $clock_delay_buffer $pins 0
+    incr port_delays $count
+  }
+}
+estimate_parasitics -placement
+puts "cts: [dict size $port_registers] registers on port paths, [dict size $early] leaf nets of early ones,\
+  $port_delays delay cells"
+
+# Each memory gets a buffer at its clock pin, on the input of the leaf buffer of its nearest registers.
 # Hung on the leaf net itself, a far memory saw 220 ps of wire behind the leaf and missed hold by 150 ps.
 set leaves {}
-set nets [list $tap_net]
+set nets [list $port_net]
 while {[llength $nets]} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
   set sinks {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || $inst eq $gate} {
+    if {![$iterm isInputSignal] || [lsearch -exact $gates $inst] >= 0 || [string match clock_trunk_* [$inst getName]]} {
       continue
     }
     if {[[$inst getMaster] isSequential]} {
@@ -359,8 +350,8 @@ while {[llength $nets]} {
     lappend leaves $net $sinks
   }
 }
-foreach iterm $sram_clocks {
-  lassign [iterm_center $iterm] x y
+# Each gate's enable register goes beside the gate, on the leaf of the register tree nearest to it.
+proc nearest_leaf {leaves x y} {
   set best NULL
   set best_distance 0
   foreach {net points} $leaves {
@@ -372,16 +363,54 @@ foreach iterm $sram_clocks {
       }
     }
   }
+  return [list $best $best_distance]
+}
+
+foreach gate $gates iterm $tile_pins {
+  lassign [iterm_center [$gate findITerm CLK]] x y
+  lassign [iterm_center $iterm] pin_x pin_y
+  set side [expr {$pin_y > $center_y ? -1 : 1}]
+  set net [[$gate findITerm ENA] getNet]
+  set register NULL
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    place_at_center $inst $x [expr {$y + $side * round(2.0 * $dbu)}]
+    if {[[$inst getMaster] isSequential]} {
+      set register $inst
+      break
+    }
+    set inputs [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  if {$register eq "NULL"} {
+    error "cts: the enable of [$gate getName] does not come from a register through buffers"
+  }
+  lassign [nearest_leaf $leaves $x $y] leaf distance
+  set clock_pin [$register findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  puts "cts: [$register getName] beside [$gate getName], on [$leaf getName]\
+    [format %.1f [expr {double($distance) / $dbu}]] um away"
+}
+
+foreach iterm $sram_clocks {
+  lassign [iterm_center $iterm] x y
+  lassign [nearest_leaf $leaves $x $y] best best_distance
   if {$best eq "NULL"} {
     error "cts: no leaf of the register tree for [[$iterm getInst] getName]"
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
-  lassign [iterm_center [$leaf_buffer findITerm Y]] leaf_x leaf_y
   set name clock_sram_[llength $::clock_tree_cells]
-  set net [clock_buffer $name [[$leaf_buffer getMaster] getName] $leaf_x $leaf_y \
-    [[$leaf_buffer findITerm A] getNet]]
+  set net [clock_buffer $name [[$leaf_buffer getMaster] getName] $x $y [[$leaf_buffer findITerm A] getNet]]
   $iterm connect $net
-  puts "cts: [[$iterm getInst] getName] on $name beside [$leaf_buffer getName],\
+  puts "cts: [[$iterm getInst] getName] on $name, fed beside [$leaf_buffer getName],\
     [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 
@@ -398,6 +427,7 @@ stage_summary tree $scenes
 # setup and hold at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin $shift_cases $func_cases
 detailed_placement
 check_placement -verbose
 

@@ -25,11 +25,92 @@ dict for {bottom tiles} $by_row {
 
 # first placement, only to order the chains
 global_placement -density $place_density
+
+# The stream and read port pins spread over far more height than the spine, so the register at each
+# such pin, with the buffers and inverter between them, is placed beside the pin and held there. The
+# long wire is then on the register-to-register side, which has the whole period.
+proc port_chain {bterm} {
+  set chain {}
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    while {[llength $chain] < 4} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return {}
+      }
+      set inst [$driver getInst]
+      lappend chain $inst
+      if {[[$inst getMaster] isSequential]} {
+        return $chain
+      }
+      set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $inputs] != 1} {
+        return {}
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    return {}
+  }
+  while {[llength $chain] < 4} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      return {}
+    }
+    set inst [[lindex $loads 0] getInst]
+    lappend chain $inst
+    if {[[$inst getMaster] isSequential]} {
+      return $chain
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      return {}
+    }
+    set net [$output getNet]
+  }
+  return {}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set held {}
+foreach bterm [$block getBTerms] {
+  if {![string match pix_* [$bterm getName]] && ![string match axi_* [$bterm getName]]} {
+    continue
+  }
+  set chain [port_chain $bterm]
+  if {![llength $chain]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {[$box xMin] > [$die xMax] / 2 ? [$core xMax] - 2000 : [$core xMin] + 2000}]
+  foreach inst $chain {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+puts "place: [llength $held] cells held beside the stream and read port pins"
 scan_stitch_chains $scan_chains
 
 # timing-driven placement of the stitched netlist
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# every input gets a buffer of its own; the scan controls are constant in this mode, which the port
+# buffering skips, so theirs are inserted by name
+buffer_ports -inputs
+foreach port {scan_en scan_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_port -net_name ${port}_port
+}
 repair_design
 detailed_placement
 

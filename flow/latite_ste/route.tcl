@@ -22,6 +22,7 @@ stage_summary global_route $scenes
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin $shift_cases $func_cases
 detailed_placement
 global_route -start_incremental
 file delete $congestion_report

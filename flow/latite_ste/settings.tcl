@@ -12,7 +12,7 @@ set east_strip 30.0
 set south_margin 12.0
 set north_margin 4.0
 set macro_halo 2.0
-set sram_edge_gap 2.0
+set sram_edge_gap 6.0
 set sram_pin_channel 10.0
 set sram_pair_gap 2.0
 set sram_bank_gap 4.0
@@ -39,14 +39,22 @@ set repair_corners {SS FF}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
-set clock_delay_buffer BUFx2_ASAP7_75t_R
+# delay cells of the same threshold as the trees, so that they keep the balance at every corner
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_trunk_step 70.0
 set clock_trunk_inset 4.0
 set clock_delay_least 20
-set clock_enable_cells 6
+set clock_delay_most 16
+set clock_delay_stage 25
+set port_register_spread 15
 set clock_max_skew 40
+# copies of a clock gate beside its registers keep the gated branches shallow, so that a gate sees the
+# clock late enough for its enable
+set clock_tree_options {-clone_clock_gates}
 set setup_margin 10
-set hold_margin 15
+set shift_cases {scan_en free scan_mode 1}
+set func_cases {scan_en 0 scan_mode 0}
+set hold_margin 25
 set route_wns_limit -34
 set filler_cells {}
 foreach vt {R L SL} {
