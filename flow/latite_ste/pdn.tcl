@@ -174,9 +174,9 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
-# Bumps at a 50 um pitch, VSS on every other one, VDD_ST over the tiles and VDD elsewhere. Each
-# bump feeds the straps of its net that lie under its pad, at three points along the pad, and these
-# points become the sign-off sources of the grid.
+# Bumps at a 50 um pitch, VDD_ST and VSS alternating over the tiles and VDD elsewhere. Each bump feeds
+# the straps of its net that lie under its pad, at three points along the pad, and these points become
+# the sign-off sources of the grid.
 set bump_pitch [expr {round($bump_pitch_um * $dbu)}]
 set pad_half [expr {round($bump_pad_um * $dbu / 2)}]
 set die [$block getDieArea]
@@ -184,19 +184,31 @@ set columns [expr {[$die dx] / $bump_pitch}]
 set rows_count [expr {[$die dy] / $bump_pitch}]
 set x_start [expr {[$die xMin] + ([$die dx] - ($columns - 1) * $bump_pitch) / 2}]
 set y_start [expr {[$die yMin] + ([$die dy] - ($rows_count - 1) * $bump_pitch) / 2}]
+
+# The centred grid leaves the east strip, where the output merge ends, without a column, and its only
+# row off the tiles at the spine's north edge. So the last column stands in the middle of that strip
+# and one row along the middle of the spine, and every bump off the tiles is VDD: the top's logic and
+# memories draw all of their current there, and its ground is shared with the tiles'.
+set east_x [expr {($row_x1 + [$die xMax]) / 2}]
+set columns [expr {($east_x - [$die xMin]) / $bump_pitch + 1}]
+set x_start [expr {$east_x - ($columns - 1) * $bump_pitch}]
+set bottoms [lsort -integer [dict keys $rows]]
+set spine_y [expr {([dict get $rows [lindex $bottoms 0]] + [lindex $bottoms 1]) / 2}]
+set y_start [expr {$spine_y - (($spine_y - [$die yMin]) / $bump_pitch) * $bump_pitch}]
+set rows_count [expr {([$die yMax] - $y_start) / $bump_pitch + 1}]
 set sources [dict create VDD {} VDD_ST {} VSS {}]
 set bumps [dict create VDD 0 VDD_ST 0 VSS 0]
 for {set i 0} {$i < $columns} {incr i} {
   for {set j 0} {$j < $rows_count} {incr j} {
     set x [expr {$x_start + $i * $bump_pitch}]
     set y [expr {$y_start + $j * $bump_pitch}]
-    set name VDD
-    if {($i + $j) % 2 == 0} {
+    set tiles [expr {$x > $row_x0 && $x < $row_x1 && [in_tile_row $rows $y $y]}]
+    if {!$tiles} {
+      set name VDD
+    } elseif {($i + $j) % 2 == 0} {
       set name VSS
     } else {
-      if {$x > $row_x0 && $x < $row_x1 && [in_tile_row $rows $y $y]} {
-        set name VDD_ST
-      }
+      set name VDD_ST
     }
     set points 0
     foreach wire [[$block findNet $name] getSWires] {
