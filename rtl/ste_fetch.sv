@@ -60,6 +60,7 @@ module ste_fetch
   logic [34:0] address [STREAMS];
   logic [15:0] remaining [STREAMS];
   logic [4:0]  credit [8];
+  logic [4:0]  credit_soon [8];
   logic        dropping;
   logic        active;
 
@@ -101,8 +102,10 @@ module ste_fetch
       assign credit_ok = 1'b1;
       assign credit_high = 1'b1;
     end else begin : g_strip
-      assign credit_ok = ({2'b00, size} <= credit[s]);
-      assign credit_high = (credit[s] >= 5'(HUNGRY));
+      // A credit returned in this cycle already counts, which hides a cycle of the read port register.
+      // A stream picked in this cycle sits out the next round, so its burst need not be taken off here.
+      assign credit_ok = ({2'b00, size} <= credit_soon[s]);
+      assign credit_high = (credit_soon[s] >= 5'(HUNGRY));
     end
 
     always_ff @(posedge clk) begin
@@ -122,6 +125,7 @@ module ste_fetch
   // one with the most free credits. A raw strip drains three beats a block row, more than an even share
   // of the port, and round robin served it only once every other buffer was full.
   logic [4:0]         outstanding;
+  logic [4:0]         in_flight;
   logic               spare_valid;
   logic [STREAMS-1:0] pick;
   logic [STREAMS-1:0] pushed;
@@ -173,9 +177,9 @@ module ste_fetch
   // is a FIFO of 64 beats, which delays a raw strip's next burst by four block rows.
   logic shallow;
 
-  assign shallow = (outstanding < 5'(SHALLOW));
+  assign shallow = (in_flight < 5'(SHALLOW));
   assign request = eligible & ~pushed & (hungry | {STREAMS{shallow}});
-  assign arbitrate = active && (pick == '0) && (outstanding < 5'(OUTSTANDING)) && !spare_valid && !dropping && !stop;
+  assign arbitrate = active && (pick == '0) && (in_flight < 5'(OUTSTANDING)) && !spare_valid && !dropping && !stop;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -235,6 +239,7 @@ module ste_fetch
     logic load;
 
     assign load = slot_full && !slot_taken[t] && (remaining[t] == 16'd0);
+    assign credit_soon[t] = credit[t] + {4'd0, credit_seen[t]};
 
     always_ff @(posedge clk) begin
       if (local_rst || start) begin
@@ -316,17 +321,20 @@ module ste_fetch
     end
   end
 
-  // read address, two entries so that arready only enables the output register
+  // read address, two entries
+  // The output register loads only while axi_arvalid is low, so a request leaves it one cycle after
+  // its handshake at the earliest, and arready reaches nothing but axi_arvalid. The arbiter picks at
+  // most every second cycle, so this costs no rate while arready is high.
   logic [34:0] spare_address;
   logic [1:0]  spare_length;
+  logic        ar_pending;
   logic        ar_load;
-  logic        ar_fill;
   logic        ar_clk;
   logic        take_spare;
   logic        take_push;
 
-  assign ar_load = !axi_arvalid || axi_arready;
-  assign ar_fill = ar_load && (spare_valid || push);
+  assign ar_pending = spare_valid || push;
+  assign ar_load = !axi_arvalid && ar_pending;
 
   // a request that meets a busy output register waits in the spare, which is free whenever one is picked
   always_ff @(posedge clk) begin
@@ -336,15 +344,25 @@ module ste_fetch
     end
   end
 
+  // both values for arready come from registers, reset included, and arready only selects
+  // (kept nets, so that synthesis does not fold the select into an enable)
+  (* keep *) logic arvalid_ready;
+  (* keep *) logic arvalid_wait;
+
+  assign arvalid_ready = ar_load && !local_rst;
+  assign arvalid_wait = (axi_arvalid || ar_pending) && !local_rst;
+
+  always_ff @(posedge clk) begin
+    axi_arvalid <= axi_arready ? arvalid_ready : arvalid_wait;
+  end
+
   always_ff @(posedge clk) begin
     if (local_rst) begin
-      axi_arvalid <= 1'b0;
       spare_valid <= 1'b0;
-    end else if (ar_load) begin
-      axi_arvalid <= spare_valid || push;
-      spare_valid <= spare_valid && push;
-    end else begin
+    end else if (axi_arvalid) begin
       spare_valid <= spare_valid || push;
+    end else begin
+      spare_valid <= spare_valid && push;
     end
   end
 
@@ -354,7 +372,7 @@ module ste_fetch
 
   ste_icg u_ar_gate (
     .clk         (clk),
-    .enable      (ar_fill || local_rst),
+    .enable      (ar_load || local_rst),
     .test_enable (scan_en),
     .gated_clk   (ar_clk)
   );
@@ -389,25 +407,54 @@ module ste_fetch
     end
   end
 
-  // Everything about the next read beat is prepared from registers, so that rvalid and rresp
-  // only meet a last gate in front of each register.
+  // read beats, registered at the port
+  // The bookkeeping acts one cycle later on these registers, so that the port pins reach nothing but
+  // the port registers.
+  logic         port_valid;
+  logic [1:0]   port_resp;
+  logic         port_last;
+  logic [255:0] port_data;
+  logic         port_clk;
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= axi_rvalid && axi_rready;
+    end
+    port_resp <= axi_rresp;
+    port_last <= axi_rlast;
+  end
+
+  // the data register runs while any burst is outstanding, and port_valid marks the beats
+  ste_icg u_port_gate (
+    .clk         (clk),
+    .enable      (outstanding != 5'd0),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= axi_rdata;
+  end
+
+  // beat bookkeeping
   logic [3:0] head_stream;
   logic       head_last;
   logic       head_open;
-  logic       beat_arrives;
   logic       beat_good;
+  logic       beat_error;
   logic       burst_done;
-  logic [4:0] outstanding_hold;
-  logic [4:0] outstanding_done;
 
   assign head_stream = burst_stream[read_pointer];
   assign head_last = (beat_count == burst_length[read_pointer]);
-  assign head_open = axi_rready && !dropping && !stop;
-  assign beat_arrives = axi_rvalid && axi_rready;
-  assign beat_good = axi_rvalid && (axi_rresp == 2'b00);
-  assign burst_done = beat_arrives && head_last;
-  assign outstanding_hold = outstanding + {4'd0, push};
-  assign outstanding_done = outstanding + {4'd0, push} - 5'd1;
+  assign head_open = !dropping && !stop;
+  assign beat_good = port_valid && (port_resp == 2'b00);
+  assign beat_error = port_valid && (port_resp != 2'b00);
+  assign burst_done = port_valid && head_last;
+
+  // a burst whose last beat waits in the port register is already done for the arbiter
+  assign in_flight = outstanding - {4'd0, port_valid && port_last};
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
@@ -415,15 +462,15 @@ module ste_fetch
       beat_count <= '0;
       outstanding <= '0;
     end else begin
-      if (beat_arrives) begin
+      if (port_valid) begin
         read_pointer <= head_last ? read_pointer + 1'b1 : read_pointer;
         beat_count <= head_last ? 2'd0 : beat_count + 1'b1;
       end
-      outstanding <= burst_done ? outstanding_done : outstanding_hold;
+      outstanding <= outstanding + {4'd0, push} - {4'd0, burst_done};
     end
   end
 
-  // read data, steered to its strip as it is registered
+  // read data, steered to its strip
   logic       table_beat;
   logic       data_clk;
   logic [8:0] head_target;
@@ -448,13 +495,13 @@ module ste_fetch
 
   ste_icg u_data_gate (
     .clk         (clk),
-    .enable      (beat_arrives),
+    .enable      (port_valid),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    beat_data <= axi_rdata;
+    beat_data <= port_data;
   end
 
   assign table_write = table_beat;
@@ -475,8 +522,8 @@ module ste_fetch
       dropping <= 1'b0;
       axi_error <= 1'b0;
     end else begin
-      axi_error <= beat_arrives && (axi_rresp != 2'b00) && !dropping;
-      if (beat_arrives && axi_rresp != 2'b00) begin
+      axi_error <= beat_error && !dropping;
+      if (beat_error) begin
         dropping <= 1'b1;
       end
     end
@@ -498,9 +545,9 @@ module ste_fetch
 
   always_ff @(posedge clk) begin
     if (checks_armed && !local_rst) begin
-      assert (!(beat_arrives && outstanding == 5'd0))
+      assert (!(port_valid && outstanding == 5'd0))
         else $error("read beat with no burst outstanding");
-      assert (!(beat_arrives && axi_rlast != head_last))
+      assert (!(port_valid && port_last != head_last))
         else $error("rlast does not match the burst length");
       assert (outstanding <= 5'(OUTSTANDING))
         else $error("more than %0d bursts outstanding", OUTSTANDING);

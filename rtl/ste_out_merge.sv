@@ -91,34 +91,46 @@ module ste_out_merge (
   logic [3:0]       count;
   logic             stored;
   logic             load;
-  logic             fill;
+  logic             pending;
 
   assign load = !pix_valid || pix_ready;
-  assign fill = load && (stored || write_valid);
-
-  // next count for either value of load, so that pix_ready only picks one
-  logic [3:0] count_hold;
-  logic [3:0] count_load;
-  logic       stored_hold;
-  logic       stored_load;
-
-  assign count_hold = count + {3'd0, write_valid};
-  assign count_load = stored ? count + {3'd0, write_valid} - 4'd1 : 4'd0;
-  assign stored_hold = stored || write_valid;
-  assign stored_load = stored && (count != 4'd1 || write_valid);
+  assign pending = stored || write_valid;
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
       write_slot <= DEPTH'(1);
-      count <= '0;
-      stored <= 1'b0;
-    end else begin
-      if (write_valid) begin
-        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
-      end
-      count <= load ? count_load : count_hold;
-      stored <= load ? stored_load : stored_hold;
+    end else if (write_valid) begin
+      write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
     end
+  end
+
+  // Each register behind pix_ready gets both of its next values from registers, reset included, and
+  // pix_ready only selects. A register that waits loads as if pix_ready were high while pix_valid is low.
+  // The values are kept nets because synthesis otherwise folds the select into an enable term that
+  // puts two gates behind the pin.
+  (* keep *) logic [3:0] count_ready;
+  (* keep *) logic [3:0] count_wait;
+  (* keep *) logic       stored_ready;
+  (* keep *) logic       stored_wait;
+  (* keep *) logic       valid_ready;
+  (* keep *) logic       valid_wait;
+
+  logic [3:0] count_step;
+  logic       stored_step;
+
+  assign count_step = stored ? count + {3'd0, write_valid} - 4'd1 : 4'd0;
+  assign stored_step = stored && (count != 4'd1 || write_valid);
+  assign count_ready = local_rst ? 4'd0 : count_step;
+  assign count_wait = local_rst ? 4'd0 : pix_valid ? count + {3'd0, write_valid} : count_step;
+  assign stored_ready = stored_step && !local_rst;
+  assign stored_wait = (pix_valid ? pending : stored_step) && !local_rst;
+  assign valid_ready = pending && !local_rst;
+  assign valid_wait = (pix_valid || pending) && !local_rst;
+
+  always_ff @(posedge clk) begin
+    count <= pix_ready ? count_ready : count_wait;
+    stored <= pix_ready ? stored_ready : stored_wait;
+    pix_valid <= pix_ready ? valid_ready : valid_wait;
   end
 
   // storage
@@ -143,7 +155,7 @@ module ste_out_merge (
   end
 
   // output register, loaded from the oldest entry or straight from the beat
-  logic [WIDTH-1:0] out_next;
+  (* keep *) logic [WIDTH-1:0] out_next;
   logic [DEPTH-1:0] take_entry;
   logic             take_beat;
   logic             out_clk;
@@ -160,45 +172,51 @@ module ste_out_merge (
     end
   end
 
+  // the gate opens whenever a beat waits, and pix_ready decides at the register whether it loads
+  logic out_hold;
+
+  (* keep *) logic [WIDTH-1:0] out_wait;
+  (* keep *) logic [DEPTH-1:0] slot_ready;
+  (* keep *) logic [DEPTH-1:0] slot_wait;
+
+  assign out_hold = pix_valid && !local_rst;
+  assign out_wait = out_hold ? {pix_last, out_keep, pix_data} : out_next;
+  assign slot_ready = local_rst ? DEPTH'(1) : {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+  assign slot_wait = out_hold ? read_slot : slot_ready;
+
   ste_icg u_out_gate (
     .clk         (clk),
-    .enable      (fill || local_rst),
+    .enable      (pending || local_rst),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   // the read slot shares the output register's gate
   always_ff @(posedge out_clk) begin
-    {pix_last, out_keep, pix_data} <= out_next;
-    if (local_rst) begin
-      read_slot <= DEPTH'(1);
-    end else begin
-      read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
-    end
+    {pix_last, out_keep, pix_data} <= pix_ready ? out_next : out_wait;
+    read_slot <= pix_ready ? slot_ready : slot_wait;
   end
 
   for (genvar t = 0; t < 8; t++) begin : g_keep
     assign pix_keep[4*t +: 4] = {4{out_keep[t]}};
   end
 
-  always_ff @(posedge clk) begin
-    if (local_rst) begin
-      pix_valid <= 1'b0;
-    end else if (load) begin
-      pix_valid <= stored || write_valid;
-    end
-  end
-
   // handshake results
+  // The handshake is registered beside the pin and the credit goes back a cycle later, so that no
+  // path runs from pix_ready to the far sequencer. The loop then takes all 16 credits.
+  logic taken;
+
   always_ff @(posedge clk) begin
     if (local_rst) begin
+      taken <= 1'b0;
       beat_written <= 1'b0;
       credit_return <= 1'b0;
       frame_done <= 1'b0;
       idle <= 1'b0;
     end else begin
+      taken <= pix_valid && pix_ready;
       beat_written <= write_valid;
-      credit_return <= pix_valid && pix_ready;
+      credit_return <= taken;
       frame_done <= pix_valid && pix_ready && pix_last;
       idle <= !pix_valid && !stored && !write_valid && (edge_valid == 8'd0);
     end
