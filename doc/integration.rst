@@ -118,9 +118,12 @@ package and the SoC's grid must hold the bumps at the nominal voltage.
 Bumps and pins
 ==============
 
-The top's mesh is on M8 and M9 and is fed by bumps at 50 um pitch: VDD_ST
-over the tiles, VDD over the spine and the SRAMs, and VSS between them.
-The die is 660.1 x 326.2 um (run R05).
+The die is 660.1 x 326.2 um (run R05). The top's mesh on M8 and M9 is fed
+by 91 bumps at 50 um pitch. VDD_ST and VSS bumps alternate over the
+tiles, and every bump off the tiles is on VDD: a column over the west
+block, a row along the middle of the spine and a column in the middle of
+the east strip. The power reference, section Grid and bumps, gives the
+net and place of each bump.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +180,10 @@ Shift runs at 100 MHz with ``scan_en`` = ``scan_mode`` = 1. ``scan_mode``
 must stay at 1 for the whole test. It opens every clock gate through its
 test enable, bypasses the reset synchronizers so that the reset ports
 control the flops directly, and holds the power controller's outputs on.
-The tile chains leave through the clamps, which are open only while the
-raw ``pwr_st_ack`` is high.
+The tile chains see ``scan_in`` only while ``scan_mode`` is 1, and they
+leave through a clamp bank that is open only while ``scan_mode`` and the
+raw ``pwr_st_ack`` are both high. Outside scan mode ``scan_out[15:0]`` are
+0, and ``scan_in[15:0]`` may be left at any value.
 
 What the SoC must provide
 =========================
@@ -196,6 +201,7 @@ What the SoC must provide
 * A register master on ``reg_clk`` that keeps to the four-phase handshake,
   and an interrupt input for ``reg_irq``, a level on ``reg_clk``.
 * A PMIC that switches VDD_ST with the four-phase handshake above.
-* Bumps at 50 um pitch for VDD, VDD_ST and VSS over the engine.
+* Bumps at 50 um pitch over the engine: 25 on VDD, 34 on VDD_ST and 32
+  on VSS.
 * The compressed frame in memory in the format of the specification,
   section Compressed format, written by an encoder that keeps its rules.

@@ -231,14 +231,15 @@ Power handshake and scan
      - 18
      -
      - Scan chain inputs. Bits ``2t`` and ``2t+1`` feed the chains of
-       tile ``t``, bit 16 the top's ``core_clk`` chain and bit 17 the
-       top's ``reg_clk`` chain.
+       tile ``t``, ANDed with ``scan_mode``. Bit 16 feeds the top's
+       ``core_clk`` chain and bit 17 the top's ``reg_clk`` chain.
    * - ``scan_out``
      - out
      - 18
      -
-     - Scan chain outputs, numbered as ``scan_in``. The tile chains pass
-       the clamps.
+     - Scan chain outputs, numbered as ``scan_in``. Bits 15:0 leave
+       through a clamp bank enabled by ``pwr_st_ack`` ANDed with
+       ``scan_mode``, so they are 0 outside scan mode.
 
 Registers
 =========
@@ -341,9 +342,10 @@ change during a frame, so writes to them are ignored while ``BUSY`` is 1.
 
 ``ABORT``, an error response on the read port and a loss of VDD_ST each
 abort a running frame, until its last beat has entered the output FIFO.
-The fetch starts no more bursts (one already in its address registers is
-still sent) and takes every beat still outstanding, dropping its data. The
-tiles stop stepping and are cleared once the read port is drained. Beats
+The fetch starts no more bursts (one already picked or waiting in its
+address registers is still sent) and takes every beat still outstanding,
+dropping its data. The tiles stop stepping and are cleared once the read
+port is drained. Beats
 already in the output FIFO are still delivered, and no beat of an aborted
 frame carries ``pix_last``. ``BUSY`` falls when all of this has drained,
 which needs the output stream to take the remaining beats.
@@ -387,6 +389,9 @@ The engine keeps the AXI4 rules and adds these of its own:
   never crosses a 4 KB boundary.
 * At most 16 bursts are outstanding. There is one ID, so data returns in
   the order of the addresses.
+* After every address handshake ``axi_arvalid`` is low for at least one
+  cycle. A request that waits behind a stalled one is raised in the
+  second cycle after the stalled one's handshake.
 * The engine reads the two beats of a pass table entry and, for each
   strip, exactly the ``LENGTH`` beats from its ``START``. It never reads
   past them.

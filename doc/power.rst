@@ -62,29 +62,48 @@ Clamps
 The isolation strategy ``ISO_TILE_OUT`` covers every output of
 ``PD_TILES``. It clamps to 0, sits in the parent (the top, on VDD) and is
 active while ``clamp_enable`` is low. The strategy is implemented by the
-clamp banks that the RTL already contains: ``g_clamp[t].u_clamp`` in
-``latite_ste``, an ``ste_clamp`` of 123 bits for tile ``t``, with one
+clamp banks that the RTL already contains, each an ``ste_clamp`` with one
 ``AND2x2_ASAP7_75t_R`` per bit (data on A, enable on B). No cell is
-inserted for it. The bits of a bank are, from the top down: ``scan_out``
-(2), ``out_last``, ``out_valid``, ``out_keep`` (4), ``out_data`` (64),
-``halo_out_valid``, ``halo_out_data`` (48), ``seq_ready`` and
-``in_credit``. Each of them idles at 0, so a clamped tile looks idle.
+inserted for it.
 
-The enable comes from ``ste_power_ctrl``:
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 30
 
-``clamp_enable = pwr_st_ack & (clamp_open | scan_mode)``
+   * - Bank in ``latite_ste``
+     - Bits
+     - Tile outputs, from the top down
+     - Enable
+   * - ``g_clamp[t].u_clamp``, one for each tile ``t``
+     - 121
+     - ``out_last``, ``out_valid``, ``out_keep`` (4), ``out_data`` (64),
+       ``halo_out_valid``, ``halo_out_data`` (48), ``seq_ready``,
+       ``in_credit``
+     - ``pwr_st_ack & (clamp_open[t] | scan_mode)``
+   * - ``u_scan_clamp``
+     - 16
+     - ``scan_out`` (2) of every tile, tile ``t`` in bits ``2t+1:2t``
+     - ``pwr_st_ack & scan_mode``
 
-``clamp_open`` is a register of the sequence below. The raw acknowledge
-closes the clamps in the same instant as the PMIC reports a loss, without
-waiting for the two-flop synchronizer. Synthesis keeps the clamp cells as
-written (they are marked dont-touch), and tile inputs are not isolated.
+Each tile output idles at 0, so a clamped tile looks idle. ``clamp_open``
+is a register of the power controller with one bit for each tile bank
+and one for the halo store's input from tile 7, all loaded together by
+the sequence below. The raw acknowledge closes the clamps in the same
+instant as the PMIC reports a loss, without waiting for the two-flop
+synchronizer. The scan bank stays closed outside scan
+mode whatever the rail, so the tile chains reach no port in functional
+operation. Synthesis keeps the clamp cells as written (they are marked
+dont-touch). Tile inputs are not isolated, and the tile scan inputs are
+ANDed with ``scan_mode`` in the top.
 
 Power sequence
 ==============
 
 The controller runs on ``core_clk``. Each tile has its own registered copy
-of ``tile_rst``, so the tile sees the reset one cycle after the state
-machine changes it.
+of ``tile_rst``, and each tile clock gate takes the tile clock enable from
+a register of its own beside the gate. The tile therefore sees the reset
+change, and its clock start or stop, one cycle after the state machine
+changes them. The clamps follow the state in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +165,47 @@ Note that a stitched chain shifts instead of taking the reset, so it
 carries unknown values until it has been shifted through once, and a test
 program must allow for that.
 
+Grid and bumps
+==============
+
+The top's mesh is on M8 and M9. VSS takes every other strap of both
+layers across the whole die, which joins the ground of both supplies in
+metal. The straps between carry VDD_ST over the tile rows and VDD over the
+spine, the memories and the east strip. The M9 strap nearest each tile
+channel carries VDD_ST across the spine, so the two tile rows form one
+net. The mesh connects down to the tiles' M7 straps and to the top's own
+grid, which is on VDD up to M7.
+
+The bumps stand at 50 um pitch in 13 columns and 7 rows. The last column
+lies in the middle of the east strip and one row along the middle of the
+spine. Over the tiles VDD_ST and VSS bumps alternate. Every bump off the
+tiles is on VDD: the column over the west block, the row along the spine
+and the column in the east strip. The top's logic and memories draw all
+of their current from these, and their ground is shared with the tiles'.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Net
+     - Bumps
+     - Position
+   * - VDD
+     - 25
+     - West column, spine row, east column
+   * - VDD_ST
+     - 34
+     - Over the tiles, alternating with VSS
+   * - VSS
+     - 32
+     - Over the tiles, alternating with VDD_ST
+
+Each bump feeds the M9 straps of its own net that lie under its 16 um
+pad, at three points along the pad, 4 um apart. The grid stage
+(``flow/latite_ste/pdn.tcl``) writes these points, and
+``signoff/latite_ste.sources.toml`` holds the committed copy that
+sign-off reads as the sources of the grid.
+
 Checks
 ======
 
@@ -198,8 +258,8 @@ is set. Idle inputs are driven unknown where their protocol allows it
      - ``scan_mode`` = 1 and 10 ns clocks, VDD_ST held off for 200 cycles
        with ``pwr_st_req`` high, then on, random ``scan_in`` and
        ``scan_en``
-     - pass, 221 to 235 cycles off with the request high, 300 with the
-       clamps open
+     - pass, 221 to 235 cycles off with the request high, 300 or 301
+       with the clamps open
    * - ``reset``
      - whole RTL with the real tiles: both resets held for 20 ns, released
        in random order, then ``reg_rst_n`` alone and ``core_rst_n`` alone;
@@ -220,8 +280,7 @@ and requires each to fail with the message shown.
      - First failure seen
    * - ``clamp_open``
      - ``latite_ste.sv`` with the enable of bank 3 tied to 1
-     - ``tile 3: unknown past the clamps`` at 680 ps, then ``scan_out
-       unknown``
+     - ``tile 3: unknown past the clamps`` at 680 ps
    * - ``scan_bypass``
      - ``latite_ste.sv`` with ``scan_out`` taken from the tile pins
        around the clamps
@@ -248,9 +307,11 @@ other input, traced back through logic, must end only at registers, clock
 gates, memories or top inputs, never at a tile pin or a constant. The
 script exits with 1 and lists each offending net.
 
-On ``build/latite_ste/1_synth.v`` it found 984 of 984 tile output bits
-clamped. All seven buffered enable nets come from ``pwr_st_ack``,
-``scan_mode`` and the register ``u_power_ctrl.clamp_open``. The failing
+On the top synthesized from the RTL of commit 15c45b1 it found 984 of 984
+tile output bits clamped. With ``--verbose`` it lists nine enable nets:
+eight come from ``pwr_st_ack``, ``scan_mode`` and one bit of the register
+``u_power_ctrl.clamp_open`` each, and the scan bank's from ``pwr_st_ack``
+and ``scan_mode`` alone. The failing
 case is ``tests/cases/clamps_bad``. A copy of the synthesized netlist in
 which the loads of one clamp output were moved to the tile net before it
 gave four faults on that one net and exit status 1.

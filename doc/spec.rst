@@ -23,8 +23,8 @@ contains the following units.
    * - Unit
      - Function
    * - ``ste_clock_ctrl``
-     - Clock entry, root and tile clock gates, reset synchronizers and the
-       core reset pipeline.
+     - Core reset synchronizer and reset pipeline, and the eight tile clock
+       gates with their enable registers.
    * - ``ste_power_ctrl``
      - VDD_ST sequence: clamps, tile clock enable, ``tile_rst`` and the
        handshake with the PMIC.
@@ -50,7 +50,7 @@ contains the following units.
      - Joins the eight tile outputs into one beat, output FIFO and credits,
        and the ``pix_`` stream.
    * - ``ste_clamp``
-     - One clamp on VDD for every tile output.
+     - One clamp on VDD for every tile output, scan outputs included.
 
 The ports and registers are given in the interface reference. SRAMs,
 clock gates, synchronizers and clamps are used only through the wrappers
@@ -530,8 +530,7 @@ Fetch
 When a frame starts, the fetch reads pass table entry 0 and then the eight
 strips of pass 0 against the tiles' credits. It reads entry ``p + 1`` as
 soon as all eight strips of pass ``p`` have taken their start and length,
-so the next pass follows without a gap. The pass table has priority over
-the strips, which take turns.
+so the next pass follows without a gap.
 
 The fetch holds 24 credits for each tile after the start, takes one for
 each beat that it requests for that tile, and gets one back for each
@@ -540,18 +539,49 @@ cover all of it. Bursts are INCR of up to four 32-byte beats, never cross a
 4 KB boundary and never run past a strip's ``LENGTH``. Up to 16 bursts are
 outstanding, and ``axi_rready`` is always 1 outside reset.
 
-At a read latency of 32 cycles a burst slot frees every 36 cycles, so 16
-outstanding four-beat bursts could carry 16 x 4 x 256 / 36 = 455 bits per
-cycle. The limit is then the 256-bit data bus itself, which leaves 32 bits
-per cycle above the 224 of a 7-bit frame for 4 KB splits and pass table
-reads.
+The arbiter picks one burst at most every second cycle, and a strip that
+has just been picked sits out the next pick. A pass table read goes first.
+The strips are ordered by the credits that each returned in the last
+complete window of 16 cycles, then by their free credits, and ties go to
+the lower strip. While ten or more bursts are in flight, only strips with
+at least six free credits are served. A strip that drains fast, such as a
+raw strip at 3.2 beats per block row, is therefore served first, and the
+last six of the 16 burst slots go only to strips with room for more than
+one burst.
+
+The read port's pins reach only registers. The address registers load
+only while ``axi_arvalid`` is low, so a request that is picked while the
+one before it waits for ``axi_arready`` is held in a spare register and
+leaves one cycle after that handshake. Every accepted beat (``axi_rvalid``
+and ``axi_rready``) lands in a port register, and the burst count, the
+error check and the steering to a strip act on it in the next cycle. A
+strip beat reaches tiles 0 and 7 two cycles after it was accepted, and
+each pair of tiles further east one cycle later, so tiles 3 and 4 get it
+after five cycles. Two look-aheads hide the port register from the
+arbiter: a credit that returns in the current cycle already counts as
+free, and a burst whose last beat sits in the port register no longer
+counts as in flight.
+
+At a read latency of 32 cycles a four-beat burst is in flight for 36
+cycles, so 16 outstanding four-beat bursts could carry 16 x 4 x 256 / 36
+= 455 bits per cycle. The limit is then the 256-bit data bus itself,
+which leaves 32 bits per cycle above the 224 of a 7-bit frame for 4 KB
+splits and pass table reads.
 
 Step and credit loops
 ---------------------
 
-A frame begins with ``seq_clear`` to every tile and the start of the
-fetch. The sequencer then waits 17 cycles and begins to step. It gives a
-step in a cycle when both of these hold:
+A frame starts in the cycle ``S`` in which the ``START`` write is
+performed. ``BUSY`` is 1 from cycle ``S + 3``, the sequencer decides the
+clear in that cycle, and ``seq_clear`` reaches every tile in ``S + 6``.
+The fetch starts in ``S + 4`` and raises ``axi_arvalid`` for pass table
+entry 0 in ``S + 8``. The sequencer then waits in a settle state and may
+decide its first step from ``S + 21``. In practice the first step waits
+for every tile's ``seq_ready``, which needs the pass table and the first
+beats of each strip. At a read latency of 32 cycles it is decided in
+``S + 136`` for the smallest frame.
+
+The sequencer gives a step in a cycle when both of these hold:
 
 * An output credit is free, or the window position of this step is not
   valid.
@@ -577,12 +607,11 @@ first. The next block-row start is at least 16 steps, and so at least 16
 cycles, later, so the sequencer never reads a ready that belongs to the
 block row just started.
 
-The output FIFO holds 16 beats of ``{last, keep[31:0], data[511:0]}``,
-and the sequencer holds 16 credits. A step whose window position is valid
-takes a credit, and the credit returns when the beat leaves on
+The sequencer holds 16 output credits. A step whose window position is
+valid takes a credit, and the credit returns when the beat leaves on
 ``pix_valid`` and ``pix_ready``. With ``pix_ready`` high the stream runs
 at one beat per cycle only if the credits cover the whole loop, which is
-15 cycles:
+16 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -599,13 +628,21 @@ at one beat per cycle only if the credits cover the whole loop, which is
      - 2
    * - FIFO bypass into the ``pix_`` output register
      - 1
+   * - Handshake register beside the ``pix_ready`` pin
+     - 1
    * - Credit return register, taken by the decision in the same cycle
      - 1
 
-Fifteen credits would just sustain the rate, and the sequencer holds 16.
-The output FIFO has 15 entries and the ``pix_`` output register is the
-sixteenth, so it holds every beat that the credits allow and never
-overflows.
+The 16 credits sustain the rate with none to spare. The output FIFO holds
+15 beats of ``{last, keep[31:0], data[511:0]}`` and the ``pix_`` output
+register is the sixteenth, so it holds every beat that the credits allow
+and never overflows.
+
+``pix_ready`` only selects. The output register, ``pix_valid``, the FIFO
+count and the read slot each load one of two values prepared from
+registers, one for ``pix_ready`` high and one for low. The handshake is
+registered beside the pin, and its credit goes back to the sequencer one
+cycle later.
 
 End of frame
 ------------
@@ -625,14 +662,24 @@ Abort
 -----
 
 ``ABORT``, an error response on the read port and a loss of VDD_ST abort a
-frame. The sequencer stops stepping, and the fetch starts no more bursts
-(one already in its address registers is still sent) and takes every
-outstanding beat, dropping it. After at least 32 cycles, and
-once the fetch is idle, the credits of beats that will not come are
-returned, and the tiles get ``seq_clear``. Beats already in the output FIFO
-are still delivered, and no beat of an aborted frame carries ``pix_last``.
-``BUSY`` falls at least 16 cycles after the clear, once the FIFO is empty.
-The output stream must therefore drain for ``BUSY`` to fall.
+frame. The abort takes effect in the sequencer in cycle ``A``:
+
+* two cycles after the cycle in which the ``ABORT`` write is performed,
+* three cycles after the cycle in which a beat with an error response is
+  accepted,
+* two cycles after the cycle in which the power controller sees the
+  synchronized acknowledge low.
+
+A step may still be decided in cycle ``A``, and none after it. From
+``A + 1`` the fetch picks no more bursts (one already picked or waiting in
+its address registers is still sent) and takes every outstanding beat,
+dropping it. Once 33 cycles have passed and the fetch is idle, in cycle
+``A + 33`` at the earliest, the sequencer returns the credits of beats
+that will not come, and ``seq_clear`` reaches the tiles 4 cycles later. ``BUSY`` falls
+19 cycles after the credit return at the earliest, and only once the
+output FIFO and the merge are empty. Beats already in the output FIFO are
+still delivered, and no beat of an aborted frame carries ``pix_last``, so
+the output stream must drain for ``BUSY`` to fall.
 
 Once the frame's last beat has entered the output FIFO, none of these
 events aborts the frame any more. It ends normally with ``pix_last`` and
@@ -724,12 +771,13 @@ A synchronizer output asserts as soon as its reset input falls. In the
 ``reg_clk`` domain the flops act on the next edge, which can come too soon
 after the assertion to take it, so ``reg_ack`` is 0 from the second
 ``reg_clk`` edge after either reset is asserted and stays 0 until that
-reset ends. In the ``core_clk`` domain the reset passes two pipeline
-stages after the synchronizer, and several units register it once more at
-their own place on the die. The core logic is therefore in reset within 3
-``core_clk`` cycles of the fall of ``core_rst_n`` (two pipeline stages and
-the unit's register), and leaves it 5 cycles after the rise (two
-synchronizer stages, two pipeline stages and the unit's register).
+reset ends. In the ``core_clk`` domain the synchronizer feeds a pipeline
+of two stages, which are set together and cleared one after the other,
+and several units register the reset once more at their own place on the
+die. The core logic is therefore in reset from the third ``core_clk`` edge
+after the fall of ``core_rst_n`` (the pipeline, the unit's register and
+the edge that acts on it), and leaves it at the fifth edge after the rise
+(two synchronizer stages, two pipeline stages and the unit's register).
 
 Both resets must be asserted for at least 20 ns, four ``reg_clk`` periods.
 The slower clock sets the figure, and four periods cover the two edges
@@ -768,15 +816,27 @@ Power sequence
      - As OFF
      - The synchronized acknowledge is 0, to OFF.
 
-Every tile clock gate is open while ``tile_rst`` is high, so the reset
-reaches the flops behind the step enables too. It takes the tile's reset
-edge register and one gated edge, and the eight cycles of FLUSH cover that
-with margin. Every valid bit and every tile output has a reset. Data
-registers without one may hold unknown values after the release, but
-their valid bits keep them from every output.
+The table gives the controller's own outputs. The tile clock enable and
+``tile_rst`` reach each tile through registers of its own, so at the tile
+the clock starts and stops, and ``tile_rst`` changes, one cycle after the
+controller's state. The clamps change in the same cycle as the state.
+
+Every clock gate inside a tile is open while ``tile_rst`` is high, so the
+reset reaches the flops behind the step enables too. It takes the tile's
+reset edge register and one gated edge. The tile clock runs from the
+second cycle of FLUSH, and the tile samples ``tile_rst`` high on eight
+clock edges, seven at the ends of FLUSH cycles and one at the end of
+RELEASE, which covers the two that it needs with margin. The clamps open
+in the first cycle of ON, the same cycle in which ``tile_rst`` falls at
+the tile, and every tile output is then at its reset value of 0. Every
+valid bit and every tile output has a reset. Data registers without one
+may hold unknown values after the release, but their valid bits keep them
+from every output.
 
 A power-down sets the clamps, stops the tile clock, asserts ``tile_rst``
-and lowers ``pwr_st_req`` in one cycle, then waits in WAIT_LOW. A power-up
+and lowers ``pwr_st_req`` in one cycle, then waits in WAIT_LOW. The tile
+gets one more clock edge, and ``tile_rst`` rises at the tile in the next
+cycle, after its clock has stopped. A power-up
 starts only from OFF, so a stale acknowledge from the last power-down is
 never taken for a new one. ``core_rst_n`` puts the controller into
 WAIT_LOW. ``TILE_POWER`` written 0 in FLUSH or RELEASE does not stop the
@@ -784,8 +844,10 @@ sequence. The power-up completes to ON, and the power-down follows from
 there.
 
 ``pwr_st_req`` is the controller's request register ORed with
-``scan_mode``. The clamp enable is the raw ``pwr_st_ack`` ANDed with the
-controller's registered clamp enable ORed with ``scan_mode``.
+``scan_mode``. Each tile's clamp bank has its own registered copy of the
+controller's open state, and its enable is the raw ``pwr_st_ack`` ANDed
+with that copy ORed with ``scan_mode``. The bank that clamps the tiles'
+scan outputs is enabled by ``pwr_st_ack`` ANDed with ``scan_mode``.
 
 Loss of VDD_ST
 --------------
@@ -821,6 +883,12 @@ clamps then follow the raw ``pwr_st_ack``, so an unpowered tile cannot feed
 unknown values into the top's chains. Scan chains never mix clocks. Each
 tile has two chains, and the top has one on ``core_clk`` and one on
 ``reg_clk``.
+
+Outside scan mode the tile chains are cut off from the ports.
+``scan_in[15:0]`` reach the tiles ANDed with ``scan_mode``, and the tiles'
+scan outputs are clamped, so ``scan_out[15:0]`` are 0. No scan path then
+crosses the die in the functional modes, and the scan ports do not
+toggle.
 
 Floorplan
 =========
@@ -876,18 +944,28 @@ Layers and supplies
 
 Tiles route signals up to M6 and end their VDD_ST grid in M7 straps, which
 are their supply pins. The top routes up to M7. M8 and M9 carry the top's
-mesh, fed by bumps at 50 um pitch: VDD_ST over the tiles, VDD over the
-spine and the SRAMs, and VSS between them.
+mesh, which bumps at 50 um pitch feed. Over the tiles VDD_ST and VSS
+bumps alternate, and every bump off the tiles is on VDD. The bump plan is
+given in the power reference, section Grid and bumps.
 
 Clocking
 ========
 
-``core_clk`` enters at the southwest corner. A trunk on VDD runs from the
-clock controller along the spine to its centre and branches as an H-tree to
-the eight tile clock pins, each at the middle of the tile's spine edge, so
-the northeast tile is no later than the others. Each tile builds its own
-tree on VDD_ST. The top's own registers are balanced to the mean arrival at
-the tiles.
+``core_clk`` enters at the southwest corner. A trunk of buffers on VDD
+runs from the port east under the west block, north in the channel west
+of the tiles and along the spine to its centre. There it branches as an
+H-tree to eight tile clock gates, one for each tile, each placed beside
+its tile's clock pin in the middle of the tile's spine edge, so the
+northeast tile is no later than the others. Each gate takes the power
+controller's tile clock enable from a register of its own placed beside
+it, because the enable cannot cross the die to the far gates in one
+cycle. Each tile builds its own tree on VDD_ST behind its gate.
+
+The top's registers have a tree of their own, built by the tree builder
+from the clock port with their gated branches balanced. Delay buffers at
+its root bring its mean arrival to the mean arrival at the tiles'
+registers, which is the H-tree plus the tile's own tree. Were the tiles
+the earlier, the delay would go at the root of the H-tree instead.
 
 .. list-table::
    :header-rows: 1
