@@ -62,12 +62,13 @@ $(eval $(call synth_rule,$(TILE)))
 $(eval $(call synth_rule,$(TOP)))
 
 # layout stages, one script each; a level runs as far as its scripts go
-STAGES := floorplan pdn place cts route final
+STAGES := floorplan pdn place cts route eco final
 stage_file_floorplan := 2_1_floorplan
 stage_file_pdn := 2_floorplan
 stage_file_place := 3_place
 stage_file_cts := 4_cts
 stage_file_route := 5_route
+stage_file_eco := 5_3_eco
 stage_file_final := 6_final
 
 present_stages = $(foreach stage,$(STAGES),$(if $(wildcard flow/$(1)/$(stage).tcl),$(stage)))
@@ -76,7 +77,7 @@ last_odb = $(if $(call last_stage,$(1)),build/$(1)/$(stage_file_$(call last_stag
 
 # Equivalence takes the last netlist that the flow has written, so that it still judges a level whose
 # flow stops early. Before any is written it asks for the first.
-netlist_stages = $(foreach stage,$(filter place cts route final,$(call present_stages,$(1))),$(if $(shell grep -l write_verilog flow/$(1)/$(stage).tcl),$(stage)))
+netlist_stages = $(foreach stage,$(filter place cts route eco final,$(call present_stages,$(1))),$(if $(shell grep -l write_verilog flow/$(1)/$(stage).tcl),$(stage)))
 last_written = $(firstword $(lastword $(wildcard $(1))) $(firstword $(1)))
 layout_netlist = $(if $(call netlist_stages,$(1)),$(call last_written,$(foreach stage,$(call netlist_stages,$(1)),build/$(1)/$(stage_file_$(stage)).v)))
 placed_def = $(if $(wildcard flow/$(1)/place.tcl),build/$(1)/3_place.def,missing-flow/$(1)/place.tcl)

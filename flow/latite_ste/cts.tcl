@@ -3,6 +3,7 @@ source [file join $script_dir settings.tcl]
 set corners $repair_corners
 source [file join $script_dir .. lib setup.tcl]
 source [file join $script_dir .. lib report.tcl]
+source [file join $script_dir clock_leaves.tcl]
 set scenes [string tolower $corners]
 
 set db [ord::get_db]
@@ -11,10 +12,6 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-proc iterm_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc place_at_center {inst x y} {
   set master [$inst getMaster]
@@ -213,13 +210,6 @@ proc tile_insertion {file} {
   return [lindex $delays 0]
 }
 
-proc pin_arrival {pin scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
-  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2}]
-  }
-  error "cts: no arrival of core_clk at $pin"
-}
 
 proc tile_target {scene tile_pins tile_views} {
   set sum 0
@@ -279,92 +269,11 @@ set target [tile_target $first $tile_pins $tile_views]
 set mean [mean_clock_arrival core_clk $first]
 puts "cts: $::delay_count delay buffers, tiles at [format %.1f $target] ps, the top's registers at [format %.1f $mean] ps"
 
-# Port budgets count from the mean arrival, and a register on a port path that the tree clocks early
-# loses the difference. Such registers get delay cells ahead of their clock pins, shared by the
-# registers of one leaf net, until they are within reach of the mean.
-set port_registers {}
-foreach port [get_ports {axi_* pix_*}] {
-  if {[get_property $port direction] eq "input"} {
-    set pins [get_fanout -from $port -endpoints_only -flat]
-  } else {
-    set pins [get_fanin -to $port -startpoints_only -flat]
-  }
-  foreach pin $pins {
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin eq "NULL"} {
-      continue
-    }
-    set inst [$db_pin getInst]
-    if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
-      dict set port_registers [$inst getName] $inst
-    }
-  }
-}
-set mean [mean_clock_arrival core_clk $first]
-set early {}
-dict for {name inst} $port_registers {
-  set clock_pin [$inst findITerm CLK]
-  set arrival [pin_arrival [get_pins "$name/CLK"] $first]
-  if {$arrival < $mean - $port_register_spread} {
-    dict lappend early [[$clock_pin getNet] getName] [list $clock_pin [expr {$mean - $arrival}]]
-  }
-}
-set port_delays 0
-dict for {net_name entries} $early {
-  set pins {}
-  set shortfall 0
-  foreach entry $entries {
-    lappend pins [lindex $entry 0]
-    set shortfall [expr {$shortfall + [lindex $entry 1]}]
-  }
-  set count [expr {int(round($shortfall / [llength $entries] / $clock_delay_stage))}]
-  if {$count > 0} {
-    delay_before $count $clock_delay_buffer $pins 0
-    incr port_delays $count
-  }
-}
-estimate_parasitics -placement
-puts "cts: [dict size $port_registers] registers on port paths, [dict size $early] leaf nets of early ones,\
-  $port_delays delay cells"
-
 # Each memory gets a buffer at its clock pin, on the input of the leaf buffer of its nearest registers.
 # Hung on the leaf net itself, a far memory saw 220 ps of wire behind the leaf and missed hold by 150 ps.
-set leaves {}
-set nets [list $port_net]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [lsearch -exact $gates $inst] >= 0 || [string match clock_trunk_* [$inst getName]]} {
-      continue
-    }
-    if {[[$inst getMaster] isSequential]} {
-      lappend sinks [iterm_center $iterm]
-    } elseif {[$inst findITerm Y] ne "NULL"} {
-      lappend nets [[$inst findITerm Y] getNet]
-    }
-  }
-  if {[llength $sinks]} {
-    lappend leaves $net $sinks
-  }
-}
+lassign [register_leaves $port_net] leaves leaf_samples
+
 # Each gate's enable register goes beside the gate, on the leaf of the register tree nearest to it.
-proc nearest_leaf {leaves x y} {
-  set best NULL
-  set best_distance 0
-  foreach {net points} $leaves {
-    foreach point $points {
-      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  return [list $best $best_distance]
-}
 
 foreach gate $gates iterm $tile_pins {
   lassign [iterm_center [$gate findITerm CLK]] x y
@@ -399,6 +308,9 @@ foreach gate $gates iterm $tile_pins {
   puts "cts: [$register getName] beside [$gate getName], on [$leaf getName]\
     [format %.1f [expr {double($distance) / $dbu}]] um away"
 }
+
+balance_port_registers cts $leaves $leaf_samples $scenes $port_register_spread $port_register_reach
+estimate_parasitics -placement
 
 foreach iterm $sram_clocks {
   lassign [iterm_center $iterm] x y

@@ -163,7 +163,10 @@ foreach bterm [$block getBTerms] {
 place_side_pins $clock_ports south $south_pin_layer $pin_edge_margin [expr {$pin_edge_margin + 1.0}]
 place_side_pins $south_ports south $south_pin_layer [expr {$pin_edge_margin + 2.0}] [expr {$tile_x0 - $pin_edge_margin}]
 place_side_pins $west_ports west $edge_pin_layer [expr {$spine_bottom + $pin_edge_margin}] [expr {$north_y - $pin_edge_margin}]
-place_side_pins $east_ports east $edge_pin_layer [expr {$south_y + $pin_edge_margin}] [expr {$die_height - $north_margin - $pin_edge_margin}]
+# the stream pins stay within reach of the output merge in the spine
+set spine_middle [expr {($spine_bottom + $north_y) / 2.0}]
+place_side_pins $east_ports east $edge_pin_layer [expr {$spine_middle - $east_pin_span / 2}] \
+  [expr {$spine_middle + $east_pin_span / 2}]
 puts "floorplan: pins [llength $clock_ports] at the SW corner, [llength $west_ports] west,\
   [llength $east_ports] east, [llength $south_ports] south"
 

@@ -23,6 +23,23 @@ dict for {bottom tiles} $by_row {
   }
 }
 
+# About 500 pins of each tile face the spine, so a strip along that edge is kept free of logic for
+# the wires that leave them.
+set south_row [tcl::mathfunc::min {*}[dict keys $by_row]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set depth [expr {round($pin_edge_keepout * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  if {[$box yMin] == $south_row} {
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+  }
+  $blockage setSoft
+}
+
 # first placement, only to order the chains
 global_placement -density $place_density
 

@@ -4,6 +4,7 @@ set corners $repair_corners
 set ::clock_tree_built 1
 source [file join $script_dir .. lib setup.tcl]
 source [file join $script_dir .. lib report.tcl]
+source [file join $script_dir clock_leaves.tcl]
 set scenes [string tolower $corners]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -19,6 +20,14 @@ set overflow [global_route_overflow $congestion_report]
 puts "route: global route overflow $overflow"
 estimate_parasitics -global_routing
 stage_summary global_route $scenes
+
+# the clock nets are routed now, so the port registers are placed on their leaves again
+lassign [register_leaves [[[ord::get_db_block] findBTerm core_clk] getNet]] leaves leaf_samples
+global_route -start_incremental
+balance_port_registers route $leaves $leaf_samples $scenes $port_register_spread $port_register_reach
+global_route -end_incremental
+estimate_parasitics -global_routing
+stage_summary global_route_balanced $scenes
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -22,9 +22,11 @@ set sram_orients {MY R0 MY}
 set edge_pin_layer M4
 set south_pin_layer M5
 set pin_edge_margin 2.0
+set east_pin_span 120.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+set pin_edge_keepout 4.0
 set place_setup_margin 0
 set scan_chains {
   {scan_in[16] scan_out[16] core_clk}
@@ -41,12 +43,12 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 # delay cells of the same threshold as the trees, so that they keep the balance at every corner
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
-set clock_trunk_step 70.0
+set clock_trunk_step 80.0
 set clock_trunk_inset 4.0
 set clock_delay_least 20
 set clock_delay_most 16
-set clock_delay_stage 25
 set port_register_spread 15
+set port_register_reach 80
 set clock_max_skew 40
 # copies of a clock gate beside its registers keep the gated branches shallow, so that a gate sees the
 # clock late enough for its enable
@@ -54,8 +56,10 @@ set clock_tree_options {-clone_clock_gates}
 set setup_margin 10
 set shift_cases {scan_en free scan_mode 1}
 set func_cases {scan_en 0 scan_mode 0}
-set hold_margin 25
+set hold_margin 4
 set route_wns_limit -34
+set eco_setup_margin 5
+set eco_hold_margin 4
 set filler_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -64,5 +68,5 @@ foreach vt {R L SL} {
 }
 # The spine holds all the top's logic and is routed far more densely than the rest of the die,
 # where usage stays near 16 %, so the usual reserves on M2 and M3 only move overflow into it.
-set route_adjustments {M2 0.2 M3 0.1 M4-M7 0.0}
+set route_adjustments {M2 0.1 M3 0.05 M4-M7 0.0}
 set supply_voltage 0.7

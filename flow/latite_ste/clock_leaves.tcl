@@ -1,0 +1,156 @@
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc pin_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  error "cts: no arrival of core_clk at $pin"
+}
+
+# The leaves of the ungated register tree below a net: each with the places of its sinks, and one
+# register clock pin on it to read its arrival from. Clock gates are sinks, and the trunk is left out.
+proc register_leaves {root} {
+  set leaves {}
+  set samples {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match clock_trunk_* [$inst getName]]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        lappend sinks [iterm_center $iterm]
+        if {![dict exists $samples [$net getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
+          dict set samples [$net getName] $iterm
+        }
+      } elseif {[$inst findITerm Y] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+    if {[llength $sinks]} {
+      lappend leaves $net $sinks
+    }
+  }
+  return [list $leaves $samples]
+}
+
+proc nearest_leaf {leaves x y} {
+  set best NULL
+  set best_distance 0
+  foreach {net points} $leaves {
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Port budgets count from the mean arrival at every corner, with the late derate on the reference and
+# the early one on the register for setup, and the reverse for hold at the fast corner. A register
+# that captures an input gains from a clock that is late at the slow corner and early at the fast one,
+# and a register that drives an output from the opposite. Each such register moves to the leaf within
+# reach that serves it best, among the leaves whose registers stay near the mean at both corners.
+proc offsets {pin slow fast slow_mean fast_mean} {
+  return [list [expr {[pin_arrival $pin $slow] - $slow_mean}] [expr {[pin_arrival $pin $fast] - $fast_mean}]]
+}
+
+proc balance_port_registers {stage leaves leaf_samples scenes spread reach} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set port_registers {}
+  foreach port [get_ports {axi_* pix_*}] {
+    set input [expr {[get_property $port direction] eq "input"}]
+    if {$input} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL"} {
+        continue
+      }
+      set inst [$db_pin getInst]
+      if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+        dict set port_registers [$inst getName] [list $inst [expr {$input ? 1 : -1}]]
+      }
+    }
+  }
+  set slow [lindex $scenes 0]
+  set fast [lindex $scenes end]
+  set slow_mean [mean_clock_arrival core_clk $slow]
+  set fast_mean [mean_clock_arrival core_clk $fast]
+  set leaf_offsets {}
+  foreach {net points} $leaves {
+    if {![dict exists $leaf_samples [$net getName]]} {
+      continue
+    }
+    set pin [iterm_pin [dict get $leaf_samples [$net getName]]]
+    lassign [offsets $pin $slow $fast $slow_mean $fast_mean] slow_offset fast_offset
+    if {abs($slow_offset) <= $spread && abs($fast_offset) <= $spread} {
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::max {*}$ys]]
+      dict set leaf_offsets [$net getName] [list $net $box $slow_offset $fast_offset]
+    }
+  }
+  # every arrival is read before the first move, since a move makes the timer update again
+  dict for {name entry} $port_registers {
+    set clock_pin [[lindex $entry 0] findITerm CLK]
+    dict lappend port_registers $name {*}[offsets [iterm_pin $clock_pin] $slow $fast $slow_mean $fast_mean]
+  }
+  # Only registers on a leaf of the ungated tree move, and only to another such leaf, so that no register
+  # leaves the branch of its clock gate.
+  set moved 0
+  dict for {name entry} $port_registers {
+    lassign $entry inst direction slow_offset fast_offset
+    set clock_pin [$inst findITerm CLK]
+    if {![dict exists $leaf_samples [[$clock_pin getNet] getName]]} {
+      continue
+    }
+    set score [expr {$direction * ($slow_offset - $fast_offset)}]
+    if {abs($slow_offset) > $spread || abs($fast_offset) > $spread} {
+      set score -1e9
+    }
+    lassign [iterm_center $clock_pin] x y
+    set best NULL
+    dict for {leaf_name leaf} $leaf_offsets {
+      lassign $leaf net box leaf_slow leaf_fast
+      set leaf_score [expr {$direction * ($leaf_slow - $leaf_fast)}]
+      if {$leaf_score <= $score + 5} {
+        continue
+      }
+      lassign $box x0 y0 x1 y1
+      set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+      if {$distance <= $reach * $dbu} {
+        set best $net
+        set score $leaf_score
+      }
+    }
+    if {$best ne "NULL" && $best ne [$clock_pin getNet]} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr moved
+    }
+  }
+  puts "$stage: [dict size $port_registers] registers on port paths, [dict size $leaf_offsets] of\
+    [expr {[llength $leaves] / 2}] leaves within $spread ps of the mean at both corners,\
+    $moved registers moved"
+  return $moved
+}
