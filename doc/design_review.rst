@@ -179,9 +179,11 @@ Second review
      - A 16-beat input buffer cannot keep up with one raw strip while the
        frame averages 7 bits a pixel.
      - serious
-     - The input buffer holds 24 beats.
-     - Open. Run ``raw_strip`` gives 953 output beats per 1,000 cycles
-       (commit 5c51a8f), against 1,000.
+     - The input buffer holds 24 beats, and the fetch serves first the
+       strips that drain fastest.
+     - Open. Run ``raw_strip`` gives 984 output beats per 1,000 cycles
+       (commit ea27367), against 1,000; the lost cycles fall in the first
+       block rows of pass 0.
    * - S5
      - When ``H/4 mod 4 = 1`` the halo store's read and write can meet on
        one bank at a pass boundary.

@@ -6,6 +6,8 @@ design or the flow. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% dera
 uncertainty. Placement figures use ideal clocks, so hold before the clock tree is only indicative. From the clock tree on, hold is
 at the fast corner (FF). Cell counts
 are synthesized cells, tiles and SRAMs excluded at the top. A dash means the stage did not produce the figure.
+R10, R11, R13 and R14 ran with flow scripts between commits; their commit column names the RTL, and their
+record names the flow. R12's layout was made again at commit a261220 with the same result, figure for figure.
 
 Run table
 ---------
@@ -27,6 +29,22 @@ R07     f6e277b     ste_tile    sign-off        +21.8     -          +9.4       
 R08     5c87a54     latite_ste  placement       -96.9     -0.6       +2.5       -         -      30,474 cells
 R08     5c87a54     latite_ste  clock tree      -314.5    -29.8      -92.4      -         -      8,783 um2
 R08     5c87a54     latite_ste  global route    -212.9    -38.8      +2.9       0         -      10,084 um2
+R09     20c5a7f     ste_tile    placement       0.0       0.0        +20.3      -         -      70.5%
+R09     20c5a7f     ste_tile    clock tree      +15.6     0.0        +9.7       -         -      12,219 um2, 74.6%
+R09     20c5a7f     ste_tile    global route    +12.2     0.0        +12.0      0         -      12,433 um2, 75.9%
+R09     20c5a7f     ste_tile    final           +13.9     0.0        +7.6       0         0      12,433 um2, 75.9%
+R09     20c5a7f     ste_tile    sign-off        +21.5     -          +10.0      -         0      FAIL on stale rows only
+R10     5457e6a     latite_ste  placement       0.0       0.0        -          -         -      31,320 cells
+R10     5457e6a     latite_ste  clock tree      -45.4     -2.7       +15.0      -         -      8,790 um2
+R10     5457e6a     latite_ste  final           -13.9     -0.1       +5.0       0         0      9,420 um2
+R11     15c45b1     latite_ste  placement       0.0       0.0        -          -         -      32,761 cells
+R11     15c45b1     latite_ste  global route    -0.1      0.0        +4.0       0         -      10,276 um2
+R11     15c45b1     latite_ste  final           -23.1     -0.1       -0.7       0         0      10,276 um2
+R12     a261220     latite_ste  clock tree      -22.1     -0.1       +3.0       -         -      8,930 um2
+R12     a261220     latite_ste  global route    -28.4     -0.1       +6.9       0         -      9,952 um2
+R12     a261220     latite_ste  final (ECO)     +1.0      0.0        +5.0       0         0      10,006 um2
+R13     15c45b1     latite_ste  final (ECO)     +0.1      0.0        +10.7      0         0      dropped, flat -41.9
+R14     15c45b1     latite_ste  final (ECO)     -17.6     -0.0       +12.6      0         0      dropped
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -37,3 +55,5 @@ Records
 - `tile_first_route.rst`: run R06, the tile through its clock tree and routing.
 - `tile_first_signoff.rst`: run R07, the tile's first whole sign-off.
 - `top_second_pass.rst`: run R08, the reworked top through its clock tree and global route.
+- `tile_second_signoff.rst`: run R09, the tile's second whole sign-off, which fails only on stale open items.
+- `top_third_pass.rst`: runs R10 to R14, the top through routing, ECO and GDS.
