@@ -34,6 +34,7 @@ R09     20c5a7f     ste_tile    clock tree      +15.6     0.0        +9.7       
 R09     20c5a7f     ste_tile    global route    +12.2     0.0        +12.0      0         -      12,433 um2, 75.9%
 R09     20c5a7f     ste_tile    final           +13.9     0.0        +7.6       0         0      12,433 um2, 75.9%
 R09     20c5a7f     ste_tile    sign-off        +21.5     -          +10.0      -         0      FAIL on stale rows only
+R09b    bc3edfd     ste_tile    sign-off        +21.5     -          +10.0      -         0      PASS
 R10     5457e6a     latite_ste  placement       0.0       0.0        -          -         -      31,320 cells
 R10     5457e6a     latite_ste  clock tree      -45.4     -2.7       +15.0      -         -      8,790 um2
 R10     5457e6a     latite_ste  final           -13.9     -0.1       +5.0       0         0      9,420 um2

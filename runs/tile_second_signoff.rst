@@ -41,7 +41,14 @@ mutants        PASS    90 % of all mutants, 90 % in control logic
 
 The run ended in SIGNOFF FAIL only because signoff/pending still listed the items that R07 had left open
 (the VDD_ST drop, the four audit checks and the record), and a row under which nothing fails is itself a
-failure. Those rows were removed and the whole sign-off started again on the same layout (R09b).
+failure. Those rows were removed (commit bc3edfd) and the whole sign-off ran again on the same layout (R09b, 74
+minutes), which ended in SIGNOFF PASS::
+
+    SIGNOFF PASS ste_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The supply drop maps of R09b, drawn from the sign-off's voltage files by scripts/ir_map.py, are
+doc/pictures/ir_ste_tile_VDD_ST.png (worst 0.511 %) and doc/pictures/ir_ste_tile_VSS.png (worst 0.549 %).
+The five mutants that the bench misses are listed in the run's mutants check and are not yet caught.
 
 Not checked by this run: the drc deck covered 40 of 196 windows; ir is static; the rtl check rests on
 random simulation for 61 of 58,481 compare points.
