@@ -772,17 +772,18 @@ A synchronizer output asserts as soon as its reset input falls. In the
 after the assertion to take it, so ``reg_ack`` is 0 from the second
 ``reg_clk`` edge after either reset is asserted and stays 0 until that
 reset ends. In the ``core_clk`` domain the synchronizer feeds a pipeline
-of two stages, which are set together and cleared one after the other,
-and several units register the reset once more at their own place on the
-die. The core logic is therefore in reset from the third ``core_clk`` edge
-after the fall of ``core_rst_n`` (the pipeline, the unit's register and
-the edge that acts on it), and leaves it at the fifth edge after the rise
-(two synchronizer stages, two pipeline stages and the unit's register).
+of two stages, in which only the first sees the synchronizer's output, and
+several units register the reset once more at their own place on the die.
+The core logic is therefore in reset from the fourth ``core_clk`` edge
+after the fall of ``core_rst_n`` (two pipeline stages, the unit's register
+and the edge that acts on it), and leaves it at the fifth edge after the
+rise (two synchronizer stages, two pipeline stages and the unit's
+register).
 
 Both resets must be asserted for at least 20 ns, four ``reg_clk`` periods.
 The slower clock sets the figure, and four periods cover the two edges
 that the ``reg_clk`` side needs with two to spare. In the core domain they
-are 29 cycles, against the 3 that the core logic needs.
+are 29 cycles, against the 4 that the core logic needs.
 
 Power sequence
 ==============

@@ -22,13 +22,9 @@ module ste_clock_ctrl (
 
   assign reset_sync_n = scan_mode ? core_rst_n : reset_sync[1];
 
-  // reset pipeline
+  // The synchronizer's flops clear at once, so only the first pipeline stage may see their output.
   always_ff @(posedge core_clk) begin
-    if (!reset_sync_n) begin
-      reset_pipe <= 2'b11;
-    end else begin
-      reset_pipe <= {reset_pipe[0], 1'b0};
-    end
+    reset_pipe <= {reset_pipe[0], !reset_sync_n};
   end
 
   assign core_rst = reset_pipe[1];
