@@ -38,6 +38,16 @@ modes = ["func", "tiles_off"]
 input_ns = [0.0, 0.100]
 output_ns = [0.0, 0.100]
 
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst"]
+reason = "every read is a burst of 32-byte beats (arsize 5) with incrementing addresses (arburst INCR), as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the registers are 32 bits wide and word aligned, so the two low bits of the byte address are ignored, as the interface specifies"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -55,6 +65,12 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func", "tiles_off"]
 reason = "each raw reset asserts into a synchronizer of each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["pwr_st_ack"]
+to = ["u_out_merge.edge_*", "u_halo_relay.*near_*", "u_halo_store.edge_*", "u_sequencer.ready_edge", "u_fetch.credit_edge"]
+reason = "the raw acknowledge closes the clamps at once on a loss of VDD_ST, so the registers behind them may take a tile output in transition in that cycle; the loss aborts the frame and raises POWER_LOST, and the control logic reads only the synchronized acknowledge (bench run power)"
 
 [[crossing]]
 scheme = "synchroniser"
