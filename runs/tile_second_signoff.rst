@@ -48,7 +48,14 @@ minutes), which ended in SIGNOFF PASS::
 
 The supply drop maps of R09b, drawn from the sign-off's voltage files by scripts/ir_map.py, are
 doc/pictures/ir_ste_tile_VDD_ST.png (worst 0.511 %) and doc/pictures/ir_ste_tile_VSS.png (worst 0.549 %).
-The five mutants that the bench misses are listed in the run's mutants check and are not yet caught.
+The five mutants that the bench misses (27 of 30 caught, 18 of 20 in control logic, against bars of 26 and
+14) were each watched in a copy of the RTL with a monitor that flags the first cycle in which the mutant's
+next state would differ from the design's, over the 12 runs and 42 more seeded ones. None fired, because the
+sequencer's schedule never reaches the states that tell them apart (a halo slot rewritten only after its last
+read, a lane's head flag equal to the one it is swapped for, a count already 0 on a load, a queue span
+rewritten with its own value, an extra word fetched for a one-word row and never used). The mutant check
+proves them on the tile alone, with free inputs, where those states can occur. They are left as survivors,
+and no test was changed for them.
 
 Not checked by this run: the drc deck covered 40 of 196 windows; ir is static; the rtl check rests on
 random simulation for 61 of 58,481 compare points.

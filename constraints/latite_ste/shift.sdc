@@ -31,12 +31,3 @@ set_input_delay {*}$outside -min 0 $reg_inputs
 set_output_delay {*}$outside -max 2000 $reg_outputs
 set_output_delay {*}$outside -min 0 $reg_outputs
 
-# The tester drives scan_en in step with both clocks, so it also has a budget on reg_clk, which times
-# it into the register-clock chain.
-set_input_delay {*}$outside -max 2000 -add_delay [get_ports scan_en]
-set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
-# Each budget of scan_en times it only into its own clock's registers; the crossing bound between the
-# two clocks is for functional data.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-# same for the reg_clk budget into the core clock's registers
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

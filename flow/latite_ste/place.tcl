@@ -129,6 +129,29 @@ foreach port {scan_en scan_mode} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_port -net_name ${port}_port
 }
 repair_design
+
+# The scan ports and the wires behind their gates are constant in functional mode, which port
+# buffering and design repair leave alone, so they get buffers by name and a second design repair
+# with the scan controls set as in shift.
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  regsub -all {[][]} [$bterm getName] {_} label
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$bterm getNet] getName] \
+    -buffer_name ${label}port -net_name ${label}port
+}
+foreach {port value} $shift_cases {
+  if {$value eq "free"} {
+    unset_case_analysis [get_ports $port]
+  } else {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+repair_design
+foreach {port value} $func_cases {
+  set_case_analysis $value [get_ports $port]
+}
 detailed_placement
 
 # setup repair on the placement, ideal clocks
