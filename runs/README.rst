@@ -46,6 +46,8 @@ R12     a261220     latite_ste  global route    -28.4     -0.1       +6.9       
 R12     a261220     latite_ste  final (ECO)     +1.0      0.0        +5.0       0         0      10,006 um2
 R13     15c45b1     latite_ste  final (ECO)     +0.1      0.0        +10.7      0         0      dropped, flat -41.9
 R14     15c45b1     latite_ste  final (ECO)     -17.6     -0.0       +12.6      0         0      dropped
+R12s    a261220     latite_ste  sign-off        -0.9      -          -0.06      -         0      FAIL, 20 checks pass
+R17     4b5a893     latite_ste  final (ECO)     +0.3      0.0        +6.5       0         0      11,188 um2
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -58,3 +60,4 @@ Records
 - `top_second_pass.rst`: run R08, the reworked top through its clock tree and global route.
 - `tile_second_signoff.rst`: run R09, the tile's second whole sign-off, which fails only on stale open items.
 - `top_third_pass.rst`: runs R10 to R14, the top through routing, ECO and GDS.
+- `top_first_signoff.rst`: run R12s, the top's first whole sign-off, and what R15 to R17 changed after it.
