@@ -376,7 +376,7 @@ domain before ``reg_ack`` rises, and a read returns the register as it
 was in one ``core_clk`` cycle of the transfer.
 
 While either reset is asserted, no transfer is accepted. ``reg_ack`` is 0
-from the second ``reg_clk`` edge after either reset is asserted and stays
+from the third ``reg_clk`` edge after either reset is asserted and stays
 0 until the reset ends. A request that is high when both resets have ended
 is served normally.
 
@@ -674,8 +674,8 @@ either outcome can occur and both are correct.
        event occurs
      - The event wins and the bit stays set.
    * - ``reg_rst_n`` during a register transfer
-     - The transfer is dropped and ``reg_ack`` stays 0 while the reset
-       lasts. A write that the core side had already performed stays in
+     - The transfer is dropped and ``reg_ack`` is 0 from the third
+       ``reg_clk`` edge of the reset until its end. A write that the core side had already performed stays in
        effect. If the master still holds ``reg_req`` high after the reset,
        the access is performed again.
    * - ``core_rst_n`` during a register transfer

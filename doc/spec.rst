@@ -761,18 +761,21 @@ register bridge. Every other flop in the engine has a synchronous reset.
        power state are kept.
 
 No port accepts a transfer while the logic behind it is in reset:
-``reg_ack`` stays 0 during either reset, and the read port and output
-stream are idle during ``core_rst_n``.
+``reg_ack`` is 0 from the third ``reg_clk`` edge of either reset until
+its end, and the read port and output stream are idle during
+``core_rst_n``. An acknowledge already on its way through the bridge can
+still rise on the first two edges of a reset, after the master has
+dropped ``reg_req``.
 
 Latency and minimum length
 --------------------------
 
-A synchronizer output asserts as soon as its reset input falls. In the
-``reg_clk`` domain the flops act on the next edge, which can come too soon
-after the assertion to take it, so ``reg_ack`` is 0 from the second
-``reg_clk`` edge after either reset is asserted and stays 0 until that
-reset ends. In the ``core_clk`` domain the synchronizer feeds a pipeline
-of two stages, in which only the first sees the synchronizer's output, and
+A synchronizer output asserts as soon as its reset input falls. In both
+domains each reset synchronizer feeds a pipeline of two stages, in which
+only the first sees the synchronizer's output. In the ``reg_clk`` domain
+the register port's flops act on the edge after the pipeline, so
+``reg_ack`` is 0 from the third ``reg_clk`` edge after either reset is
+asserted and stays 0 until that reset ends. In the ``core_clk`` domain
 several units register the reset once more at their own place on the die.
 The core logic is therefore in reset from the fourth ``core_clk`` edge
 after the fall of ``core_rst_n`` (two pipeline stages, the unit's register
@@ -781,8 +784,8 @@ rise (two synchronizer stages, two pipeline stages and the unit's
 register).
 
 Both resets must be asserted for at least 20 ns, four ``reg_clk`` periods.
-The slower clock sets the figure, and four periods cover the two edges
-that the ``reg_clk`` side needs with two to spare. In the core domain they
+The slower clock sets the figure, and four periods cover the three edges
+that the ``reg_clk`` side needs with one to spare. In the core domain they
 are 29 cycles, against the 4 that the core logic needs.
 
 Power sequence

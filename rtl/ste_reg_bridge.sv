@@ -64,9 +64,24 @@ module ste_reg_bridge (
   logic reg_side_rst;
   logic core_side_rst;
 
-  assign reg_domain_rst = !reg_reset_n;
-  assign reg_side_rst = !reg_reset_n || !core_in_reg_n;
-  assign core_side_rst = core_rst || !reg_in_core_n;
+  // The synchronizers' flops clear at once, so only the first stage of each pipeline may see their
+  // output.
+  logic [1:0] reg_reset_pipe;
+  logic [1:0] core_in_reg_pipe;
+  logic [1:0] reg_in_core_pipe;
+
+  always_ff @(posedge reg_clk) begin
+    reg_reset_pipe <= {reg_reset_pipe[0], !reg_reset_n};
+    core_in_reg_pipe <= {core_in_reg_pipe[0], !core_in_reg_n};
+  end
+
+  always_ff @(posedge core_clk) begin
+    reg_in_core_pipe <= {reg_in_core_pipe[0], !reg_in_core_n};
+  end
+
+  assign reg_domain_rst = reg_reset_pipe[1];
+  assign reg_side_rst = reg_reset_pipe[1] || core_in_reg_pipe[1];
+  assign core_side_rst = core_rst || reg_in_core_pipe[1];
 
   // register port side
   logic        req_hold;

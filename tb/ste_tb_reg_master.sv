@@ -21,21 +21,25 @@ module ste_tb_reg_master (
   real         ack_time;
 
   logic        last_req;
+  logic        older_req;
   logic        last_ack;
   logic        last_write;
   logic [31:0] last_rdata;
   logic        last_reset;
   logic        older_reset;
+  logic        oldest_reset;
 
   initial begin
     error_count = 0;
     ack_time = 0.0;
     last_req = 0;
+    older_req = 0;
     last_ack = 0;
     last_write = 0;
     last_rdata = '0;
     last_reset = 1;
     older_reset = 1;
+    oldest_reset = 1;
     reg_req = 0;
     reg_write = 0;
     reg_addr = '0;
@@ -101,21 +105,26 @@ module ste_tb_reg_master (
   // four-phase rules seen from the port
   always @(posedge reg_clk) begin
     if (checks_on) begin
-      if (reg_ack === 1'b1 && last_ack !== 1'b1 && !last_req)
+      // The master drops reg_req on the first edge of a register reset, yet reg_ack may still rise on
+      // the second edge because it clears only from the third.
+      if (reg_ack === 1'b1 && last_ack !== 1'b1 && !last_req && !(older_req && last_reset && older_reset))
         fail("reg_ack rose without reg_req");
       if (reg_ack === 1'b0 && last_ack === 1'b1 && last_req && !last_reset && reg_rst_n && core_rst_n)
         fail("reg_ack fell while reg_req was still high");
       if (reg_ack === 1'b1 && last_ack === 1'b1 && !last_write && reg_rdata !== last_rdata)
         fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", last_rdata, reg_rdata));
 
-      // a reset reaches every reg_clk flop within two edges
-      if (reg_ack !== 1'b0 && last_reset && older_reset)
-        fail("reg_ack high two edges into a reset");
+      // The value seen here is the one the previous edge left, so three reset samples mean reg_ack
+      // has had three edges of the reset to clear.
+      if (reg_ack !== 1'b0 && last_reset && older_reset && oldest_reset)
+        fail("reg_ack high three edges into a reset");
     end
+    older_req = last_req;
     last_req = reg_req;
     last_ack = reg_ack;
     last_write = reg_write;
     last_rdata = reg_rdata;
+    oldest_reset = older_reset;
     older_reset = last_reset;
     last_reset = !reg_rst_n || !core_rst_n;
   end
