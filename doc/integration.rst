@@ -119,10 +119,9 @@ Bumps and pins
 ==============
 
 The die is 660.1 x 326.2 um (run R05). The top's mesh on M8 and M9 is fed
-by 91 bumps at 50 um pitch. VDD_ST and VSS bumps alternate over the
-tiles, and every bump off the tiles is on VDD: a column over the west
-block, a row along the middle of the spine and a column in the middle of
-the east strip. The power reference, section Grid and bumps, gives the
+by 91 bumps at 50 um pitch. VSS takes every other bump. The others are
+VDD_ST over the tiles and VDD over the west block and the spine.
+The power reference, section Grid and bumps, gives the
 net and place of each bump.
 
 .. list-table::

@@ -168,20 +168,24 @@ program must allow for that.
 Grid and bumps
 ==============
 
-The top's mesh is on M8 and M9. VSS takes every other strap of both
-layers across the whole die, which joins the ground of both supplies in
-metal. The straps between carry VDD_ST over the tile rows and VDD over the
-spine, the memories and the east strip. The M9 strap nearest each tile
-channel carries VDD_ST across the spine, so the two tile rows form one
-net. The mesh connects down to the tiles' M7 straps and to the top's own
-grid, which is on VDD up to M7.
+The top's mesh is on M8 and M9, in straps 2.0 um wide at a 3.2 um step.
+VSS takes every other strap of both layers across the whole die, which
+joins the ground of both supplies in metal. The straps between carry
+VDD_ST over the tile rows and VDD over the spine, the memories and the
+east strip. The M9 strap nearest each tile channel carries VDD_ST across
+the spine, so the two tile rows form one net. The mesh connects down to
+the tiles' M7 straps and to the top's own grid, which is on VDD and VSS
+up to M7 with M7 straps at a 5.4 um pitch, as in the tiles. Over each
+memory the M5 straps stand at 2.7 um, half the core pitch, because a
+memory takes its current through M4 pins 0.1 um wide and the path along
+them must stay short.
 
-The bumps stand at 50 um pitch in 13 columns and 7 rows. The last column
-lies in the middle of the east strip and one row along the middle of the
-spine. Over the tiles VDD_ST and VSS bumps alternate. Every bump off the
-tiles is on VDD: the column over the west block, the row along the spine
-and the column in the east strip. The top's logic and memories draw all
-of their current from these, and their ground is shared with the tiles'.
+The bumps stand at 50 um pitch in 13 columns and 7 rows. The first two
+columns lie over the west block, where the memories draw most of the
+top's current, and one row lies along the middle of the spine. VSS takes
+every other bump in both directions. The others are VDD_ST over the tiles
+and VDD elsewhere, so the west block, the spine and the east strip have
+bumps of both VDD and VSS.
 
 .. list-table::
    :header-rows: 1
@@ -191,14 +195,14 @@ of their current from these, and their ground is shared with the tiles'.
      - Bumps
      - Position
    * - VDD
-     - 25
-     - West column, spine row, east column
+     - 13
+     - West block and spine, alternating with VSS
    * - VDD_ST
-     - 34
+     - 32
      - Over the tiles, alternating with VSS
    * - VSS
-     - 32
-     - Over the tiles, alternating with VDD_ST
+     - 46
+     - Every other bump
 
 Each bump feeds the M9 straps of its own net that lie under its 16 um
 pad, at three points along the pad, 4 um apart. The grid stage

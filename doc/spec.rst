@@ -948,8 +948,8 @@ Layers and supplies
 
 Tiles route signals up to M6 and end their VDD_ST grid in M7 straps, which
 are their supply pins. The top routes up to M7. M8 and M9 carry the top's
-mesh, which bumps at 50 um pitch feed. Over the tiles VDD_ST and VSS
-bumps alternate, and every bump off the tiles is on VDD. The bump plan is
+mesh, which bumps at 50 um pitch feed. VSS takes every other bump, and
+the others are VDD_ST over the tiles and VDD elsewhere. The bump plan is
 given in the power reference, section Grid and bumps.
 
 Clocking

@@ -155,7 +155,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 -nets {VDD VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -168,30 +168,26 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M7 M8}
 
-# memories take the M5 straps on their M4 pins
+# Each memory draws its current through M4 pins 0.1 um wide, so it gets M5 straps at twice the
+# core pitch, which keeps the path along those pins short.
 define_pdn_grid -name srams -macro -cells $sram_master -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.3 -nets {VDD VSS}
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
-# Bumps at a 50 um pitch, VDD_ST and VSS alternating over the tiles and VDD elsewhere. Each bump feeds
-# the straps of its net that lie under its pad, at three points along the pad, and these points become
-# the sign-off sources of the grid.
+# Bumps at a 50 um pitch, VSS on every other one. The others are VDD_ST over the tiles and VDD
+# elsewhere. Each bump feeds the straps of its net that lie under its pad, at three points along the
+# pad, and these points become the sign-off sources of the grid.
 set bump_pitch [expr {round($bump_pitch_um * $dbu)}]
 set pad_half [expr {round($bump_pad_um * $dbu / 2)}]
 set die [$block getDieArea]
-set columns [expr {[$die dx] / $bump_pitch}]
-set rows_count [expr {[$die dy] / $bump_pitch}]
-set x_start [expr {[$die xMin] + ([$die dx] - ($columns - 1) * $bump_pitch) / 2}]
-set y_start [expr {[$die yMin] + ([$die dy] - ($rows_count - 1) * $bump_pitch) / 2}]
 
-# The centred grid leaves the east strip, where the output merge ends, without a column, and its only
-# row off the tiles at the spine's north edge. So the last column stands in the middle of that strip
-# and one row along the middle of the spine, and every bump off the tiles is VDD: the top's logic and
-# memories draw all of their current there, and its ground is shared with the tiles'.
-set east_x [expr {($row_x1 + [$die xMax]) / 2}]
-set columns [expr {($east_x - [$die xMin]) / $bump_pitch + 1}]
-set x_start [expr {$east_x - ($columns - 1) * $bump_pitch}]
+# Two columns stand on the west block, where the memories draw most of the top's current, and
+# one row along the middle of the spine.
+set x_start [expr {[$die xMin] + ($row_x0 - [$die xMin] - $bump_pitch) / 2}]
+set columns [expr {([$die xMax] - $x_start) / $bump_pitch + 1}]
 set bottoms [lsort -integer [dict keys $rows]]
 set spine_y [expr {([dict get $rows [lindex $bottoms 0]] + [lindex $bottoms 1]) / 2}]
 set y_start [expr {$spine_y - (($spine_y - [$die yMin]) / $bump_pitch) * $bump_pitch}]
@@ -203,12 +199,12 @@ for {set i 0} {$i < $columns} {incr i} {
     set x [expr {$x_start + $i * $bump_pitch}]
     set y [expr {$y_start + $j * $bump_pitch}]
     set tiles [expr {$x > $row_x0 && $x < $row_x1 && [in_tile_row $rows $y $y]}]
-    if {!$tiles} {
-      set name VDD
-    } elseif {($i + $j) % 2 == 0} {
+    if {($i + $j) % 2 == 0} {
       set name VSS
-    } else {
+    } elseif {$tiles} {
       set name VDD_ST
+    } else {
+      set name VDD
     }
     set points 0
     foreach wire [[$block findNet $name] getSWires] {

@@ -32,8 +32,8 @@ set scan_chains {
   {scan_in[16] scan_out[16] core_clk}
   {scan_in[17] scan_out[17] reg_clk}
 }
-set mesh_strap_width 1.6
-set mesh_strap_step 4.0
+set mesh_strap_width 2.0
+set mesh_strap_step 3.2
 set mesh_offset 2.0
 set bump_pitch_um 50.0
 set bump_pad_um 16.0
