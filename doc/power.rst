@@ -175,7 +175,8 @@ VDD_ST over the tile rows and VDD over the spine, the memories and the
 east strip. The M9 strap nearest each tile channel carries VDD_ST across
 the spine, so the two tile rows form one net. The mesh connects down to
 the tiles' M7 straps and to the top's own grid, which is on VDD and VSS
-up to M7 with M7 straps at a 5.4 um pitch, as in the tiles. Over each
+up to M7. M7 keeps a 10.8 um pitch, because the top's long wires along
+the east strip need its tracks. Over each
 memory the M5 straps stand at 2.7 um, half the core pitch, because a
 memory takes its current through M4 pins 0.1 um wide and the path along
 them must stay short.
