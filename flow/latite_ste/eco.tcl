@@ -39,6 +39,22 @@ proc net_signatures {block} {
 set before [net_signatures $block]
 global_route -start_incremental
 remove_fillers
+
+# Routed wires break slew limits that the estimates kept, the scan wires among them, which are
+# constant in functional mode and so are repaired again with the scan controls set as in shift.
+repair_design
+foreach {port value} $shift_cases {
+  if {$value eq "free"} {
+    unset_case_analysis [get_ports $port]
+  } else {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+repair_design
+foreach {port value} $func_cases {
+  set_case_analysis $value [get_ports $port]
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_shift_hold $eco_hold_margin $shift_cases $func_cases
