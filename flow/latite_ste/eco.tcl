@@ -58,6 +58,22 @@ foreach {port value} $func_cases {
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_shift_hold $eco_hold_margin $shift_cases $func_cases
+
+# The timing repairs fold some input buffers into the gates behind them, so each data input whose only
+# load is not a buffer gets one again.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  regsub -all {[][]} [$bterm getName] {_} label
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name ${label}eco -net_name ${label}eco
+  puts "eco: buffer again at [$bterm getName]"
+}
 detailed_placement
 check_placement
 set after [net_signatures $block]
