@@ -48,6 +48,13 @@ R13     15c45b1     latite_ste  final (ECO)     +0.1      0.0        +10.7      
 R14     15c45b1     latite_ste  final (ECO)     -17.6     -0.0       +12.6      0         0      dropped
 R12s    a261220     latite_ste  sign-off        -0.9      -          -0.06      -         0      FAIL, 20 checks pass
 R17     4b5a893     latite_ste  final (ECO)     +0.3      0.0        +6.5       0         0      11,188 um2
+R09c    b80988e     ste_tile    sign-off        +21.5     -          +10.0      -         0      PASS
+R18     bbfc777     latite_ste  placement       0.0       0.0        -          -         -      7,212 um2
+R18     bbfc777     latite_ste  clock tree      +0.4      0.0        +4.3       -         -      8,856 um2
+R18     bbfc777     latite_ste  detailed route  -19.4     -0.05      +2.6       0         0      9,968 um2
+R18     bbfc777     latite_ste  final (ECO)     +2.4      0.0        +8.7       0         0      10,043 um2
+R18b    7559304     latite_ste  final (ECO)     +0.5      0.0        +8.7       0         0      10,078 um2
+R18c    9476b7c     latite_ste  final (ECO)     +0.5      0.0        +8.7       0         0      10,080 um2
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -61,3 +68,4 @@ Records
 - `tile_second_signoff.rst`: run R09, the tile's second whole sign-off, which fails only on stale open items.
 - `top_third_pass.rst`: runs R10 to R14, the top through routing, ECO and GDS.
 - `top_first_signoff.rst`: run R12s, the top's first whole sign-off, and what R15 to R17 changed after it.
+- `top_fourth_pass.rst`: runs R18 to R18c and R09c, the top's grid and bumps, the bridge reset crossing, the ECO stage's design repair, and partial sign-offs.

@@ -25,9 +25,9 @@ latite_ste,timed_endpoints,110235
 latite_ste,wire_length_um,848005
 ste_tile,bench_backpressure_out_beats_per_kcycle,592
 ste_tile,bench_backpressure_out_pixels_per_kcycle,18378
-ste_tile,bench_cycles,5392
-ste_tile,bench_frame_cycles,4440
-ste_tile,bench_latency64_frame_cycles,4509
+ste_tile,bench_cycles,5406
+ste_tile,bench_frame_cycles,4439
+ste_tile,bench_latency64_frame_cycles,4508
 ste_tile,bench_latency64_out_beats_per_kcycle,998
 ste_tile,bench_latency64_out_pixels_per_kcycle,30993
 ste_tile,bench_out_beats_per_kcycle,1000
@@ -41,7 +41,7 @@ ste_tile,excepted_endpoints,0
 ste_tile,exceptions,1
 ste_tile,hold_slack_ns,0.009951
 ste_tile,period_ns,0.68
-ste_tile,power_mw,35.9781
+ste_tile,power_mw,35.8814
 ste_tile,setup_slack_ns,0.021508
 ste_tile,synth_cells,55831
 ste_tile,timed_endpoints,97697
