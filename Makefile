@@ -123,6 +123,16 @@ cts-top: $(call stage_target,$(TOP),cts)
 route-top: $(call stage_target,$(TOP),route)
 final-top: $(call stage_target,$(TOP),final)
 
+# The top's ECO stage times the routed wires as sign-off extracts them: sign-off's parasitics check
+# runs on the routed database, and flow/latite_ste/eco.tcl reads the SPEF of each corner.
+TOP_RC := $(TOP_DIR)/5_2_signoff_rc
+$(TOP_RC)/parasitics/SS.spef: $(TOP_DIR)/5_route.odb $(TILE_VIEWS) signoff/$(TOP).toml signoff/$(TOP).limits.toml
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8 -D top_def=$(TOP_DIR)/5_route.def --only parasitics --out $(TOP_RC) \
+	  > $(TOP_DIR)/5_2_signoff_rc.log 2>&1 || { tail -20 $(TOP_DIR)/5_2_signoff_rc.log; exit 1; }
+	test -s $(TOP_RC)/parasitics/FF.spef
+$(TOP_RC)/parasitics/FF.spef: $(TOP_RC)/parasitics/SS.spef ;
+$(STAMP_DIR)/$(TOP)/eco: $(TOP_RC)/parasitics/SS.spef $(TOP_RC)/parasitics/FF.spef
+
 missing-flow/%:
 	@echo "no layout script or output for $*"; exit 1
 

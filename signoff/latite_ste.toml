@@ -5,10 +5,12 @@ patience = 3
 
 [vars]
 tile_views = "build/ste_tile"
+# the layout judged; the flow's ECO stage sets it to the routed database to read sign-off's parasitics
+top_def = "build/latite_ste/6_final.def"
 
 [files]
 synth = "build/latite_ste/1_synth.v"
-def = "build/latite_ste/6_final.def"
+def = "$top_def"
 gds = "build/latite_ste/6_final.gds"
 
 [[mode]]

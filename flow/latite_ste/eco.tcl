@@ -9,14 +9,6 @@ set scenes [string tolower $corners]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Timing of the routed wires, read back at each corner, since a single read left the fast corner's
-# hold off by a few ps.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_3_eco_before.spef
-foreach scene $scenes {
-  read_spef -corner $scene $out_dir/5_3_eco_before.spef
-}
-stage_summary eco_before $scenes
 
 # Each net is known by its pins, their cells and their places, so that the nets that a repair touches
 # can be found and routed again afterwards.
@@ -36,65 +28,120 @@ proc net_signatures {block} {
   return $signatures
 }
 
-set before [net_signatures $block]
-global_route -start_incremental
-remove_fillers
+# Timing of the routed wires as sign-off extracts them. Sign-off's extraction gives long wires more
+# delay than the router's own: on R18c the trunk to the tiles arrived 10 ps later and the paths from the
+# tiles' in_credit lost 9 to 12 ps, while the median endpoint moved by 0.6 ps. The make rule of this
+# stage runs sign-off's parasitics check on the routed database first, and each corner reads its SPEF.
+set rc_dir [file join $out_dir 5_2_signoff_rc parasitics]
+foreach scene $scenes {
+  set spef [file join $rc_dir [string toupper $scene].spef]
+  if {![file exists $spef]} {
+    error "eco: no sign-off parasitics at $spef"
+  }
+  read_spef -corner $scene $spef
+}
+report_parasitic_annotation
+stage_summary eco_before $scenes
 
-# Routed wires break slew limits that the estimates kept, the scan wires among them, which are
-# constant in functional mode and so are repaired again with the scan controls set as in shift.
-repair_design
-foreach {port value} $shift_cases {
-  if {$value eq "free"} {
+# Two rounds. The first repairs on sign-off's parasitics, and its new and moved nets are timed by
+# estimates; on R19 these estimates came out 20 to 30 % under the wires that were then routed, and a
+# path that the repairs left at +27 ps ended at -22 ps. The second round therefore times the nets that
+# the first one routed again by their extraction, keeps sign-off's parasitics for the others, and
+# repairs once more.
+set round_changed {}
+foreach round {1 2} {
+  if {$round == 2} {
+    if {![llength $round_changed]} {
+      break
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set nets {}
+    foreach name $round_changed {
+      set net [sta::find_net $name]
+      if {$net ne "NULL" && $net ne ""} {
+        lappend nets $net
+      }
+    }
+    puts "eco: [llength $nets] of [llength $round_changed] nets of round 1 found by the timer"
+    if {[llength $nets] < 0.99 * [llength $round_changed]} {
+      error "eco: the timer does not find the nets that round 1 changed"
+    }
+    write_spef -nets $nets $out_dir/5_3_eco_round1.spef
+    foreach scene $scenes {
+      read_spef -corner $scene $out_dir/5_3_eco_round1.spef
+    }
+    stage_summary eco_round1 $scenes
+  }
+  set before [net_signatures $block]
+  global_route -start_incremental
+  remove_fillers
+
+  # Routed wires break slew limits that the estimates kept. Sign-off's slew check reported a net behind
+  # scan_mode at 397 ps against 320 in functional mode on R18c, where the flow's timing, with scan_mode
+  # held at 0, saw it as a constant and left it. The repair therefore runs with no scan port held.
+  foreach {port value} [concat $func_cases $shift_cases] {
     unset_case_analysis [get_ports $port]
-  } else {
+  }
+  repair_design
+  foreach {port value} $func_cases {
     set_case_analysis $value [get_ports $port]
   }
-}
-repair_design
-foreach {port value} $func_cases {
-  set_case_analysis $value [get_ports $port]
+
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_shift_hold $eco_hold_margin $shift_cases $func_cases
+
+  # With the tile rail off, the tiles' clock gates are held and the port budgets follow another register
+  # near the mean arrival, which moved pix_ready's paths by about 8 ps on R18c (sign-off -0.7 ps in that
+  # mode, +7.5 ps in the functional one). That mode's constraints are read for a repair of its own, and
+  # the functional ones again after it.
+  read_sdc [file join [file dirname $::env(SDC)] tiles_off.sdc]
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  unset_case_analysis [get_ports pwr_st_ack]
+  read_sdc $::env(SDC)
+
+  # The timing repairs fold some input buffers into the gates behind them, so each data input whose only
+  # load is not a buffer gets one again.
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    regsub -all {[][]} [$bterm getName] {_} label
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name ${label}eco -net_name ${label}eco
+    puts "eco: buffer again at [$bterm getName]"
+  }
+  detailed_placement
+  check_placement
+  set after [net_signatures $block]
+
+  set touched 0
+  set changed {}
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+    lappend changed $name
+  }
+  puts "eco: round $round, $touched nets touched by the repair are routed again"
+
+  # changed nets only: global route for their guides, then the detailed router
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/5_3_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  puts "eco: round $round, antenna violations [check_antennas -report_file $out_dir/5_3_eco_antenna_$round.rpt]"
+  set round_changed $changed
 }
 
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-repair_shift_hold $eco_hold_margin $shift_cases $func_cases
-
-# The timing repairs fold some input buffers into the gates behind them, so each data input whose only
-# load is not a buffer gets one again.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-    continue
-  }
-  set loads [$net getITerms]
-  if {[llength $loads] != 1 || [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  regsub -all {[][]} [$bterm getName] {_} label
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name ${label}eco -net_name ${label}eco
-  puts "eco: buffer again at [$bterm getName]"
-}
-detailed_placement
-check_placement
-set after [net_signatures $block]
-
-set touched 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
-puts "eco: $touched nets touched by the repair are routed again"
-
-# changed nets only: global route for their guides, then the detailed router
-global_route -end_incremental
-detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-puts "eco: antenna violations [check_antennas -report_file $out_dir/5_3_eco_antenna.rpt]"
 filler_placement $filler_cells
 global_connect
 check_placement
