@@ -205,6 +205,14 @@ bumps of both VDD and VSS.
      - 46
      - Every other bump
 
+Each memory's clock buffer stands midway between the nearest VDD and VSS
+M5 straps beside its clock pin, outside the memories' halos. Placed at
+the pin, it sat at the end of a short row in the memories' pin channel,
+3 to 4.5 um from the nearest strap of one supply, where the rails are fed
+from one side only; in R18 these buffers gave the die's worst drop
+(14.1 mV on VSS, 2.010 %). The clock tree stage
+(``flow/latite_ste/cts.tcl``) places them.
+
 Each bump feeds the M9 straps of its own net that lie under its 16 um
 pad, at three points along the pad, 4 um apart. The grid stage
 (``flow/latite_ste/pdn.tcl``) writes these points, and

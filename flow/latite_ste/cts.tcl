@@ -312,8 +312,60 @@ foreach gate $gates iterm $tile_pins {
 balance_port_registers cts $leaves $leaf_samples $scenes $port_register_spread $port_register_reach
 estimate_parasitics -placement
 
+# A memory's clock buffer drives the clock pin at every edge and draws more current than any cell
+# near it. Beside the pin it sat at the end of a row in the memories' pin channel, where the rails
+# are fed from one side only, 3 to 4.5 um from the nearest M5 strap of one supply (R18: 14.1 mV,
+# 2.0 %, the die's worst drop). It goes instead midway between the nearest VDD and VSS M5 straps
+# that run beside the pin outside the memories' halos, so that both rails reach it within about
+# 1.4 um.
+proc open_m5_straps {net_name} {
+  set block [ord::get_db_block]
+  set halo [expr {round($::macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set xs {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set open 1
+      foreach macro $macros {
+        if {$x > [$macro xMin] - $halo && $x < [$macro xMax] + $halo} {
+          set open 0
+          break
+        }
+      }
+      if {$open} {
+        lappend xs $x
+      }
+    }
+  }
+  return [lsort -integer -unique $xs]
+}
+
+proc nearest_value {values target} {
+  set best {}
+  foreach value $values {
+    if {$best eq {} || abs($value - $target) < abs($best - $target)} {
+      set best $value
+    }
+  }
+  return $best
+}
+
+set vdd_m5 [open_m5_straps VDD]
+set vss_m5 [open_m5_straps VSS]
 foreach iterm $sram_clocks {
-  lassign [iterm_center $iterm] x y
+  lassign [iterm_center $iterm] pin_x y
+  set x [expr {([nearest_value $vdd_m5 $pin_x] + [nearest_value $vss_m5 $pin_x]) / 2}]
+  puts "cts: clock buffer of [[$iterm getInst] getName] at x = [format %.3f [expr {double($x) / $dbu}]] um,\
+    pin at [format %.3f [expr {double($pin_x) / $dbu}]] um"
   lassign [nearest_leaf $leaves $x $y] best best_distance
   if {$best eq "NULL"} {
     error "cts: no leaf of the register tree for [[$iterm getInst] getName]"
