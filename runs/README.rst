@@ -6,7 +6,7 @@ design or the flow. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% dera
 uncertainty. Placement figures use ideal clocks, so hold before the clock tree is only indicative. From the clock tree on, hold is
 at the fast corner (FF). Cell counts
 are synthesized cells, tiles and SRAMs excluded at the top. A dash means the stage did not produce the figure.
-R10, R11, R13 and R14 ran with flow scripts between commits; their commit column names the RTL, and their
+R10, R11, R13, R14 and R19a ran with flow scripts between commits; their commit column names the RTL, and their
 record names the flow. R12's layout was made again at commit a261220 with the same result, figure for figure.
 
 Run table
@@ -55,6 +55,11 @@ R18     bbfc777     latite_ste  detailed route  -19.4     -0.05      +2.6       
 R18     bbfc777     latite_ste  final (ECO)     +2.4      0.0        +8.7       0         0      10,043 um2
 R18b    7559304     latite_ste  final (ECO)     +0.5      0.0        +8.7       0         0      10,078 um2
 R18c    9476b7c     latite_ste  final (ECO)     +0.5      0.0        +8.7       0         0      10,080 um2
+R19a    aae3fe1     latite_ste  final (ECO)     -22.0     -0.03      +11.4      0         0      dropped
+R19     69b6be8     latite_ste  detailed route  +0.1      -0.03      +4.9       0         0      9,914 um2
+R19     69b6be8     latite_ste  final (ECO)     -4.4      -0.00      +11.4      0         0      10,045 um2
+R19     69b6be8     latite_ste  sign-off, part  +1.2      -          +10.8      -         -      ir, electrical pass
+R19s    1af4709     latite_ste  sign-off        +1.2      -          +10.8      -         0      FAIL, 27 checks pass
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -69,3 +74,5 @@ Records
 - `top_third_pass.rst`: runs R10 to R14, the top through routing, ECO and GDS.
 - `top_first_signoff.rst`: run R12s, the top's first whole sign-off, and what R15 to R17 changed after it.
 - `top_fourth_pass.rst`: runs R18 to R18c and R09c, the top's grid and bumps, the bridge reset crossing, the ECO stage's design repair, and partial sign-offs.
+- `top_fifth_pass.rst`: runs R19a, R19 and R19s, the memories' clock buffers, the ECO stage on sign-off's
+  extraction, and the top's whole sign-off.

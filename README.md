@@ -7,14 +7,15 @@ streams 32 filtered 16-bit pixels a cycle on a 512-bit valid/ready port. It is b
 (680 ps) at the slow corner (SS, 0.63 V, 100 C). The tiles (`ste_tile`, eight copies) sit on the switched rail
 VDD_ST, and the top (`latite_ste`) with its twelve 256 x 64 SRAMs stays on VDD.
 
-![Routed top, run R18c](doc/pictures/latite_ste_routed.png)
+![Routed top, run R19](doc/pictures/latite_ste_routed.png)
 
 **Status.** The tile is signed off: its whole sign-off run R09c, on the RTL of commit b80988e, ends in SIGNOFF
-PASS. The top is not. Its layout R18c (commit 9476b7c) reaches GDS with +0.5 ps setup at SS and +8.7 ps hold at
-FF in the flow's own timing. Partial sign-offs of R18 to R18c pass crossings, rtl, structure, exceptions,
-constrained and levels, and leave slack, electrical and IR drop open. No whole sign-off has run on the top since
-R12s. RTL freeze was declared at commit 0b23190; the one change since (b80988e, the register bridge's reset
-pipelines) was called for by the crossing check of R12s.
+PASS. The top is not. Its layout R19 (commit 69b6be8) had its whole sign-off R19s, which ends in SIGNOFF FAIL
+with 27 checks passed: slack stays open in shift mode only, where two locked budgets conflict, and gatesim fails
+on the synthesized netlist from one random start, where a tile assertion arms on a random reset value inside
+the power-on reset (both below). Functional and tiles-off timing, IR drop, electrical rules, clocks, DRC, LVS,
+bench, coverage, mutants and levels pass. RTL freeze was declared at commit 0b23190; the one change since
+(b80988e, the register bridge's reset pipelines) was called for by the crossing check of R12s.
 
 ## Targets and results
 
@@ -23,18 +24,18 @@ Figures come from the commit and run named in each row; runs are described in `r
 | target | specification | result | source |
 |---|---|---|---|
 | core clock, tile | 680 ps at SS | +21.5 ps setup at SS, +10.0 ps hold at FF, both modes, in sign-off | run R09c, commit b80988e |
-| core clock, top | 680 ps at SS | -8.7 ps setup at SS (func), -0.7 ps (tiles off), -3.025 ns in shift mode (scan_en crossing), hold +9.0 ps, in the partial sign-off of R18c; +0.5 ps and +8.7 ps in the flow's final timing | run R18c, commit 9476b7c |
-| static IR drop, top | 1.8% | VDD 1.891%, VSS 2.010% (R12s: 2.144% and 7.03%) | partial sign-off of R18 |
-| core clock, both levels flat | 680 ps at SS | -9.3 ps setup (pix_ready), -16.4 ps hold at FF (axi_araddr outputs); -3,055 ps in shift mode (scan_en crossing) | flat timing of R18c |
-| insertion delay | at most 650 ps through both levels | 641.7 ps at SS | flat timing of R18c |
-| skew | at most 120 ps through both levels | 59.7 ps at SS | flat timing of R18c |
+| core clock, top | 680 ps at SS | +1.2 ps setup at SS in func and tiles off, -2.981 ns in shift mode (scan_en crossing), hold +10.8 ps at FF, in sign-off; -4.4 ps and +11.4 ps in the flow's final timing on the router's extraction | run R19s, commit 1af4709 (layout 69b6be8) |
+| static IR drop, top | 1.8% | VDD 1.625%, VSS 1.516%, VDD_ST 0.605% | run R19s |
+| core clock, both levels flat | 680 ps at SS | -14.8 ps setup (axi_rvalid input), hold +10.8 ps at FF; -3,020 ps in shift mode (scan_en crossing) | flat timing of R19 |
+| insertion delay | at most 650 ps through both levels | 637.5 ps at SS | flat timing of R19 |
+| skew | at most 120 ps through both levels | 56.2 ps at SS | flat timing of R19 |
 | output rate | 1000 beats per 1,000 cycles at 7 bits a pixel | 1000 beats, 31,030 kept pixels per 1,000 cycles (workload, 512 x 256) | bench, commit 15c45b1 |
 | output rate, one raw strip | full rate | 984 beats per 1,000 cycles (raw_strip) | bench, commit ea27367 |
 | static IR drop, tile | 0.6% | 0.547% (VSS), 0.509% (VDD_ST) | run R09c |
-| SLVT share | at most 35% of cells | 14.0% over both levels, each tile counted eight times | scripts/check_targets.py on R18 |
-| tile utilization | 68% | 67.96% at the floorplan, 75.9% after routing | scripts/check_targets.py on R18 |
-| channels | at most 12 um | widest 11.8 um | scripts/check_targets.py on R18 |
-| scan chains | every chain shifts | 18 chains at the top, 2 in the tile, all pass | scripts/scan_shift.py on R18c and R09 |
+| SLVT share | at most 35% of cells | 13.58% over both levels, each tile counted eight times | scripts/check_targets.py on R19 |
+| tile utilization | 68% | 67.96% at the floorplan, 75.9% after routing | scripts/check_targets.py on R19 |
+| channels | at most 12 um | widest 11.8 um | scripts/check_targets.py on R19 |
+| scan chains | every chain shifts | 18 chains at the top, 2 in the tile, all pass | scripts/scan_shift.py on R19 and R09 |
 | cells | tile about 36,000, top about 30,000 | tile 55,831, top 32,761 (limits 72,000 and 60,000) | runs R03 and R11 |
 | four-state check | no unknown past the clamps with VDD_ST off | passes, and fails on a bypassed clamp | tests/xprop, commit 0b23190 |
 
@@ -45,25 +46,28 @@ and changed once since, at b80988e, for the register bridge's reset crossing, wi
 (68% at the floorplan) and the top at 660.1 x 326.2 um; the testbench (twelve runs, all passing in the
 simulator and in Verilator); equivalence of each level's synthesized and last layout netlist with its RTL; UPF
 for both rails; the four-state power simulations and the clamp netlist check; the tile through its whole
-sign-off (SIGNOFF PASS, run R09c); the top through placement, its clock tree, routing, an ECO stage and GDS
-(run R18c); in partial sign-offs of the top, crossings, rtl, structure, exceptions, constrained and levels; the
-project's own checks of scan shift, SLVT share, tile utilization, channel widths, insertion and skew.
+sign-off (SIGNOFF PASS, run R09c); the top through placement, its clock tree, routing, a two-round ECO stage on
+sign-off's extraction, GDS and a whole sign-off (run R19s), in which 27 checks pass, among them functional and
+tiles-off timing, IR drop, electrical rules, clocks, DRC, LVS, bench, coverage, mutants, crossings and levels;
+the project's own checks of scan shift, SLVT share, tile utilization, channel widths, insertion and skew.
 
-Open, each listed with its figure in `signoff/pending`: the top's slack (8.7 ps at one functional path, 0.7 ps
-in tiles-off mode, and scan_en's shift-mode crossing, which its locked 2 ns budget cannot meet against the
-locked 680 ps bound), 11 slews over the limit (397 ps against 320), and IR drop (VDD 1.891%, VSS 2.010%, at clock
-buffers in the narrow channels between facing memories); flat timing of both levels (9.3 ps of setup at
-pix_ready and 16.4 ps of hold at the axi_araddr outputs, where the top's port registers sit about 11 ps off the
-tiles' mean in flat timing); the raw-strip rate (984 of 1000). No whole sign-off has run on the top since R12s,
-so drc, lvs, bench, mutants and the other checks have not been judged on R18c. The tile's cell count exceeds
-the plan's estimate (55,831 against 36,000). The figures in this file come from the commits and runs named in
-the table; the README was brought up to date at commit 9476b7c.
+Open, each listed with its figure in `signoff/pending`: gatesim of the top, which fails every test on the
+synthesized netlist from the third random start, because the tile's checks arm on a random reset value in the
+first cycle of the power-on reset (the cure changes the tile's RTL, and both levels then need their whole
+sign-off again); the top's shift-mode slack, -2.981 ns on scan_en, whose locked 2 ns budget cannot meet the
+locked 680 ps bound on its crossing; flat timing of both levels (14.8 ps of setup on input ports, whose budget
+counts in flat timing from a tile register about 13 ps after the top's own mean); the flow's own final timing
+on the router's extraction (-4.4 ps, where sign-off's gives +1.2 ps); the raw-strip rate (984 of 1000). Eight
+mutants survived the top's run (listed in `runs/top_fifth_pass.rst`) and have no test of their own yet. The
+tile's cell count exceeds the plan's estimate (55,831 against 36,000). The figures in this file come from the
+commits and runs named in the table; the README was brought up to date at commit 1af4709 and the records after
+it.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off lock, design and bench at both levels, mutants, synthesis and the flow at both levels to the final stage, the early sign-off checks, equivalence, the floorplan, bump, clamp and four-state checks |
+| `make ci` | the test command: model self-test, sign-off lock, design and bench at both levels, mutants, synthesis and the flow at both levels to the final stage (the top's ECO stage runs the sign-off command's parasitics check on its routed database), the early sign-off checks, equivalence, the floorplan, bump, clamp and four-state checks |
 | `make signoff` | rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then the top, and then the project's own checks (`make own-checks`: scan shift, targets, flat timing, drop maps) |
 | `make bench` | the testbench on the RTL in the simulator |
 | `make flow-tile`, `make flow-top` | the layout stages of one level |
