@@ -146,10 +146,13 @@ on the final netlist. Every failure is the tile input buffer's overflow assertio
 inside the 20 ns power-on reset. The run was rebuilt with a monitor bound into the input buffer: at the
 first edge (0.34 ns) the buffer's ``reset`` register starts at a random 1, which arms its checks, with
 ``rst`` at 0 and ``filled`` at 15; on the next edge ``reset`` takes ``rst`` and the check runs on random
-state. The checks of ``ste_fetch``, ``ste_halo_store`` and ``ste_lane`` arm in the same way. Arming them only
-after several consecutive cycles of reset, more than the reset pipelines are deep, would cure it; that
-changes the tile's RTL, so both levels would need their whole sign-off again, which did not fit in this
-pass. It stands in ``signoff/pending`` as latite_ste:gatesim.
+state. Seven more units arm their checks in the same way (ste_lane, ste_tile_header, ste_tile_lines, ste_fetch,
+ste_halo_store, ste_out_merge, ste_sequencer). In a trial on a scratch copy of the RTL, each of the eight
+units armed its checks only after eight consecutive cycles of reset, more than the reset pipelines are deep;
+sign-off's own gate-level build of the synthesized netlist, rebuilt with that copy, then passed all 12 tests
+from the third random start (BENCH PASS in each). The change is to the tile's RTL, so both levels need
+their whole sign-off again, which did not fit in this pass, and it was not committed. The failure stands in
+``signoff/pending`` as latite_ste:gatesim.
 
 The mutants that survived, as the run names them: stencil stage_last (ste_stencil.sv:160), delay_valid's
 reset (ste_tile_ctrl.sv:116), the clamp enable's test_enable (latite_ste.sv:378), head_next_beat's wrap
