@@ -53,8 +53,8 @@ the project's own checks of scan shift, SLVT share, tile utilization, channel wi
 
 Open, each listed with its figure in `signoff/pending`: gatesim of the top, which fails every test on the
 synthesized netlist from the third random start, because the tile's checks arm on a random reset value in the
-first cycle of the power-on reset (the cure changes the tile's RTL, and both levels then need their whole
-sign-off again); the top's shift-mode slack, -2.981 ns on scan_en, whose locked 2 ns budget cannot meet the
+first cycle of the power-on reset (a trial of the cure on a scratch copy passes; it changes the tile's RTL,
+and both levels then need their whole sign-off again); the top's shift-mode slack, -2.981 ns on scan_en, whose locked 2 ns budget cannot meet the
 locked 680 ps bound on its crossing; flat timing of both levels (14.8 ps of setup on input ports, whose budget
 counts in flat timing from a tile register about 13 ps after the top's own mean); the flow's own final timing
 on the router's extraction (-4.4 ps, where sign-off's gives +1.2 ps); the raw-strip rate (984 of 1000). Eight
