@@ -163,3 +163,24 @@ added for them in this pass.
 Own checks on R19: scan shift passes on all 18 top chains and both tile chains; SLVT 13.58 % of cells;
 tile utilization 67.96 % at the floorplan; widest channel 11.792 um; equivalence of the final netlist with
 the RTL (eqcheck, ``make equiv-top``) exit 0.
+
+Trial of the clock tree's balance (R20t, not committed)
+-------------------------------------------------------
+
+To test the explanation of the flat setup miss, the top was built again in a scratch worktree of commit
+f3db26a with ``clock_delay_least`` at 8 ps instead of 20 ps in ``flow/latite_ste/settings.tcl``, from the
+floorplan on. The clock tree stage then added 10 delay buffers at the register tree's root instead of 9 and
+left the top's registers at 615.3 ps against the tiles' 613.5 ps at SS (R19: 600.8 against 613.5). The
+flow's final timing on the router's extraction gave +0.54 ps at SS and +12.0 ps of hold at FF (R19: -4.4 ps
+and +11.4 ps), at 9,684 um2 of cells (R19: 10,045). Flat timing of that layout:
+
+=============  ========  =======  =========  =======  ==========
+session        setup     hold     insertion  skew     top - tiles
+=============  ========  =======  =========  =======  ==========
+func, SS       +2.2      +29.7    639.5      41.4     +1.0
+func, FF       +143.8    -6.7     436.7      40.5     +0.6
+=============  ========  =======  =========  =======  ==========
+
+Input setup now passes in flat timing; hold at FF misses by 6.7 ps on four axi_arlen outputs, whose
+registers sit behind the read port's clock gate and are clocked early. No sign-off ran on R20t, and the
+change is not committed.
