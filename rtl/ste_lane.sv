@@ -634,13 +634,21 @@ module ste_lane
   assign halo_valid = halo_send;
   assign halo_data = {pixel, pixel_left, pixel_older, pixel_oldest};
 
-  // checks start once the reset has been seen
+  // Checks arm after eight consecutive cycles of reset. A reset register that powers up at 1 reads
+  // as a reset for an edge or two before the reset pipeline has cleared the logic.
   logic checks_armed;
+  logic [3:0] reset_cycles;
 
   initial checks_armed = 1'b0;
+  initial reset_cycles = 4'd0;
 
   always @(posedge core_clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd15) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset && reset_cycles >= 4'd7) begin
       checks_armed <= 1'b1;
     end
   end
