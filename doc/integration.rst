@@ -28,8 +28,9 @@ Clocks
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
-     - Asynchronous to ``core_clk``. The engine synchronizes every
-       crossing.
+     - Asynchronous to ``core_clk`` in functional mode. The engine
+       synchronizes every crossing. In scan shift both clocks come from
+       the tester in phase.
 
 The engine's clock tree takes at most 650 ps of insertion delay from the
 ``core_clk`` pin to the tile flops, with at most 120 ps of skew, so it can
@@ -188,7 +189,8 @@ What the SoC must provide
 =========================
 
 * ``core_clk`` at 1.47 GHz and ``reg_clk`` at 200 MHz, both switchable to
-  100 MHz for scan shift.
+  100 MHz for scan shift, where they must be in phase. ``scan_en`` is timed
+  against both, with its 2 ns budget.
 * ``core_rst_n`` asserted together with the reset of the AXI fabric, and
   ``reg_rst_n``, each for at least 20 ns.
 * An AXI4 read slave with a 256-bit data bus that accepts INCR bursts of up

@@ -878,7 +878,8 @@ Modes
    * - ``tiles_off``
      - Top only. The clamps are set and every tile output is held at 0.
    * - ``shift``
-     - Scan shift: ``scan_en`` = ``scan_mode`` = 1, both clocks at 10 ns.
+     - Scan shift: ``scan_en`` = ``scan_mode`` = 1, both clocks at 10 ns
+       and in phase.
 
 While ``scan_mode`` is 1 the clock gates are open through their test
 enable, the reset synchronizers are bypassed, and the power controller

@@ -14,17 +14,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# The two clocks are asynchronous. Every crossing between them is a two-stage synchronizer or held data
-# that such a synchronizer qualifies, so the data path is bounded to one core period without the clock
-# tree, and its hold check is dropped.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# same bound in the other direction
-set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-# no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-
 # Both resets assert asynchronously into synchronizers of each domain, so they are bounded like a crossing.
 set_max_delay 680 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # no hold relation for an asynchronous reset

@@ -8,6 +8,17 @@ create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 
 source constraints/latite_ste/common.sdc
 
+# The two clocks are asynchronous. Every crossing between them is a two-stage synchronizer or held data
+# that such a synchronizer qualifies, so the data path is bounded to one core period without the clock
+# tree, and its hold check is dropped.
+set_max_delay 680 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# same bound in the other direction
+set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
 # read port, west
 set axi_inputs [get_ports {axi_arready axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid}]
 set axi_outputs [get_ports {axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arvalid axi_rready}]

@@ -8,6 +8,14 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 source constraints/latite_ste/common.sdc
 
+# The tester drives both clocks in phase during shift, so paths between them are timed as synchronous
+# paths at the shift period. The register-to-register paths between the clocks are never captured in
+# this mode, because every register takes its scan input and no chain crosses between the clocks, so
+# their hold check is dropped. The ports keep theirs.
+set_false_path -hold -from [all_registers -clock reg_clk] -to [get_clocks core_clk]
+# same in the other direction
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks reg_clk]
+
 # core clock ports, scan_en among them
 set core_inputs [get_ports {axi_arready axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid pix_ready scan_en}]
 set core_outputs [get_ports {axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arvalid axi_rready}]
