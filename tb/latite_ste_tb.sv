@@ -709,8 +709,40 @@ module latite_ste_tb;
     end
   endtask
 
+  // Rows 0 and 1 of a block copy the row above at one bit a pixel, row 2 codes 6 bits a pixel and
+  // every pixel of row 3 lies 2048 away from its prediction and escapes, so every block is 620 bits
+  // long. Row 3 of block row 9 then starts in word 179, in beat 22 of the 24-beat input buffer, and
+  // runs through beat 23 into beat 0.
+  task automatic draw_wrap_frame(input int rows);
+    built_passes = 1;
+    built_rows = rows;
+    built_width = 128;
+    built_height = 4 * rows;
+    image = new[built_width * built_height];
+    for (int y = 0; y < built_height; y++) begin
+      for (int x = 0; x < built_width; x++) begin
+        if (y % 4 == 3)
+          image[y * built_width + x] = 12'(prediction(y, x, x - x % 16) + 2048);
+        else if (y % 4 == 2)
+          image[y * built_width + x] = 12'(prediction(y, x, x - x % 16) + planted_difference(5));
+        else if (y == 0)
+          image[y * built_width + x] = 12'd2048;
+        else
+          image[y * built_width + x] = image[(y - 1) * built_width + x];
+      end
+    end
+  endtask
+
   task automatic run_built(input string name, input int passes, input int rows, input int pattern_seed);
     draw_frame(passes, rows, pattern_seed);
+    run_drawn(name);
+  endtask
+
+  task automatic run_drawn(input string name);
+    int passes;
+    int rows;
+    passes = built_passes;
+    rows = built_rows;
     built_coef = '{40, 8, 4, -2, 1, -1};
     built_shift = 6;
     encode_frame();
@@ -1322,6 +1354,13 @@ module latite_ste_tb;
 
     // long rows in lanes 0 and 3 under stalls
     run_built("long_rows", 2, 32, seed);
+
+    // lane 3 rows across the end of the input buffer
+    draw_wrap_frame(12);
+    run_drawn("wrap_rows");
+    if (built_escapes != 16 * 8 * 12 || built_raw_blocks != 0 || built_lines != 2 + 8 * 30)
+      fail($sformatf("wrap_rows has %0d escapes, %0d raw blocks and %0d memory lines", built_escapes,
+                     built_raw_blocks, built_lines));
   endtask
 
   // verdict
