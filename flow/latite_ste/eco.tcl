@@ -101,6 +101,22 @@ foreach round {1 2} {
   unset_case_analysis [get_ports pwr_st_ack]
   read_sdc $::env(SDC)
 
+  # Flat timing takes a tile register near the mean arrival as the ports' reference. It shares no clock
+  # path with the top's output registers, so the common-path credit that the top's own timing gives
+  # them is lost, about 20 ps at FF (R20t: four axi_arlen outputs at -6.7 ps flat and +12 ps here). The
+  # core clock's outputs are therefore repaired for hold with that much more, and the constraints are
+  # read again after it.
+  set core_outputs [get_ports {axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arvalid axi_rready}]
+  lappend core_outputs {*}[get_ports {pix_valid pix_data[*] pix_keep[*] pix_last}]
+  for {set bit 0} {$bit < 17} {incr bit} {
+    lappend core_outputs [get_ports "scan_out\[$bit\]"]
+  }
+  set outside [at_mean_arrival core_clk]
+  set_output_delay {*}$outside -min [expr {-$port_hold_extra}] $core_outputs
+  report_checks -path_delay min -to $core_outputs -format end -group_path_count 5
+  repair_timing -hold -hold_margin $eco_hold_margin
+  read_sdc $::env(SDC)
+
   # The timing repairs fold some input buffers into the gates behind them, so each data input whose only
   # load is not a buffer gets one again.
   foreach bterm [$block getBTerms] {

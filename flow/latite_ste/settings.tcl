@@ -45,7 +45,7 @@ set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_trunk_step 80.0
 set clock_trunk_inset 4.0
-set clock_delay_least 20
+set clock_delay_least 8
 set clock_delay_most 16
 set port_register_spread 15
 set port_register_reach 80
@@ -60,6 +60,7 @@ set hold_margin 4
 set route_wns_limit -34
 set eco_setup_margin 5
 set eco_hold_margin 4
+set port_hold_extra 20
 set filler_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
