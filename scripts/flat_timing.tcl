@@ -12,9 +12,18 @@ set mode [setting MODE func]
 set corner [setting CORNER SS]
 set sdc_file [setting SDC constraints/latite_ste/$mode.sdc]
 set tile_netlist [setting TILE_NETLIST build/ste_tile/6_final.v]
-set tile_spef [setting TILE_SPEF build/ste_tile/6_final.spef]
 set top_netlist [setting TOP_NETLIST build/latite_ste/6_final.v]
-set top_spef [setting TOP_SPEF build/latite_ste/6_final.spef]
+
+# Parasitics are sign-off's extraction of each level's final layout, written by that level's last whole
+# sign-off run, which the levels are signed off on. The router's own extraction gave the clock trunk to
+# the tiles about 10 ps less delay (R18c). An extraction older than the layout's DEF fails.
+set tile_spef [setting TILE_SPEF build/signoff/ste_tile/parasitics/$corner.spef]
+set top_spef [setting TOP_SPEF build/signoff/latite_ste/parasitics/$corner.spef]
+foreach {spef def} [list $tile_spef build/ste_tile/6_final.def $top_spef build/latite_ste/6_final.def] {
+  if {$spef ne "none" && [file exists $spef] && [file exists $def] && [file mtime $spef] < [file mtime $def]} {
+    error "flat timing: $spef is older than $def; run the level's sign-off first"
+  }
+}
 set out_dir [setting OUT build/flat_timing]
 set platform_dir [setting PLATFORM_DIR [setting FLOW_HOME ""]/platforms/asap7]
 set name ${mode}_$corner
