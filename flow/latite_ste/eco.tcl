@@ -103,9 +103,10 @@ foreach round {1 2} {
 
   # Flat timing takes a tile register near the mean arrival as the ports' reference. It shares no clock
   # path with the top's output registers, so the common-path credit that the top's own timing gives
-  # them is lost, about 20 ps at FF (R20t: four axi_arlen outputs at -6.7 ps flat and +12 ps here). The
-  # core clock's outputs are therefore repaired for hold with that much more, and the constraints are
-  # read again after it.
+  # them is lost, about 28 ps of hold at FF (R20t: axi_arlen[4] at -6.7 ps flat and +21.5 ps here). The
+  # core clock's outputs are therefore repaired for hold with that much more. The margin of this repair
+  # is just under 0, which adds no padding: on R21 the padding put three buffers on outputs that did not
+  # need them and cost up to 65 ps of their setup in flat timing.
   set core_outputs [get_ports {axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arvalid axi_rready}]
   lappend core_outputs {*}[get_ports {pix_valid pix_data[*] pix_keep[*] pix_last}]
   for {set bit 0} {$bit < 17} {incr bit} {
@@ -114,7 +115,7 @@ foreach round {1 2} {
   set outside [at_mean_arrival core_clk]
   set_output_delay {*}$outside -min [expr {-$port_hold_extra}] $core_outputs
   report_checks -path_delay min -to $core_outputs -format end -group_path_count 5
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin -0.01
   read_sdc $::env(SDC)
 
   # The timing repairs fold some input buffers into the gates behind them, so each data input whose only
