@@ -60,7 +60,7 @@ set hold_margin 4
 set route_wns_limit -34
 set eco_setup_margin 5
 set eco_hold_margin 4
-set port_hold_extra 32
+set port_hold_extra 42
 set filler_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
