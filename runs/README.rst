@@ -7,7 +7,7 @@ uncertainty. Placement figures use ideal clocks, so hold before the clock tree i
 at the fast corner (FF). Cell counts
 are synthesized cells, tiles and SRAMs excluded at the top. A dash means the stage did not produce the figure.
 R10, R11, R13, R14 and R19a ran with flow scripts between commits; their commit column names the RTL, and their
-record names the flow. R12's layout was made again at commit a261220 with the same result, figure for figure.
+record names the flow. R23 ran with the flow of 89f3e7b and a placement change that was not committed. R12's layout was made again at commit a261220 with the same result, figure for figure.
 
 Run table
 ---------
@@ -60,6 +60,18 @@ R19     69b6be8     latite_ste  detailed route  +0.1      -0.03      +4.9       
 R19     69b6be8     latite_ste  final (ECO)     -4.4      -0.00      +11.4      0         0      10,045 um2
 R19     69b6be8     latite_ste  sign-off, part  +1.2      -          +10.8      -         -      ir, electrical pass
 R19s    1af4709     latite_ste  sign-off        +1.2      -          +10.8      -         0      FAIL, 27 checks pass
+R09d    1a95e45     ste_tile    sign-off        +21.5     -          +10.0      -         0      PASS
+R21     adbc15e     latite_ste  final (ECO)     -2.4      -0.00      +12.0      0         0      9,697 um2
+R21     adbc15e     latite_ste  sign-off, part  -4.6      -          +11.5      -         -      slack open
+R22     89f3e7b     latite_ste  final (ECO)     +0.5      0.0        +12.0      0         0      9,686 um2
+R22     89f3e7b     latite_ste  sign-off, part  +0.2      -          +11.5      -         -      slack pass
+R23     89f3e7b     latite_ste  detailed route  -35.0     -1.83      +5.6       0         0      10,175 um2
+R23     89f3e7b     latite_ste  final (ECO)     +0.2      0.0        +6.1       0         0      10,324 um2
+R23     89f3e7b     latite_ste  sign-off, part  +0.2      -          +8.0       -         -      not kept
+R22s    c3ce3a9     latite_ste  sign-off        +0.2      -          +11.5      -         0      PASS
+R24     cae782c     latite_ste  final (ECO)     +0.1      0.0        +12.0      0         0      9,705 um2
+R24     cae782c     latite_ste  sign-off, part  +2.0      -          +11.5      -         -      slack pass
+R24s    7535802     latite_ste  sign-off        +2.0      -          +11.5      -         0      PASS
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -76,3 +88,5 @@ Records
 - `top_fourth_pass.rst`: runs R18 to R18c and R09c, the top's grid and bumps, the bridge reset crossing, the ECO stage's design repair, and partial sign-offs.
 - `top_fifth_pass.rst`: runs R19a, R19 and R19s, the memories' clock buffers, the ECO stage on sign-off's
   extraction, and the top's whole sign-off.
+- `top_sixth_pass.rst`: runs R09d and R21 to R24s, the checks armed after reset, the shift clocks in phase,
+  the port references of flat timing, and the top's whole sign-offs.

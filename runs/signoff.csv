@@ -10,19 +10,19 @@ latite_ste,bench_out_beats_per_kcycle,1000
 latite_ste,bench_out_pixels_per_kcycle,31030
 latite_ste,bench_raw_out_beats_per_kcycle,984
 latite_ste,bench_raw_out_pixels_per_kcycle,30538
-latite_ste,cell_area_um2,9197.22
+latite_ste,cell_area_um2,9215.87
 latite_ste,core_area_um2,213171
 latite_ste,die_area_um2,215297
 latite_ste,excepted_endpoints,2692
 latite_ste,exceptions,17
-latite_ste,hold_slack_ns,0.011479
+latite_ste,hold_slack_ns,0.011478
 latite_ste,max_delays_ns,0.68
 latite_ste,period_ns,0.68
-latite_ste,power_mw,383.307
-latite_ste,setup_slack_ns,0.000245
+latite_ste,power_mw,383.347
+latite_ste,setup_slack_ns,0.002019
 latite_ste,synth_cells,32644
 latite_ste,timed_endpoints,110273
-latite_ste,wire_length_um,849719
+latite_ste,wire_length_um,850297
 ste_tile,bench_backpressure_out_beats_per_kcycle,592
 ste_tile,bench_backpressure_out_pixels_per_kcycle,18378
 ste_tile,bench_cycles,5406

@@ -1,10 +1,11 @@
-Checks armed after reset, shift clocks in phase and port references (R09d, R21 to R22s)
+Checks armed after reset, shift clocks in phase and port references (R09d, R21 to R24s)
 ========================================================================================
 
 This pass took up the open items of R19s. The RTL change for gatesim came first and needed the tile's whole
 sign-off again (R09d). The constraints of shift mode were changed and judged on a routed trial layout before
-any new layout was made. Three top layouts followed (R21, R22, R23), built by ``make flow-top gds-top`` from
-synthesis with the tile of R09. R22 was kept and had the whole sign-off R22s.
+any new layout was made. Four top layouts followed (R21 to R24), built by ``make flow-top gds-top`` from
+synthesis with the tile of R09. R22 had the whole sign-off R22s, and R24, which also closes flat timing, had
+R24s.
 
 Checks armed after eight reset cycles (R09d)
 --------------------------------------------
@@ -152,3 +153,77 @@ tiles_off gives the same figures as func. The hold misses are pix_data outputs (
 listed as flat_timing_latite_ste. A whole CI run (``.ci/run`` with an empty HOME) on a fresh clone of
 c3ce3a9 passed 19 of 19 steps in 2,603 s, beside R22s, and its final netlists of both levels are identical
 to R22's.
+
+R24: 42 ps of extra hold on the outputs
+---------------------------------------
+
+On sign-off's extraction every output of R22 kept at least 66 ps of setup at SS, so the ECO stage now asks
+42 ps of extra hold of the core clock's outputs (commit cae782c). R24 was built by ``make flow-top gds-top``
+from that commit's files in a second worktree and copied into the project's build folder, whose stamps
+then found every stage up to date. The repair put 254 hold buffers on 159 outputs (R22: 33 on 29).
+
+=====================  ==========  ==========
+figure                 R22         R24
+=====================  ==========  ==========
+flow final, SS setup   +0.54       +0.14
+flow final, FF hold    +12.03      +12.03
+r22p / r24p setup SS   +0.245      +2.0
+r22p / r24p hold FF    +11.5       +11.5
+flat setup, SS         +0.5        +2.2
+flat hold, FF          -2.8        +9.9
+cell area (um2)        9,686.3     9,704.9
+=====================  ==========  ==========
+
+Figures in ps. Flat timing of R24 in this table ran on r24p's extraction and R09d's, func mode only.
+
+Whole sign-off R24s
+-------------------
+
+``signoff run signoff/latite_ste.toml -j 8 --record`` on R24 at commit 7535802 (the layout of cae782c),
+98 minutes, ends in SIGNOFF PASS::
+
+    PASS  bench        16 of 16 items passed, 892 s
+    PASS  electrical   19 of 19 items passed, 1237 s
+    PASS  slack        63 of 63 items passed, 1253 s
+    PASS  clocks       24 of 24 items passed, 2131 s
+    PASS  gatesim      24 of 24 items passed, 2341 s
+    PASS  ir           3 of 3 items passed, 2648 s
+    PASS  mutants      2 of 2 items passed, 3363 s
+    PASS  drc          3 of 3 items passed, 5882 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS latite_ste: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================  ==================  ==================
+figure                 R22s                R24s
+=====================  ==================  ==================
+setup, func, SS        +0.245 ps           +2.019 ps
+setup, shift, SS       +340.8 ps           +340.4 ps
+hold, FF               +11.5 ps            +11.5 ps
+IR drop VDD            1.727 %             1.727 %
+IR drop VSS            1.519 %             1.519 %
+IR drop VDD_ST         0.605 %             0.605 %
+clock slew             41.5 ps             41.8 ps
+port skew              14.3 ps             14.5 ps
+power (TT, workload)   383.3 mW            383.3 mW
+mutants                90 % / 80 %         90 % / 80 %
+lines / branches       100 % / 98.5 %      100 % / 98.5 %
+=====================  ==================  ==================
+
+The project's own checks on R24: scan shift passes on all 18 chains of the top and both of the tile; SLVT
+12.96 % of cells over both levels; tile utilization 67.96 % at the floorplan; widest channel 11.792 um;
+equivalence of the final netlist with the RTL (eqcheck exit 0). Flat timing on the extractions of R24s and
+R09d passes in every mode and corner:
+
+=============  ========  =======  =========  =======  ==========
+session        setup     hold     insertion  skew     top - tiles
+=============  ========  =======  =========  =======  ==========
+func, SS       +2.2      +36.3    647.0      38.5     -2.6
+func, FF       +144.4    +9.9     445.4      39.9     -3.1
+shift, SS      +335.5    +36.3    647.0      38.5     -2.6
+shift, FF      +508.9    +9.9     445.4      39.9     -3.1
+=============  ========  =======  =========  =======  ==========
+
+tiles_off gives the same figures as func. The CI run on c3ce3a9 (R22's flow) is the last whole CI run; R24
+differs from it in one setting of the ECO stage. Insertion delay through both levels is 3 ps under its
+650 ps limit at SS, and the top's setup slack at SS is small, so a change of the clock tree or the ECO
+stage can cost either.

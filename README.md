@@ -7,15 +7,15 @@ streams 32 filtered 16-bit pixels a cycle on a 512-bit valid/ready port. It is b
 (680 ps) at the slow corner (SS, 0.63 V, 100 C). The tiles (`ste_tile`, eight copies) sit on the switched rail
 VDD_ST, and the top (`latite_ste`) with its twelve 256 x 64 SRAMs stays on VDD.
 
-![Routed top, run R19](doc/pictures/latite_ste_routed.png)
+![Routed top, run R24](doc/pictures/latite_ste_routed.png)
 
-**Status.** The tile is signed off: its whole sign-off run R09c, on the RTL of commit b80988e, ends in SIGNOFF
-PASS. The top is not. Its layout R19 (commit 69b6be8) had its whole sign-off R19s, which ends in SIGNOFF FAIL
-with 27 checks passed: slack stays open in shift mode only, where two locked budgets conflict, and gatesim fails
-on the synthesized netlist from one random start, where a tile assertion arms on a random reset value inside
-the power-on reset (both below). Functional and tiles-off timing, IR drop, electrical rules, clocks, DRC, LVS,
-bench, coverage, mutants and levels pass. RTL freeze was declared at commit 0b23190; the one change since
-(b80988e, the register bridge's reset pipelines) was called for by the crossing check of R12s.
+**Status.** Both levels are signed off. The tile's whole sign-off R09d and the top's whole sign-off R24s (on the
+top layout of commit cae782c) end in SIGNOFF PASS, and the project's own checks pass on that layout: scan shift,
+the targets that the command does not measure, and flat timing across both levels in every mode at SS and FF.
+Two items stay open in `signoff/pending`: one raw strip lowers the output rate to 984 beats per 1,000 cycles,
+and two mutants survive the bench. RTL freeze was declared at commit 0b23190. Two changes followed, each called
+for by a sign-off report: b80988e (the register bridge's reset pipelines, crossing check of R12s) and a4b2cd9
+(checks armed after eight reset cycles, gatesim of R19s).
 
 ## Targets and results
 
@@ -23,45 +23,38 @@ Figures come from the commit and run named in each row; runs are described in `r
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock, tile | 680 ps at SS | +21.5 ps setup at SS, +10.0 ps hold at FF, both modes, in sign-off | run R09c, commit b80988e |
-| core clock, top | 680 ps at SS | +1.2 ps setup at SS in func and tiles off, -2.981 ns in shift mode (scan_en crossing), hold +10.8 ps at FF, in sign-off; -4.4 ps and +11.4 ps in the flow's final timing on the router's extraction | run R19s, commit 1af4709 (layout 69b6be8) |
-| static IR drop, top | 1.8% | VDD 1.625%, VSS 1.516%, VDD_ST 0.605% | run R19s |
-| core clock, both levels flat | 680 ps at SS | -14.8 ps setup (axi_rvalid input), hold +10.8 ps at FF; -3,020 ps in shift mode (scan_en crossing) | flat timing of R19 |
-| insertion delay | at most 650 ps through both levels | 637.5 ps at SS | flat timing of R19 |
-| skew | at most 120 ps through both levels | 56.2 ps at SS | flat timing of R19 |
-| output rate | 1000 beats per 1,000 cycles at 7 bits a pixel | 1000 beats, 31,030 kept pixels per 1,000 cycles (workload, 512 x 256) | bench, commit 15c45b1 |
-| output rate, one raw strip | full rate | 984 beats per 1,000 cycles (raw_strip) | bench, commit ea27367 |
-| static IR drop, tile | 0.6% | 0.547% (VSS), 0.509% (VDD_ST) | run R09c |
-| SLVT share | at most 35% of cells | 13.58% over both levels, each tile counted eight times | scripts/check_targets.py on R19 |
-| tile utilization | 68% | 67.96% at the floorplan, 75.9% after routing | scripts/check_targets.py on R19 |
-| channels | at most 12 um | widest 11.8 um | scripts/check_targets.py on R19 |
-| scan chains | every chain shifts | 18 chains at the top, 2 in the tile, all pass | scripts/scan_shift.py on R19 and R09 |
-| cells | tile about 36,000, top about 30,000 | tile 55,831, top 32,761 (limits 72,000 and 60,000) | runs R03 and R11 |
-| four-state check | no unknown past the clamps with VDD_ST off | passes, and fails on a bypassed clamp | tests/xprop, commit 0b23190 |
+| core clock, tile | 680 ps at SS | +21.5 ps setup at SS, +10.0 ps hold at FF, both modes, in sign-off | run R09d, commit 1a95e45 |
+| core clock, top | 680 ps at SS | +2.0 ps setup at SS in func and tiles off, +340.4 ps in shift mode, hold +11.5 ps at FF, in sign-off; +0.14 ps and +12.0 ps in the flow's final timing on the router's extraction | run R24s, commit 7535802 (layout cae782c) |
+| static IR drop, top | 1.8% | VDD 1.727%, VSS 1.519%, VDD_ST 0.605% | run R24s |
+| static IR drop, tile | 0.6% | 0.547% (VSS), 0.509% (VDD_ST) | run R09d |
+| core clock, both levels flat | 680 ps at SS | +2.2 ps setup at SS, +9.9 ps hold at FF, in every mode | flat timing of R24 on the extractions of R24s and R09d |
+| insertion delay | at most 650 ps through both levels | 647.0 ps at SS | flat timing of R24 |
+| skew | at most 120 ps through both levels | 38.5 ps at SS | flat timing of R24 |
+| output rate | 1000 beats per 1,000 cycles at 7 bits a pixel | 1000 beats, 31,030 kept pixels per 1,000 cycles (workload, 512 x 256) | bench, run R24s |
+| output rate, one raw strip | full rate | 984 beats per 1,000 cycles (raw_strip) | bench, run R24s |
+| SLVT share | at most 35% of cells | 12.96% of cells over both levels, each tile counted eight times | scripts/check_targets.py on R24 |
+| tile utilization | 68% | 67.96% at the floorplan, 75.9% after routing | scripts/check_targets.py on R24 |
+| channels | at most 12 um | widest 11.8 um | scripts/check_targets.py on R24 |
+| scan chains | every chain shifts | 18 chains at the top, 2 in the tile, all pass | scripts/scan_shift.py on R24 and R09 |
+| cells | tile about 36,000, top about 30,000 | tile 55,831, top 32,644 (limits 72,000 and 60,000) | runs R09d and R24s |
+| four-state check | no unknown past the clamps with VDD_ST off | passes, and fails on a bypassed clamp | tests/xprop, commit a4b2cd9 |
 
 ## Closed and open
 
 Closed: the specification, reference model and review table; the RTL of both levels, frozen at commit 0b23190
-and changed once since, at b80988e, for the register bridge's reset crossing, with the tile at 130.2 x 130.1 um
-(68% at the floorplan) and the top at 660.1 x 326.2 um; the testbench (twelve runs, all passing in the
-simulator and in Verilator); equivalence of each level's synthesized and last layout netlist with its RTL; UPF
-for both rails; the four-state power simulations and the clamp netlist check; the tile through its whole
-sign-off (SIGNOFF PASS, run R09c); the top through placement, its clock tree, routing, a two-round ECO stage on
-sign-off's extraction, GDS and a whole sign-off (run R19s), in which 27 checks pass, among them functional and
-tiles-off timing, IR drop, electrical rules, clocks, DRC, LVS, bench, coverage, mutants, crossings and levels;
-the project's own checks of scan shift, SLVT share, tile utilization, channel widths, insertion and skew.
+and changed twice since for sign-off reports, with the tile at 130.2 x 130.1 um (68% at the floorplan) and the
+top at 660.1 x 326.2 um; the testbench (twelve runs, all passing in the simulator and in Verilator);
+equivalence of each level's synthesized and last layout netlist with its RTL; UPF for both rails; the
+four-state power simulations and the clamp netlist check; the whole sign-off of the tile (R09d) and of the
+top (R24s), each SIGNOFF PASS; the project's own checks of scan shift, SLVT share, tile utilization, channel
+widths, flat timing, insertion and skew.
 
-Open, each listed with its figure in `signoff/pending`: gatesim of the top, which fails every test on the
-synthesized netlist from the third random start, because the tile's checks arm on a random reset value in the
-first cycle of the power-on reset (a trial of the cure on a scratch copy passes; it changes the tile's RTL,
-and both levels then need their whole sign-off again); the top's shift-mode slack, -2.981 ns on scan_en, whose locked 2 ns budget cannot meet the
-locked 680 ps bound on its crossing; flat timing of both levels (14.8 ps of setup on input ports, whose budget
-counts in flat timing from a tile register about 13 ps after the top's own mean); the flow's own final timing
-on the router's extraction (-4.4 ps, where sign-off's gives +1.2 ps); the raw-strip rate (984 of 1000). Eight
-mutants survived the top's run (listed in `runs/top_fifth_pass.rst`) and have no test of their own yet. The
-tile's cell count exceeds the plan's estimate (55,831 against 36,000). The figures in this file come from the
-commits and runs named in the table; the README was brought up to date at commit 1af4709 and the records after
-it.
+Open, each listed in `signoff/pending`: the raw-strip rate (984 of 1000 with one strip stored raw at a 7-bit
+frame average), and two mutants of the top's mutants run that no port-level test catches (the run itself
+passes at 90% and 80%). The tile's cell count exceeds the plan's estimate (55,831 against 36,000), within the
+locked limit of 72,000. The top's setup slack at SS is +2.0 ps, and IR drop on VDD is 1.727% against 1.8%, so
+small layout changes can cost either. The figures in this file come from the commits and runs named in the
+table; the README was brought up to date after run R24s.
 
 ## Use
 
