@@ -103,9 +103,9 @@ foreach round {1 2} {
 
   # Flat timing takes a tile register near the mean arrival as the ports' reference. It shares no clock
   # path with the top's output registers, so the common-path credit that the top's own timing gives
-  # them is lost, about 28 ps of hold at FF (R20t: axi_arlen[4] at -6.7 ps flat and +21.5 ps here). The
-  # core clock's outputs are therefore repaired for hold with that much more. The margin of this repair
-  # is just under 0, which adds no padding: on R21 the padding put three buffers on outputs that did not
+  # them is lost, 28 ps of hold at FF on axi_arlen[4] (R20t) and about 35 ps on pix_data (R22). The core
+  # clock's outputs are therefore repaired for hold with more than that. The margin of this repair is
+  # just under 0, which adds no padding: on R21 the padding put three buffers on outputs that did not
   # need them and cost up to 65 ps of their setup in flat timing.
   set core_outputs [get_ports {axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arvalid axi_rready}]
   lappend core_outputs {*}[get_ports {pix_valid pix_data[*] pix_keep[*] pix_last}]
