@@ -179,11 +179,10 @@ Second review
      - A 16-beat input buffer cannot keep up with one raw strip while the
        frame averages 7 bits a pixel.
      - serious
-     - The input buffer holds 24 beats, and the fetch serves first the
-       strips that drain fastest.
-     - Open. Run ``raw_strip`` gives 984 output beats per 1,000 cycles
-       (commit ea27367), against 1,000; the lost cycles fall in the first
-       block rows of pass 0.
+     - The input buffer holds 28 beats, the fetch serves first the
+       strips that drain fastest, and a frame starts with every buffer
+       full.
+     - Run ``raw_strip``.
    * - S5
      - When ``H/4 mod 4 = 1`` the halo store's read and write can meet on
        one bank at a pass boundary.

@@ -591,7 +591,7 @@ Tile transfers
 
 An input beat is written into the tile's buffer in every cycle with
 ``in_valid`` high. The fetch never sends more beats to a tile than it
-holds credits for. After ``seq_clear`` it holds 24 credits for each tile,
+holds credits for. After ``seq_clear`` it holds 28 credits for each tile,
 one for each buffer entry.
 
 ``halo_out`` carries one row of the tile's columns 12 to 15 each time a

@@ -367,9 +367,9 @@ Two loops must close in one cycle:
 Input buffer
 ------------
 
-Each tile keeps its strip in a circular buffer of 24 beats of 256 bits. The
+Each tile keeps its strip in a circular buffer of 28 beats of 256 bits. The
 buffer is banked by word: bits ``32w+31:32w`` of every beat lie in bank
-``w``, so there are eight banks of 24 words with one read port each. The
+``w``, so there are eight banks of 28 words with one read port each. The
 five readers have fixed rotating bank slots. In cycle ``c`` lane ``r``
 reads bank ``(c + 2r) mod 8``, and the header parser reads a bank at an
 odd offset from ``c``, so no two readers ever meet on a bank. A reader
@@ -409,13 +409,17 @@ pass the next block starts at the next beat boundary.
 The buffer size follows from a raw strip. At 7 bits per pixel on average
 the engine needs 224 bits per cycle, but one strip may be raw while the
 rest of the frame keeps that average. A raw strip uses 812 bits, 3.2 beats,
-every 16-step block row. Each buffer slot is busy for about 86 cycles from
-one release to the next: the credit return, the wait for a four-beat burst,
-a 32-cycle read latency, the input bus, and the time the beat stays until
-its block row is decoded. The strip therefore needs 86 x 3.2 / 16 = 17.2
-slots, more than 16, and the buffer holds 24 beats. The frame of the
-``raw_strip`` run still reaches only 953 output beats per 1,000 cycles
-(commit 5c51a8f), so this size is not yet shown to be enough.
+every 16-step block row. Just before a block row starts, the strip holds
+about 7.3 beats for the block being decoded and the next one, about 10
+beats in flight over 50 cycles (a read queue of up to ten bursts, 35 to 45
+cycles at a 32-cycle read latency, and the input bus), up to three credits
+that wait for a four-beat burst and one on its way back, about 21 beats in
+all. With 24 beats the ``raw_strip`` run still lost cycles at block row 12
+of passes 0 and 2, so the buffer holds 28.
+
+A frame starts with every buffer full (see Step and credit loops). A raw
+strip then begins 28 beats ahead, and the fetch's drain-rate order has seen
+its rate before the lead is used up.
 
 Halo exchange
 -------------
@@ -532,7 +536,7 @@ strips of pass 0 against the tiles' credits. It reads entry ``p + 1`` as
 soon as all eight strips of pass ``p`` have taken their start and length,
 so the next pass follows without a gap.
 
-The fetch holds 24 credits for each tile after the start, takes one for
+The fetch holds 28 credits for each tile after the start, takes one for
 each beat that it requests for that tile, and gets one back for each
 ``in_credit`` pulse. A burst is requested only when the tile's credits
 cover all of it. Bursts are INCR of up to four 32-byte beats, never cross a
@@ -575,11 +579,14 @@ A frame starts in the cycle ``S`` in which the ``START`` write is
 performed. ``BUSY`` is 1 from cycle ``S + 3``, the sequencer decides the
 clear in that cycle, and ``seq_clear`` reaches every tile in ``S + 6``.
 The fetch starts in ``S + 4`` and raises ``axi_arvalid`` for pass table
-entry 0 in ``S + 8``. The sequencer then waits in a settle state and may
-decide its first step from ``S + 21``. In practice the first step waits
-for every tile's ``seq_ready``, which needs the pass table and the first
-beats of each strip. At a read latency of 32 cycles it is decided in
-``S + 136`` for the smallest frame.
+entry 0 in ``S + 8``. The sequencer then waits in a settle state for at
+least 16 cycles and until the fetch reports its buffers full. The fetch
+reports them full in a cycle in which every strip has loaded its pass 0
+start, no strip has both a burst left to read and the credits for it, no
+pass table read or strip load is pending, and no burst is outstanding or
+waiting to be issued. For a frame whose strips are shorter than the buffer
+this comes shortly after the last beat. The first step also waits for every
+tile's ``seq_ready``.
 
 The sequencer gives a step in a cycle when both of these hold:
 

@@ -171,6 +171,7 @@ module latite_ste
   logic       fetch_start;
   logic       fetch_stop;
   logic       fetch_idle;
+  logic       fetch_filled;
   logic       credit_return;
   logic       beat_written;
   logic       last_edge;
@@ -210,6 +211,7 @@ module latite_ste
     .fetch_start    (fetch_start),
     .fetch_stop     (fetch_stop),
     .fetch_idle     (fetch_idle),
+    .fetch_filled   (fetch_filled),
     .credit_return  (credit_return),
     .beat_written   (beat_written),
     .last_edge      (last_edge),
@@ -254,6 +256,7 @@ module latite_ste
     .frame_base  (frame_base),
     .pass_last   (pass_last),
     .idle        (fetch_idle),
+    .filled      (fetch_filled),
     .axi_error   (axi_error),
     .tile_credit (in_credit),
     .beat_valid  (beat_valid),

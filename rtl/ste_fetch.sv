@@ -10,6 +10,7 @@ module ste_fetch
   input  logic [34:0]  frame_base,
   input  logic [6:0]   pass_last,
   output logic         idle,
+  output logic         filled,
   output logic         axi_error,
 
   input  logic [7:0]   tile_credit,
@@ -83,6 +84,7 @@ module ste_fetch
   logic [2:0]         burst [STREAMS];
   logic [STREAMS-1:0] eligible;
   logic [STREAMS-1:0] hungry;
+  logic [7:0]         wanting;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_burst
     logic [7:0] page_left;
@@ -106,6 +108,7 @@ module ste_fetch
       // A stream picked in this cycle sits out the next round, so its burst need not be taken off here.
       assign credit_ok = ({2'b00, size} <= credit_soon[s]);
       assign credit_high = (credit_soon[s] >= 5'(HUNGRY));
+      assign wanting[s] = (remaining[s] != 16'd0) && credit_ok;
     end
 
     always_ff @(posedge clk) begin
@@ -235,10 +238,12 @@ module ste_fetch
   assign push_length = 2'(push_size - 1'b1);
 
   // strip pointers and credits
-  for (genvar t = 0; t < 8; t++) begin : g_strip
-    logic load;
+  logic [7:0] load;
+  logic [7:0] loaded;
 
-    assign load = slot_full && !slot_taken[t] && (remaining[t] == 16'd0);
+  for (genvar t = 0; t < 8; t++) begin : g_strip
+
+    assign load[t] = slot_full && !slot_taken[t] && (remaining[t] == 16'd0);
     assign credit_soon[t] = credit[t] + {4'd0, credit_seen[t]};
 
     always_ff @(posedge clk) begin
@@ -250,7 +255,7 @@ module ste_fetch
         if (pick[t]) begin
           address[t] <= address[t] + {32'd0, push_size};
           remaining[t] <= remaining[t] - {13'd0, push_size};
-        end else if (load) begin
+        end else if (load[t]) begin
           address[t] <= {slot_high[t], slot_low[t]};
           remaining[t] <= slot_length[t];
         end
@@ -263,8 +268,16 @@ module ste_fetch
         slot_taken[t] <= 1'b0;
       end else if (slot_free) begin
         slot_taken[t] <= 1'b0;
-      end else if (load) begin
+      end else if (load[t]) begin
         slot_taken[t] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (local_rst || start) begin
+        loaded[t] <= 1'b0;
+      end else if (load[t]) begin
+        loaded[t] <= 1'b1;
       end
     end
 
@@ -530,6 +543,19 @@ module ste_fetch
   end
 
   assign idle = (outstanding == 5'd0) && !push;
+
+  // buffers full at the frame start
+  // Decoding starts only once no strip can take another burst, so that a raw strip begins with a whole
+  // buffer. A strip that waits for the next pass table entry, or has a table beat or load on its way,
+  // still counts as wanting.
+  always_ff @(posedge clk) begin
+    if (local_rst || start) begin
+      filled <= 1'b0;
+    end else begin
+      filled <= (loaded == 8'hFF) && (wanting == '0) && (load == '0) && (remaining[TABLE] == 16'd0)
+             && !slot_free && !table_beat && (outstanding == 5'd0) && !push && !spare_valid && (pick == '0);
+    end
+  end
 
   // checks
   // Checks arm after eight consecutive cycles of reset. A reset register that powers up at 1 reads

@@ -16,7 +16,7 @@ package ste_pkg;
   parameter int STE_BEAT_BITS = 256;
   parameter int STE_WORD_BITS = 32;
   parameter int STE_BEAT_WORDS = STE_BEAT_BITS / STE_WORD_BITS;
-  parameter int STE_IBUF_BEATS = 24;
+  parameter int STE_IBUF_BEATS = 28;
   parameter int STE_IBUF_WORDS = STE_IBUF_BEATS * STE_BEAT_WORDS;
   parameter int STE_HEADER_BITS = 44;
   parameter int STE_MAX_CODE_BITS = 28;

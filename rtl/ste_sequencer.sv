@@ -15,6 +15,7 @@ module ste_sequencer
   output logic        fetch_start,
   output logic        fetch_stop,
   input  logic        fetch_idle,
+  input  logic        fetch_filled,
 
   input  logic        credit_return,
   input  logic        beat_written,
@@ -100,6 +101,7 @@ module ste_sequencer
   logic abort_request;
   logic last_write;
   logic fetch_quiet;
+  logic fetch_full;
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
@@ -107,11 +109,13 @@ module ste_sequencer
       abort_request <= 1'b0;
       last_write <= 1'b0;
       fetch_quiet <= 1'b0;
+      fetch_full <= 1'b0;
     end else begin
       start_request <= start;
       abort_request <= abort || axi_error || power_lost;
       last_write <= last_edge;
       fetch_quiet <= fetch_idle;
+      fetch_full <= fetch_filled;
     end
   end
 
@@ -298,7 +302,7 @@ module ste_sequencer
             state <= FRAME_SETTLE;
           end
           FRAME_SETTLE: begin
-            if (wait_count == 6'd0) begin
+            if (wait_count == 6'd0 && fetch_full) begin
               state <= FRAME_RUN;
             end
           end

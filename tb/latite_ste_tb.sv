@@ -711,8 +711,10 @@ module latite_ste_tb;
 
   // Rows 0 and 1 of a block copy the row above at one bit a pixel, row 2 codes 6 bits a pixel and
   // every pixel of row 3 lies 2048 away from its prediction and escapes, so every block is 620 bits
-  // long. Row 3 of block row 9 then starts in word 179, in beat 22 of the 24-beat input buffer, and
-  // runs through beat 23 into beat 0.
+  // long. Row 3 of block row 69 then starts in word 222, in beat 27 of the 28-beat input buffer, and
+  // runs through word 223 and beat 0 into word 12 of beat 1. The lane wraps a word address only for
+  // the second and third words of a row, and 70 block rows is the shortest frame in which row 3 starts
+  // in word 222.
   task automatic draw_wrap_frame(input int rows);
     built_passes = 1;
     built_rows = rows;
@@ -1356,9 +1358,9 @@ module latite_ste_tb;
     run_built("long_rows", 2, 32, seed);
 
     // lane 3 rows across the end of the input buffer
-    draw_wrap_frame(12);
+    draw_wrap_frame(70);
     run_drawn("wrap_rows");
-    if (built_escapes != 16 * 8 * 12 || built_raw_blocks != 0 || built_lines != 2 + 8 * 30)
+    if (built_escapes != 16 * 8 * 70 || built_raw_blocks != 0 || built_lines != 2 + 8 * 170)
       fail($sformatf("wrap_rows has %0d escapes, %0d raw blocks and %0d memory lines", built_escapes,
                      built_raw_blocks, built_lines));
   endtask
