@@ -381,6 +381,11 @@ foreach iterm $sram_clocks {
 detailed_placement
 estimate_parasitics -placement
 read_sdc $::env(SDC)
+
+# The enable registers that moved beside their tile gates keep their scan links, which can now span
+# a tile (R25: 33.9 fF and 529 ps of slew on tile 4's).
+repair_design
+
 foreach scene $scenes {
   puts "cts: at $scene tiles [format %.1f [tile_target $scene $tile_pins $tile_views]] ps,\
     top registers [format %.1f [mean_clock_arrival core_clk $scene]] ps"
