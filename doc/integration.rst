@@ -119,8 +119,8 @@ package and the SoC's grid must hold the bumps at the nominal voltage.
 Bumps and pins
 ==============
 
-The die is 660.1 x 326.2 um (run R05). The top's mesh on M8 and M9 is fed
-by 91 bumps at 50 um pitch. VSS takes every other bump. The others are
+The die is 673.5 x 332.6 um (run R25). The top's mesh on M8 and M9 is fed
+by 98 bumps at 50 um pitch. VSS takes every other bump. The others are
 VDD_ST over the tiles and VDD over the west block and the spine.
 The power reference, section Grid and bumps, gives the
 net and place of each bump.

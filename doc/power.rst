@@ -181,7 +181,7 @@ memory the M5 straps stand at 2.7 um, half the core pitch, because a
 memory takes its current through M4 pins 0.1 um wide and the path along
 them must stay short.
 
-The bumps stand at 50 um pitch in 13 columns and 7 rows. The first two
+The bumps stand at 50 um pitch in 14 columns and 7 rows. The first two
 columns lie over the west block, where the memories draw most of the
 top's current, and one row lies along the middle of the spine. VSS takes
 every other bump in both directions. The others are VDD_ST over the tiles
@@ -196,13 +196,13 @@ bumps of both VDD and VSS.
      - Bumps
      - Position
    * - VDD
-     - 13
+     - 17
      - West block and spine, alternating with VSS
    * - VDD_ST
      - 32
      - Over the tiles, alternating with VSS
    * - VSS
-     - 46
+     - 49
      - Every other bump
 
 Each memory's clock buffer stands midway between the nearest VDD and VSS

@@ -905,7 +905,7 @@ toggle.
 Floorplan
 =========
 
-The die is 660.1 x 326.2 um (run R05). The tiles stand in two rows
+The die is 673.5 x 332.6 um (run R25). The tiles stand in two rows
 of four on either side of a spine that runs west to east. Strips follow a
 snake order: tiles 0 to 3 run west to east in the north row and tiles 4 to
 7 east to west in the south row, so tile 3 to tile 4 at the east end is the
@@ -922,12 +922,12 @@ controller sits.
 Sizes
 -----
 
-The tile synthesizes to 55,831 cells (run R03, commit 4380a36), against a
-first estimate of 36,000 and a limit of 72,000. The floorplan counts every
-flop as its scan flop and sizes a square core for 68% utilization. In run
-R05 this gave a core of 128.0 x 127.9 um at 68.4%, so about 11,200 um² of
-cells, 0.20 um² a cell on average. With a margin of 1.08 um on each side
-the tile is 130.2 x 130.1 um.
+The tile synthesizes to 58,872 cells (run R25), against a first estimate
+of 36,000 and a limit of 72,000. The floorplan counts every flop as its
+scan flop and sizes a square core for 68% utilization. In run R25 this
+gave a core of 131.2 x 131.2 um at 68.3%, so about 11,700 um² of cells,
+0.20 um² a cell on average. With a margin of about 1.1 um on each side the
+tile is 133.4 x 133.4 um.
 
 The top synthesizes to 49,960 cells (commit 3d7c67f), against a first
 estimate of 30,000 and a limit of 60,000. Its logic is placed in the
@@ -939,17 +939,17 @@ of three: a mirrored pair facing one pin channel and the third facing the
 channel beside the tile. Three macros take 50.2 um of the 80 um width,
 which leaves about 30 um for the two pin channels and the hold buffers on
 every SRAM input. Two banks, 88 um high with the 4 um between them, stand
-north of the spine and two south, each pair within the 130.1 um of a tile
+north of the spine and two south, each pair within the 133.4 um of a tile
 row. The southwest corner is kept free for the clock controller.
 
-The width is 80 um for the west block, 4 x 130.2 um for the tiles, three
+The width is 80 um for the west block, 4 x 133.4 um for the tiles, three
 channels between tiles and 30 um for the east strip. The channels are set
-to 10 um and come out at 9.8 um once the tiles are aligned to the 0.432 um
+to 10 um and come out at 10.0 um once the tiles are aligned to the 0.432 um
 grid that keeps their pins on the top's tracks, within the limit of 12 um,
-so the width is 80 + 520.8 + 29.4 + 30 = 660.2 um, 660.1 um on that grid.
+so the width is 80 + 533.7 + 30.0 + 30 = 673.7 um, 673.5 um on that grid.
 The height is a south margin of 12 um, two tile
-rows, a spine of 50 um and a north margin of 4 um, 12 + 2 x 130.1 + 50 + 4
-= 326.2 um.
+rows, a spine of 50 um and a north margin of 4 um, 12 + 2 x 133.4 + 50 + 4
+= 332.7 um, 332.6 um on the row grid.
 
 Layers and supplies
 -------------------
