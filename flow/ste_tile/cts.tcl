@@ -11,6 +11,22 @@ estimate_parasitics -placement
 # clock tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   {*}$clock_tree_options
+
+# The root buffer goes to the clock pin. Where the builder left it, 47 um inside the tile in R25, its wire
+# was the pin's load (9.5 fF against 2.7) on the top's tile clock gate.
+set block [ord::get_db_block]
+set clock_bterm [$block findBTerm core_clk]
+set root [[lindex [[$clock_bterm getNet] getITerms] 0] getInst]
+set pin_box [$clock_bterm getBBox]
+set core [$block getCoreArea]
+set root_master [$root getMaster]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$root_master getWidth] / 2}]
+set y [expr {max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin])}]
+$root setLocation $x $y
+$root setPlacementStatus PLACED
+detailed_placement
+puts "cts: root buffer [$root getName] at the clock pin"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
