@@ -61,6 +61,27 @@ proc nearest_leaf {leaves x y} {
   return [list $best $best_distance]
 }
 
+# The leaves whose registers stay near the mean at both corners. A leaf that drives only clock gates has
+# no register to read and is left out, since a gate's clock pin comes a gated branch earlier.
+proc balanced_leaves {leaves leaf_samples scenes spread} {
+  set slow [lindex $scenes 0]
+  set fast [lindex $scenes end]
+  set slow_mean [mean_clock_arrival core_clk $slow]
+  set fast_mean [mean_clock_arrival core_clk $fast]
+  set kept {}
+  foreach {net points} $leaves {
+    if {![dict exists $leaf_samples [$net getName]]} {
+      continue
+    }
+    set pin [iterm_pin [dict get $leaf_samples [$net getName]]]
+    lassign [offsets $pin $slow $fast $slow_mean $fast_mean] slow_offset fast_offset
+    if {abs($slow_offset) <= $spread && abs($fast_offset) <= $spread} {
+      lappend kept $net $points
+    }
+  }
+  return $kept
+}
+
 # Port budgets count from the mean arrival at every corner, with the late derate on the reference and
 # the early one on the register for setup, and the reverse for hold at the fast corner. A register
 # that captures an input gains from a clock that is late at the slow corner and early at the fast one,

@@ -12,7 +12,6 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-
 proc place_at_center {inst x y} {
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -210,7 +209,6 @@ proc tile_insertion {file} {
   return [lindex $delays 0]
 }
 
-
 proc tile_target {scene tile_pins tile_views} {
   set sum 0
   foreach iterm $tile_pins {
@@ -273,7 +271,9 @@ puts "cts: $::delay_count delay buffers, tiles at [format %.1f $target] ps, the 
 # Hung on the leaf net itself, a far memory saw 220 ps of wire behind the leaf and missed hold by 150 ps.
 lassign [register_leaves $port_net] leaves leaf_samples
 
-# Each gate's enable register goes beside the gate, on the leaf of the register tree nearest to it.
+# Each gate's enable register goes beside the gate, on the nearest leaf of the register tree that is near
+# the mean. The nearest leaf of all drove only clock gates in R25c and put tile 3's register 127 ps early.
+set enable_leaves [balanced_leaves $leaves $leaf_samples $scenes $port_register_spread]
 
 foreach gate $gates iterm $tile_pins {
   lassign [iterm_center [$gate findITerm CLK]] x y
@@ -301,7 +301,7 @@ foreach gate $gates iterm $tile_pins {
   if {$register eq "NULL"} {
     error "cts: the enable of [$gate getName] does not come from a register through buffers"
   }
-  lassign [nearest_leaf $leaves $x $y] leaf distance
+  lassign [nearest_leaf $enable_leaves $x $y] leaf distance
   set clock_pin [$register findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect $leaf
@@ -359,23 +359,46 @@ proc nearest_value {values target} {
   return $best
 }
 
+# The buffer copies a leaf buffer's input, either the nearest balanced leaf's or, one level up, that of
+# its driver, whichever brings the memory nearer the top's mean. On the leaf's input alone the north
+# banks hung on 44 to 93 um of wire and came 27 to 30 ps after the mean (R25c, 660.0 ps against the
+# 650 ps limit).
 set vdd_m5 [open_m5_straps VDD]
 set vss_m5 [open_m5_straps VSS]
+set first_scene [lindex $scenes 0]
 foreach iterm $sram_clocks {
   lassign [iterm_center $iterm] pin_x y
   set x [expr {([nearest_value $vdd_m5 $pin_x] + [nearest_value $vss_m5 $pin_x]) / 2}]
-  puts "cts: clock buffer of [[$iterm getInst] getName] at x = [format %.3f [expr {double($x) / $dbu}]] um,\
-    pin at [format %.3f [expr {double($pin_x) / $dbu}]] um"
-  lassign [nearest_leaf $leaves $x $y] best best_distance
+  lassign [nearest_leaf $enable_leaves $x $y] best best_distance
   if {$best eq "NULL"} {
-    error "cts: no leaf of the register tree for [[$iterm getInst] getName]"
+    error "cts: no balanced leaf of the register tree for [[$iterm getInst] getName]"
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
+  set feeds [list [[$leaf_buffer findITerm A] getNet]]
+  set upper [[[$leaf_buffer findITerm A] getNet] getFirstOutput]
+  if {$upper ne "NULL" && [[$upper getInst] findITerm A] ne "NULL"} {
+    lappend feeds [[[$upper getInst] findITerm A] getNet]
+  }
   set name clock_sram_[llength $::clock_tree_cells]
-  set net [clock_buffer $name [[$leaf_buffer getMaster] getName] $x $y [[$leaf_buffer findITerm A] getNet]]
+  set net [clock_buffer $name [[$leaf_buffer getMaster] getName] $x $y [lindex $feeds 0]]
   $iterm connect $net
-  puts "cts: [[$iterm getInst] getName] on $name, fed beside [$leaf_buffer getName],\
-    [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+  set buffer_input [[lindex $::clock_tree_cells end] findITerm A]
+  set best_feed {}
+  set best_offset {}
+  foreach feed $feeds {
+    $buffer_input disconnect
+    $buffer_input connect $feed
+    estimate_parasitics -placement
+    set offset [expr {[pin_arrival [iterm_pin $iterm] $first_scene] - [mean_clock_arrival core_clk $first_scene]}]
+    if {$best_feed eq {} || abs($offset) < abs($best_offset)} {
+      set best_feed $feed
+      set best_offset $offset
+    }
+  }
+  $buffer_input disconnect
+  $buffer_input connect $best_feed
+  puts "cts: [[$iterm getInst] getName] on $name at x = [format %.3f [expr {double($x) / $dbu}]] um, fed from\
+    [$best_feed getName] near [$leaf_buffer getName], [format %+.1f $best_offset] ps from the mean at $first_scene"
 }
 
 detailed_placement
@@ -389,6 +412,15 @@ repair_design
 foreach scene $scenes {
   puts "cts: at $scene tiles [format %.1f [tile_target $scene $tile_pins $tile_views]] ps,\
     top registers [format %.1f [mean_clock_arrival core_clk $scene]] ps"
+}
+
+# memories against the top's mean
+foreach scene $scenes {
+  set mean [mean_clock_arrival core_clk $scene]
+  foreach iterm $sram_clocks {
+    set offset [expr {[pin_arrival [iterm_pin $iterm] $scene] - $mean}]
+    puts "cts: at $scene [[$iterm getInst] getName] [format %+.1f $offset] ps from the mean"
+  }
 }
 report_clock_skew
 stage_summary tree $scenes
