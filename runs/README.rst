@@ -72,6 +72,8 @@ R22s    c3ce3a9     latite_ste  sign-off        +0.2      -          +11.5      
 R24     cae782c     latite_ste  final (ECO)     +0.1      0.0        +12.0      0         0      9,705 um2
 R24     cae782c     latite_ste  sign-off, part  +2.0      -          +11.5      -         -      slack pass
 R24s    7535802     latite_ste  sign-off        +2.0      -          +11.5      -         0      PASS
+R25     1d7e1b6     ste_tile    final           +18.2     0.0        +9.8       0         0      13,064 um2, 75.9%
+R25     1d7e1b6     latite_ste  global route    -74.3     -11.9      +4.3       0         -      stopped, 9,797 um2
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -90,3 +92,5 @@ Records
   extraction, and the top's whole sign-off.
 - `top_sixth_pass.rst`: runs R09d and R21 to R24s, the checks armed after reset, the shift clocks in phase,
   the port references of flat timing, and the top's whole sign-offs.
+- `raw_strip_rate.rst`: bench trials on the output rate with one raw strip, and run R25, the layout trial of
+  a 28-beat input buffer (branch ``raw-strip-buffer``).

@@ -1,0 +1,63 @@
+Output rate with one raw strip (bench trials and R25)
+=====================================================
+
+The ``raw_strip`` run (512 x 64, four passes, one strip of each pass stored raw, 7 bits a pixel over the
+frame) gave 984 output beats per 1,000 cycles at commit 17fe637, against the 1,000 that the specification
+asks for at 7 bits a pixel. The trials below were made on the RTL in a scratch copy of 17fe637, each with the
+bench in Verilator. A print in the sequencer, not committed, listed every cycle in which a step was due and
+not given.
+
+Cause
+-----
+
+Every lost cycle fell at the start of a block row, where the raw strip's tile had not raised ``seq_ready``.
+In pass 0 the lost cycles fell at block rows 3, 5, 6 and 8 (15, 10, 4 and 2 cycles), and one more at block
+row 12 of pass 2. Decoding starts as soon as every tile holds its first block, so the raw strip starts with
+a few beats and uses them up before the fetch has measured its drain rate and served it first.
+
+Starting the frame only once the fetch can send no more bursts gives the raw strip a whole buffer. That left
+three lost cycles, at block row 12 of passes 0 and 2. There the strip's credits stood at 0 to 5, so the
+buffer was full of beats or requests. The beats of block 12 had been requested in time but arrived 35 to 45
+cycles later, behind up to ten bursts of other strips in the read queue. Together with the two blocks that
+must be in the buffer, the credits that wait for a four-beat burst and the input bus, the strip needs about
+21 of its 24 beats in steady state, which leaves no room for a long queue. Two changes to the fetch's order
+made it worse (serving fast strips beyond the queue limit, and a queue limit of eight bursts), so the buffer
+size is the cause and not the order.
+
+=============================================  =========  =========  ========  ============
+RTL                                            raw_strip  latency64  workload  frame cycles
+=============================================  =========  =========  ========  ============
+17fe637, 24 beats                              984        998        1000      4,439
+24 beats, frame starts with full buffers       997        997        1000      4,579
+same, fast strips served beyond ten bursts     982        -          -         -
+same, queue limit of eight bursts              977        999        1000      4,585
+28 beats                                       986        998        1000      4,439
+28 beats, frame starts with full buffers       1000       1000       1000      4,611
+=============================================  =========  =========  ========  ============
+
+Rates are output beats per 1,000 cycles. Frame cycles are those of the workload run from ``START`` to the
+last beat. With 28 beats and the full-buffer start, all twelve bench runs pass.
+
+Layout trial R25
+----------------
+
+The last row was taken through layout in a scratch build. The tile grew to 58,872 cells (55,831 before),
+20,472 flops and 133.4 x 133.4 um at 68.3% utilization. Its flow ended at +18.2 ps setup at SS and +9.8 ps
+hold at FF. The top grew to 673.5 x 332.6 um and missed setup by 46.1 ps after the clock tree and by 74.3 ps
+after global routing and repair (TNS -11.9 ns), so the flow stopped before detailed routing. The worst
+paths::
+
+    u_clock_ctrl.g_tile[4].enable_hold  ->  u_clock_ctrl.g_tile[4].u_tile_icg.u_cell (ENA)   -74.29
+    pix_ready (input)                   ->  u_out_merge.pix_data[328]                       -61.76
+    u_fetch.port_valid                  ->  u_fetch.push_address[1]           (clock tree)  -46.13
+
+The enable register of tile 4's clock gate stands beside the gate, but its output also drives the scan link
+to tile 5's enable register, 143 um away, with 33.9 fF and 529 ps of slew. The output data registers sit
+behind the output stage's clock gate, whose branch the port-register balancing leaves alone, and their clock
+came 83 ps before the mean arrival that the port budget counts from. The fetch's arbiter path runs
+through the look-ahead on ``port_valid`` into the burst choice and the address multiplexer. R24 met all
+three with a few picoseconds to spare.
+
+The change needs both levels' layouts and whole sign-offs again, which did not fit this pass with the top
+not yet closed, so it is not in the design. It is kept on the local branch ``raw-strip-buffer``. The
+raw-strip rate stays open at 984 in ``signoff/pending``.
