@@ -74,6 +74,10 @@ R24     cae782c     latite_ste  sign-off, part  +2.0      -          +11.5      
 R24s    7535802     latite_ste  sign-off        +2.0      -          +11.5      -         0      PASS
 R25     1d7e1b6     ste_tile    final           +18.2     0.0        +9.8       0         0      13,064 um2, 75.9%
 R25     1d7e1b6     latite_ste  global route    -74.3     -11.9      +4.3       0         -      stopped, 9,797 um2
+R25b    4727901     latite_ste  final (ECO)     -3.1      -0.00      +5.6       0         0      10,089 um2
+R25b    4727901     latite_ste  sign-off, part  +1.8      -          +7.4       -         -      slack only
+R26     17fe637     ste_tile    sign-off        +21.5     -          +10.0      -         0      PASS, clean build
+R26     17fe637     latite_ste  sign-off, part  +2.0      -          +11.5      -         -      stopped in drc, 25 pass
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -92,5 +96,6 @@ Records
   extraction, and the top's whole sign-off.
 - `top_sixth_pass.rst`: runs R09d and R21 to R24s, the checks armed after reset, the shift clocks in phase,
   the port references of flat timing, and the top's whole sign-offs.
-- `raw_strip_rate.rst`: bench trials on the output rate with one raw strip, and run R25, the layout trial of
-  a 28-beat input buffer (branch ``raw-strip-buffer``).
+- `raw_strip_rate.rst`: bench trials on the output rate with one raw strip, and runs R25 and R25b, the layout
+  trials of a 28-beat input buffer (branch ``raw-strip-buffer``).
+- `clean_build.rst`: run R26, a clean build of commit 17fe637 and the whole sign-offs on it.

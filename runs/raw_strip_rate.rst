@@ -58,6 +58,21 @@ came 83 ps before the mean arrival that the port budget counts from. The fetch's
 through the look-ahead on ``port_valid`` into the burst choice and the address multiplexer. R24 met all
 three with a few picoseconds to spare.
 
-The change needs both levels' layouts and whole sign-offs again, which did not fit this pass with the top
-not yet closed, so it is not in the design. It is kept on the local branch ``raw-strip-buffer``. The
-raw-strip rate stays open at 984 in ``signoff/pending``.
+R25b repeats R25 with one flow change, committed on the branch: the clock tree stage runs repair_design
+after the enable registers move beside their tile gates. The scan link of tile 4's enable register got
+buffers, and the top reached detailed routing.
+
+=================================  ============  ==============  =============
+top, SS setup and FF hold (ps)     R24           R25             R25b
+=================================  ============  ==============  =============
+clock tree                         +4.4          -46.1           -35.4
+global route, repaired             -17.7         -74.3           -31.4
+final, router's extraction         +0.14, +12.0  -               -3.1, +5.6
+sign-off slack check               +2.0, +11.5   -               +1.8, +7.4
+=================================  ============  ==============  =============
+
+The sign-off figures of R25b come from ``signoff run --only parasitics,slack`` on its final layout, which is
+no sign-off. Both levels' whole sign-offs (about 60 and 100 minutes, one at a time) and the project's own
+checks did not fit this pass after the clean build R26, so the change is not in the design. It is
+kept on the local branch ``raw-strip-buffer``, and the raw-strip rate stays open at 984 in
+``signoff/pending``.

@@ -12,8 +12,9 @@ VDD_ST, and the top (`latite_ste`) with its twelve 256 x 64 SRAMs stays on VDD.
 **Status.** Both levels are signed off. The tile's whole sign-off R09d and the top's whole sign-off R24s (on the
 top layout of commit cae782c) end in SIGNOFF PASS, and the project's own checks pass on that layout: scan shift,
 the targets that the command does not measure, and flat timing across both levels in every mode at SS and FF.
-Two items stay open in `signoff/pending`: one raw strip lowers the output rate to 984 beats per 1,000 cycles,
-and two mutants survive the bench. RTL freeze was declared at commit 0b23190. Two changes followed, each called
+A clean build of commit 17fe637 (R26) reproduced both layouts byte for byte, and the tile's whole sign-off
+passed again on it. Two items stay open in `signoff/pending`: one raw strip lowers the output rate to 984
+beats per 1,000 cycles, and two mutants survive the bench. RTL freeze was declared at commit 0b23190. Two changes followed, each called
 for by a sign-off report: b80988e (the register bridge's reset pipelines, crossing check of R12s) and a4b2cd9
 (checks armed after eight reset cycles, gatesim of R19s).
 
@@ -50,7 +51,8 @@ top (R24s), each SIGNOFF PASS; the project's own checks of scan shift, SLVT shar
 widths, flat timing, insertion and skew.
 
 Open, each listed in `signoff/pending`: the raw-strip rate (984 of 1000 with one strip stored raw at a 7-bit
-frame average), and two mutants of the top's mutants run that no port-level test catches (the run itself
+frame average; a 28-beat input buffer gives 1000 on the RTL and met timing in the layout trial R25b, on the
+branch `raw-strip-buffer`, without whole sign-offs yet), and two mutants of the top's mutants run that no port-level test catches (the run itself
 passes at 90% and 80%). The tile's cell count exceeds the plan's estimate (55,831 against 36,000), within the
 locked limit of 72,000. The top's setup slack at SS is +2.0 ps, and IR drop on VDD is 1.727% against 1.8%, so
 small layout changes can cost either. The figures in this file come from the commits and runs named in the
