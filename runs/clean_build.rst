@@ -24,6 +24,7 @@ project's own checkout, where R09d passed it.
 The top's whole sign-off passed every check up to the mutants, 25 checks in 2,625 seconds (slack 63 of 63,
 IR drop, LVS, gatesim 24 of 24, mutants among them). Its setup and hold reports in every mode at SS and FF
 and its VDD voltage file are byte for byte those of R24s. It was stopped during DRC, after 59 minutes, to free
-the machine for the whole sign-offs of R25b (run record 'Output rate with one raw strip'). Its GDS differs
+the machine for the whole sign-offs of the 28-beat tile and of R25b (run record 'Output rate with one raw
+strip'), of which only the tile's ran. Its GDS differs
 from R24s's only in the date fields, and R24s passed DRC. The project's own checks (scan shift, targets,
 flat timing, drop maps) did not run in R26.

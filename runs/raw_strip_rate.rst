@@ -72,7 +72,16 @@ sign-off slack check               +2.0, +11.5   -               +1.8, +7.4
 =================================  ============  ==============  =============
 
 The sign-off figures of R25b come from ``signoff run --only parasitics,slack`` on its final layout, which is
-no sign-off. Both levels' whole sign-offs (about 60 and 100 minutes, one at a time) and the project's own
-checks did not fit this pass after the clean build R26, so the change is not in the design. It is
-kept on the local branch ``raw-strip-buffer``, and the raw-strip rate stays open at 984 in
-``signoff/pending``.
+no sign-off. Flat timing of R25b across both levels (``make flat-timing``, on that run's extraction of the
+top and the tile's own sign-off extraction) fails the specification's insertion limit::
+
+    session        setup_ps   hold_ps insert_ps   skew_ps offset_ps  result
+    func_SS            -8.6      21.2     686.6      49.2      -8.5    FAIL
+    func_FF           142.6       1.2     468.2      44.7       5.7    PASS
+
+The insertion delay is 686.6 ps against 650 (R24: 647.0 ps). The new tile's own tree is shorter, 199 ps at
+SS against 217 ps from its Liberty view, but the trunk from the clock port to the tile clock pins takes 448
+ps against 400 ps in R24, and the top's registers follow the tiles. Setup across the levels misses by 8.6
+ps. The trunk has to be shortened before the change can be signed off. The top's whole sign-off was
+therefore not run. The change is kept on the local branch ``raw-strip-buffer``, and the raw-strip rate
+stays open at 984 in ``signoff/pending``.
