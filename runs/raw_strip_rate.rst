@@ -82,6 +82,9 @@ top and the tile's own sign-off extraction) fails the specification's insertion 
 The insertion delay is 686.6 ps against 650 (R24: 647.0 ps). The new tile's own tree is shorter, 199 ps at
 SS against 217 ps from its Liberty view, but the trunk from the clock port to the tile clock pins takes 448
 ps against 400 ps in R24, and the top's registers follow the tiles. Setup across the levels misses by 8.6
-ps. The trunk has to be shortened before the change can be signed off. The top's whole sign-off was
+ps. In the new tile the clock tree's root buffer (``clkbuf_0_core_clk``) stands 47 um inside the tile
+instead of at the clock pin, so the pin's Liberty capacitance rose from 2.7 fF to 9.5 fF, and the top's
+ICGx1 tile gates drive that wire. The root buffer has to go back to the pin, and the trunk be measured
+again, before the change can be signed off. The top's whole sign-off was
 therefore not run. The change is kept on the local branch ``raw-strip-buffer``, and the raw-strip rate
 stays open at 984 in ``signoff/pending``.
