@@ -77,6 +77,7 @@ R25     1d7e1b6     latite_ste  global route    -74.3     -11.9      +4.3       
 R25b    4727901     latite_ste  final (ECO)     -3.1      -0.00      +5.6       0         0      10,089 um2
 R25b    4727901     latite_ste  sign-off, part  +1.8      -          +7.4       -         -      slack only
 R25b    4727901     both        flat timing     -8.6      -          +1.2       -         -      FAIL, insertion 686.6
+R25s    0d96689     ste_tile    sign-off        +22.2     -          +9.4       -         0      FAIL on mutants (83.3%)
 R26     17fe637     ste_tile    sign-off        +21.5     -          +10.0      -         0      PASS, clean build
 R26     17fe637     latite_ste  sign-off, part  +2.0      -          +11.5      -         -      stopped in drc, 25 pass
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============

@@ -85,6 +85,19 @@ ps against 400 ps in R24, and the top's registers follow the tiles. Setup across
 ps. In the new tile the clock tree's root buffer (``clkbuf_0_core_clk``) stands 47 um inside the tile
 instead of at the clock pin, so the pin's Liberty capacitance rose from 2.7 fF to 9.5 fF, and the top's
 ICGx1 tile gates drive that wire. The root buffer has to go back to the pin, and the trunk be measured
-again, before the change can be signed off. The top's whole sign-off was
+again, before the change can be signed off.
+
+The whole sign-off of the R25 tile (R25s, ``signoff run signoff/ste_tile.toml -j 8 --record`` on the branch,
+68 minutes) fails on the mutants alone::
+
+    PASS  slack        30 of 30 items passed, 627 s
+    PASS  gatesim      24 of 24 items passed, 3943 s
+    FAIL  mutants      1 of 2 items passed, 3965 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL ste_tile (not signed off): 24 passed; failed: mutants
+
+Setup is +22.2 ps at SS and hold +9.4 ps at FF. Its bench figures are those of the table above
+(raw_strip 1000). The new survivor, beside those of R09d, inverts bit 0 of a write address in the header's
+queue (``u_header.queue_offset``). The bench needs a case that catches it before the change can land. The top's whole sign-off was
 therefore not run. The change is kept on the local branch ``raw-strip-buffer``, and the raw-strip rate
 stays open at 984 in ``signoff/pending``.
