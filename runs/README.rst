@@ -78,6 +78,9 @@ R25b    4727901     latite_ste  final (ECO)     -3.1      -0.00      +5.6       
 R25b    4727901     latite_ste  sign-off, part  +1.8      -          +7.4       -         -      slack only
 R25b    4727901     both        flat timing     -8.6      -          +1.2       -         -      FAIL, insertion 686.6
 R25s    0d96689     ste_tile    sign-off        +22.2     -          +9.4       -         0      FAIL on mutants (83.3%)
+R25c    c673b77     latite_ste  final (ECO)     -6.2      -0.14      +12.2      0         0      10,015 um2
+R25c    c673b77     latite_ste  sign-off, part  +0.9      -          +7.3       -         -      slack only
+R25c    c673b77     both        flat timing     -0.0      -          -1.3       -         -      FAIL, insertion 660.0
 R26     17fe637     ste_tile    sign-off        +21.5     -          +10.0      -         0      PASS, clean build
 R26     17fe637     latite_ste  sign-off, part  +2.0      -          +11.5      -         -      stopped in drc, 25 pass
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
@@ -98,6 +101,6 @@ Records
   extraction, and the top's whole sign-off.
 - `top_sixth_pass.rst`: runs R09d and R21 to R24s, the checks armed after reset, the shift clocks in phase,
   the port references of flat timing, and the top's whole sign-offs.
-- `raw_strip_rate.rst`: bench trials on the output rate with one raw strip, and runs R25 and R25b, the layout
-  trials of a 28-beat input buffer (branch ``raw-strip-buffer``).
+- `raw_strip_rate.rst`: bench trials on the output rate with one raw strip, and runs R25 to R25c and R25s, the
+  layout trials and the tile's sign-off of a 28-beat input buffer (branch ``raw-strip-buffer``).
 - `clean_build.rst`: run R26, a clean build of commit 17fe637 and the whole sign-offs on it.

@@ -87,6 +87,18 @@ instead of at the clock pin, so the pin's Liberty capacitance rose from 2.7 fF t
 ICGx1 tile gates drive that wire. The root buffer has to go back to the pin, and the trunk be measured
 again, before the change can be signed off.
 
+R25c puts the tile's root buffer at its clock pin (commit c673b77 on the branch). The pin's capacitance
+is 2.5 fF again, the tile's own tree 213 ps and the trunk to the tile pins about 406 ps, as in R24.
+Sign-off's slack check of the top gives +0.9 ps setup and +7.3 ps hold, but flat timing still fails::
+
+    session        setup_ps   hold_ps insert_ps   skew_ps offset_ps  result
+    func_SS            -0.0      32.5     660.0     166.8      -3.7    FAIL
+    func_FF           134.9      -1.3     453.9     116.1     -11.6    FAIL
+
+The latest clock pins are the memories' (660.0 ps), and the earliest is tile 3's gate enable register
+(493.2 ps), which the clock tree stage hung on an early leaf beside its gate. Both have to be balanced
+before the top's whole sign-off is worth running.
+
 The whole sign-off of the R25 tile (R25s, ``signoff run signoff/ste_tile.toml -j 8 --record`` on the branch,
 68 minutes) fails on the mutants alone::
 
