@@ -110,6 +110,8 @@ The whole sign-off of the R25 tile (R25s, ``signoff run signoff/ste_tile.toml -j
 
 Setup is +22.2 ps at SS and hold +9.4 ps at FF. Its bench figures are those of the table above
 (raw_strip 1000). The new survivor, beside those of R09d, inverts bit 0 of a write address in the header's
-queue (``u_header.queue_offset``). The bench needs a case that catches it before the change can land. The top's whole sign-off was
-therefore not run. The change is kept on the local branch ``raw-strip-buffer``, and the raw-strip rate
-stays open at 984 in ``signoff/pending``.
+queue (``u_header.queue_offset``), and the bench needs a case that catches it. R25c's tile differs from
+R25's in its clock root and needs a sign-off of its own.
+
+The top's whole sign-off was run on none of these layouts. The change is kept on the local branch
+``raw-strip-buffer``, and the raw-strip rate stays open at 984 in ``signoff/pending``.
