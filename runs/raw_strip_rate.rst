@@ -10,9 +10,10 @@ not given.
 Cause
 -----
 
-Every lost cycle fell at the start of a block row, where the raw strip's tile had not raised ``seq_ready``.
-In pass 0 the lost cycles fell at block rows 3, 5, 6 and 8 (15, 10, 4 and 2 cycles), and one more at block
-row 12 of pass 2. Decoding starts as soon as every tile holds its first block, so the raw strip starts with
+Every refused step fell at the start of a block row, where the raw strip's tile had not raised
+``seq_ready``. Once the window had started, steps were refused at block rows 3, 5, 6 and 8 of pass 0 (15,
+10, 4 and 2 cycles) and at block row 12 of pass 2 (one cycle). Those after the first output beat count
+against the rate. Decoding starts as soon as every tile holds its first block, so the raw strip starts with
 a few beats and uses them up before the fetch has measured its drain rate and served it first.
 
 Starting the frame only once the fetch can send no more bursts gives the raw strip a whole buffer. That left
@@ -53,8 +54,9 @@ paths::
 
 The enable register of tile 4's clock gate stands beside the gate, but its output also drives the scan link
 to tile 5's enable register, 143 um away, with 33.9 fF and 529 ps of slew. The output data registers sit
-behind the output stage's clock gate, whose branch the port-register balancing leaves alone, and their clock
-came 83 ps before the mean arrival that the port budget counts from. The fetch's arbiter path runs
+behind the output stage's clock gate. With the early derate their clock came 83 ps before the late-derated
+mean arrival that the port budget counts from, although at the clock tree stage every gated branch was
+within 8 ps of the mean (a trial step that delayed early gates found none to delay). The fetch's arbiter path runs
 through the look-ahead on ``port_valid`` into the burst choice and the address multiplexer. R24 met all
 three with a few picoseconds to spare.
 
