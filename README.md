@@ -14,9 +14,9 @@ top layout of commit cae782c) end in SIGNOFF PASS, and the project's own checks 
 the targets that the command does not measure, and flat timing across both levels in every mode at SS and FF.
 A clean build of commit 17fe637 (R26) reproduced both layouts byte for byte, and the tile's whole sign-off
 passed again on it. Two items stay open in `signoff/pending`: one raw strip lowers the output rate to 984
-beats per 1,000 cycles, and two mutants survive the bench. RTL freeze was declared at commit 0b23190. Two changes followed, each called
-for by a sign-off report: b80988e (the register bridge's reset pipelines, crossing check of R12s) and a4b2cd9
-(checks armed after eight reset cycles, gatesim of R19s).
+beats per 1,000 cycles, and two mutants survive the bench. RTL freeze was declared at commit 0b23190. Two
+changes followed, each called for by a sign-off report: b80988e (the register bridge's reset pipelines,
+crossing check of R12s) and a4b2cd9 (checks armed after eight reset cycles, gatesim of R19s).
 
 ## Targets and results
 
@@ -52,12 +52,12 @@ widths, flat timing, insertion and skew.
 
 Open, each listed in `signoff/pending`: the raw-strip rate (984 of 1000 with one strip stored raw at a 7-bit
 frame average; a 28-beat input buffer gives 1000 on the RTL, but its best layout trial R25c, on the branch
-`raw-strip-buffer`, has 660.0 ps of insertion delay against 650, and that tile's sign-off catches 83.3 % of
-its mutants against 85 %), and two mutants of the top's mutants run that no port-level test catches (the run itself
-passes at 90% and 80%). The tile's cell count exceeds the plan's estimate (55,831 against 36,000), within the
+`raw-strip-buffer`, has 660.0 ps of insertion delay against 650, and the 28-beat tile's sign-off R25s caught
+83.3% of its mutants against 85%), and two mutants of the top's mutants run that no port-level test catches
+(the run itself passes at 90% and 80%). The tile's cell count exceeds the plan's estimate (55,831 against 36,000), within the
 locked limit of 72,000. The top's setup slack at SS is +2.0 ps, and IR drop on VDD is 1.727% against 1.8%, so
 small layout changes can cost either. The figures in this file come from the commits and runs named in the
-table; the README was brought up to date after run R24s.
+table; the README was brought up to date after runs R25c and R26, at commit b18a82b.
 
 ## Use
 
