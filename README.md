@@ -53,8 +53,9 @@ widths, flat timing, insertion and skew.
 Open, each listed in `signoff/pending`: the raw-strip rate (984 of 1000 with one strip stored raw at a 7-bit
 frame average; a 28-beat input buffer gives 1000 on the RTL, but its best layout trial R25c, on the branch
 `raw-strip-buffer`, has 660.0 ps of insertion delay against 650, and the 28-beat tile's sign-off R25s caught
-83.3% of its mutants against 85%), and two mutants of the top's mutants run that no port-level test catches
-(the run itself passes at 90% and 80%). The tile's cell count exceeds the plan's estimate (55,831 against 36,000), within the
+83.3% of its mutants against 85%), two mutants of the top's mutants run that no port-level test catches
+(the run itself passes at 90% and 80%), and a bench gap at the input buffer's word wrap, where no case is
+known to start a lane row in the last two words. The tile's cell count exceeds the plan's estimate (55,831 against 36,000), within the
 locked limit of 72,000. The top's setup slack at SS is +2.0 ps, and IR drop on VDD is 1.727% against 1.8%, so
 small layout changes can cost either. The figures in this file come from the commits and runs named in the
 table; the README was brought up to date after runs R25c and R26, at commit b18a82b.
