@@ -28,3 +28,7 @@ the machine for the whole sign-offs of the 28-beat tile and of R25b (run record 
 strip'), of which only the tile's ran. Its GDS differs
 from R24s's only in the date fields, and R24s passed DRC. The project's own checks (scan shift, targets,
 flat timing, drop maps) did not run in R26.
+
+A whole CI run (``.ci/run`` with an empty HOME) on a fresh clone of commit 4512a99, which differs from
+17fe637 in records, the README and ``signoff/pending`` alone, passed 19 of 19 steps in 2,329 seconds, and
+its final DEFs of both levels and the top's final netlist again equal those of R24 and R09.
