@@ -1,0 +1,119 @@
+Output rate with one raw strip (bench trials and R25)
+=====================================================
+
+The ``raw_strip`` run (512 x 64, four passes, one strip of each pass stored raw, 7 bits a pixel over the
+frame) gave 984 output beats per 1,000 cycles at commit 17fe637, against the 1,000 that the specification
+asks for at 7 bits a pixel. The trials below were made on the RTL in a scratch copy of 17fe637, each with the
+bench in Verilator. A print in the sequencer, not committed, listed every cycle in which a step was due and
+not given.
+
+Cause
+-----
+
+Every refused step fell at the start of a block row, where the raw strip's tile had not raised
+``seq_ready``. Once the window had started, steps were refused at block rows 3, 5, 6 and 8 of pass 0 (15,
+10, 4 and 2 cycles) and at block row 12 of pass 2 (one cycle). Those after the first output beat count
+against the rate. Decoding starts as soon as every tile holds its first block, so the raw strip starts with
+a few beats and uses them up before the fetch has measured its drain rate and served it first.
+
+Starting the frame only once the fetch can send no more bursts gives the raw strip a whole buffer. That left
+three lost cycles, at block row 12 of passes 0 and 2. There the strip's credits stood at 0 to 5, so the
+buffer was full of beats or requests. The beats of block 12 had been requested in time but arrived 35 to 45
+cycles later, behind up to ten bursts of other strips in the read queue. Together with the two blocks that
+must be in the buffer, the credits that wait for a four-beat burst and the input bus, the strip needs about
+21 of its 24 beats in steady state, which leaves no room for a long queue. Two changes to the fetch's order
+made it worse (serving fast strips beyond the queue limit, and a queue limit of eight bursts), so the buffer
+size is the cause and not the order.
+
+=============================================  =========  =========  ========  ============
+RTL                                            raw_strip  latency64  workload  frame cycles
+=============================================  =========  =========  ========  ============
+17fe637, 24 beats                              984        998        1000      4,439
+24 beats, frame starts with full buffers       997        997        1000      4,579
+same, fast strips served beyond ten bursts     982        -          -         -
+same, queue limit of eight bursts              977        999        1000      4,585
+28 beats                                       986        998        1000      4,439
+28 beats, frame starts with full buffers       1000       1000       1000      4,611
+=============================================  =========  =========  ========  ============
+
+Rates are output beats per 1,000 cycles. Frame cycles are those of the workload run from ``START`` to the
+last beat. With 28 beats and the full-buffer start, all twelve bench runs pass.
+
+Layout trial R25
+----------------
+
+The last row was taken through layout in a scratch build. The tile grew to 58,872 cells (55,831 before),
+20,472 flops and 133.4 x 133.4 um at 68.3% utilization. Its flow ended at +18.2 ps setup at SS and +9.8 ps
+hold at FF. The top grew to 673.5 x 332.6 um and missed setup by 46.1 ps after the clock tree and by 74.3 ps
+after global routing and repair (TNS -11.9 ns), so the flow stopped before detailed routing. The worst
+paths::
+
+    u_clock_ctrl.g_tile[4].enable_hold  ->  u_clock_ctrl.g_tile[4].u_tile_icg.u_cell (ENA)   -74.29
+    pix_ready (input)                   ->  u_out_merge.pix_data[328]                       -61.76
+    u_fetch.port_valid                  ->  u_fetch.push_address[1]           (clock tree)  -46.13
+
+The enable register of tile 4's clock gate stands beside the gate, but its output also drives the scan link
+to tile 5's enable register, 143 um away, with 33.9 fF and 529 ps of slew. The output data registers sit
+behind the output stage's clock gate. With the early derate their clock came 83 ps before the late-derated
+mean arrival that the port budget counts from, although at the clock tree stage every gated branch was
+within 8 ps of the mean (a trial step that delayed early gates found none to delay). The fetch's arbiter path runs
+through the look-ahead on ``port_valid`` into the burst choice and the address multiplexer. R24 met all
+three with a few picoseconds to spare.
+
+R25b repeats R25 with one flow change, committed on the branch: the clock tree stage runs repair_design
+after the enable registers move beside their tile gates. The scan link of tile 4's enable register got
+buffers, and the top reached detailed routing.
+
+=================================  ============  ==============  =============
+top, SS setup and FF hold (ps)     R24           R25             R25b
+=================================  ============  ==============  =============
+clock tree                         +4.4          -46.1           -35.4
+global route, repaired             -17.7         -74.3           -31.4
+final, router's extraction         +0.14, +12.0  -               -3.1, +5.6
+sign-off slack check               +2.0, +11.5   -               +1.8, +7.4
+=================================  ============  ==============  =============
+
+The sign-off figures of R25b come from ``signoff run --only parasitics,slack`` on its final layout, which is
+no sign-off. Flat timing of R25b across both levels (``make flat-timing``, on that run's extraction of the
+top and the tile's own sign-off extraction) fails the specification's insertion limit::
+
+    session        setup_ps   hold_ps insert_ps   skew_ps offset_ps  result
+    func_SS            -8.6      21.2     686.6      49.2      -8.5    FAIL
+    func_FF           142.6       1.2     468.2      44.7       5.7    PASS
+
+The insertion delay is 686.6 ps against 650 (R24: 647.0 ps). The new tile's own tree is shorter, 199 ps at
+SS against 217 ps from its Liberty view, but the trunk from the clock port to the tile clock pins takes 448
+ps against 400 ps in R24, and the top's registers follow the tiles. Setup across the levels misses by 8.6
+ps. In the new tile the clock tree's root buffer (``clkbuf_0_core_clk``) stands 47 um inside the tile
+instead of at the clock pin, so the pin's Liberty capacitance rose from 2.7 fF to 9.5 fF, and the top's
+ICGx1 tile gates drive that wire. The root buffer has to go back to the pin, and the trunk be measured
+again, before the change can be signed off.
+
+R25c puts the tile's root buffer at its clock pin (commit c673b77 on the branch). The pin's capacitance
+is 2.5 fF again, the tile's own tree 213 ps and the trunk to the tile pins about 406 ps, as in R24.
+Sign-off's slack check of the top gives +0.9 ps setup and +7.3 ps hold, but flat timing still fails::
+
+    session        setup_ps   hold_ps insert_ps   skew_ps offset_ps  result
+    func_SS            -0.0      32.5     660.0     166.8      -3.7    FAIL
+    func_FF           134.9      -1.3     453.9     116.1     -11.6    FAIL
+
+The latest clock pins are the memories' (660.0 ps), and the earliest is tile 3's gate enable register
+(493.2 ps), which the clock tree stage hung on an early leaf beside its gate. Both have to be balanced
+before the top's whole sign-off is worth running.
+
+The whole sign-off of the R25 tile (R25s, ``signoff run signoff/ste_tile.toml -j 8 --record`` on the branch,
+68 minutes) fails on the mutants alone::
+
+    PASS  slack        30 of 30 items passed, 627 s
+    PASS  gatesim      24 of 24 items passed, 3943 s
+    FAIL  mutants      1 of 2 items passed, 3965 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL ste_tile (not signed off): 24 passed; failed: mutants
+
+Setup is +22.2 ps at SS and hold +9.4 ps at FF. Its bench figures are those of the table above
+(raw_strip 1000). The new survivor, beside those of R09d, inverts bit 0 of a write address in the header's
+queue (``u_header.queue_offset``), and the bench needs a case that catches it. R25c's tile differs from
+R25's in its clock root and needs a sign-off of its own.
+
+The top's whole sign-off was run on none of these layouts. The change is kept on the local branch
+``raw-strip-buffer``, and the raw-strip rate stays open at 984 in ``signoff/pending``.
