@@ -76,7 +76,8 @@
       "+test=power",
       "+test=tall_h20 +seed=2",
       "+test=raw_strip",
-      "+test=edges"
+      "+test=edges",
+      "+test=starve"
     ]
   },
   "spec": "doc/spec.rst",

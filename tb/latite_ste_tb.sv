@@ -735,6 +735,35 @@ module latite_ste_tb;
     end
   endtask
 
+  // One block in three is noise and stored raw. In the others every pixel lies a random distance
+  // from its prediction, within 128, 256, 512 or 768 as each row draws, so the blocks come close to
+  // 812 bits and the rows of a block differ in length.
+  task automatic draw_dense_frame(input int passes, input int rows, input int pattern_seed);
+    logic [31:0] state;
+    int spread;
+    built_passes = passes;
+    built_rows = rows;
+    built_width = 128 * passes;
+    built_height = 4 * rows;
+    image = new[built_width * built_height];
+    state = 32'(pattern_seed) * 32'h9e37_79b9 + 32'h1b87_3593;
+    spread = 128;
+    for (int y = 0; y < built_height; y++) begin
+      for (int x = 0; x < built_width; x++) begin
+        state = state ^ (state << 13);
+        state = state ^ (state >> 17);
+        state = state ^ (state << 5);
+        if (x % 16 == 0)
+          spread = state[1:0] == 2'd3 ? 768 : 128 << state[1:0];
+        if ((y / 4 + x / 16) % 3 == 0)
+          image[y * built_width + x] = state[11:0];
+        else
+          image[y * built_width + x] = 12'(prediction(y, x, x - x % 16) + int'(state[31:16]) % (2 * spread + 1)
+                                           - spread);
+      end
+    end
+  endtask
+
   task automatic run_built(input string name, input int passes, input int rows, input int pattern_seed);
     draw_frame(passes, rows, pattern_seed);
     run_drawn(name);
@@ -799,6 +828,23 @@ module latite_ste_tb;
     $display("FIGURE %sout_beats_per_kcycle %0d", prefix, longint'(u_sink.received) * 1000 / span);
     $display("FIGURE %sout_pixels_per_kcycle %0d", prefix, u_sink.kept_pixels * 1000 / span);
   endtask
+
+  // With pix_ready high the output pauses only while the sequencer waits for seq_ready.
+  longint previous_beat_cycle;
+  int     output_pauses;
+
+  initial begin
+    previous_beat_cycle = -1;
+    output_pauses = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (pix_valid === 1'b1 && pix_ready === 1'b1) begin
+      if (previous_beat_cycle >= 0 && cycle - previous_beat_cycle > 4)
+        output_pauses++;
+      previous_beat_cycle = cycle;
+    end
+  end
 
   // tests
   task automatic test_workload(input int latency, input string prefix);
@@ -1365,6 +1411,26 @@ module latite_ste_tb;
                      built_raw_blocks, built_lines));
   endtask
 
+  // Blocks near 812 bits at a 200-cycle read latency with read data in half the cycles. The tiles
+  // run dry in most block rows, so a block's header is parsed before its last beat arrives and the
+  // lanes take it only after the block ahead has left the queue.
+  task automatic test_starve();
+    u_axi.configure(200, 100, seed);
+    u_axi.throttle(50, seed);
+    u_sink.configure(100, seed);
+    power_up();
+    draw_dense_frame(2, 16, seed);
+    previous_beat_cycle = -1;
+    output_pauses = 0;
+    run_drawn("starved_rows");
+    $display("%t starved_rows: %0d pauses of the output", $realtime, output_pauses);
+    if (output_pauses < built_passes * built_rows / 2)
+      fail($sformatf("starved_rows paused only %0d times in %0d block rows", output_pauses,
+                     built_passes * built_rows));
+    if (built_raw_blocks == 0 || built_raw_blocks == 8 * built_passes * built_rows)
+      fail($sformatf("starved_rows has %0d raw blocks", built_raw_blocks));
+  endtask
+
   // verdict
   task automatic finish_run();
     int total;
@@ -1415,6 +1481,7 @@ module latite_ste_tb;
       "tall_h20": test_tall_h20();
       "raw_strip": test_raw_strip();
       "edges": test_edges();
+      "starve": test_starve();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

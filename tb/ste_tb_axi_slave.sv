@@ -35,6 +35,9 @@ module ste_tb_axi_slave #(
   int           latency;
   int           arready_percent;
   logic [31:0]  random_state;
+  int           data_percent;
+  logic [31:0]  data_state;
+  bit           data_open;
 
   logic [39:0]  queue_address [0:QUEUE_DEPTH-1];
   logic [7:0]   queue_length [0:QUEUE_DEPTH-1];
@@ -66,6 +69,9 @@ module ste_tb_axi_slave #(
     latency = 32;
     arready_percent = 100;
     random_state = 32'h1234_5678;
+    data_percent = 100;
+    data_state = 32'h6d2b_79f5;
+    data_open = 1;
     queue_head = 0;
     queue_tail = 0;
     outstanding = 0;
@@ -153,6 +159,16 @@ module ste_tb_axi_slave #(
     random_state = 32'(seed) ^ 32'h9e37_79b9;
     if (random_state == 0)
       random_state = 32'h1;
+    data_percent = 100;
+  endtask
+
+  // Read data leaves in a share of the cycles only. The draw has its own state, so the arready
+  // sequence of a seed stays as it was.
+  task automatic throttle(input int percent, input int seed);
+    data_percent = percent;
+    data_state = 32'(seed) ^ 32'h85eb_ca6b;
+    if (data_state == 0)
+      data_state = 32'h1;
   endtask
 
   task automatic inject_error(input int beat);
@@ -266,8 +282,14 @@ module ste_tb_axi_slave #(
         end
       end
 
+      data_open = 1;
+      if (data_percent < 100) begin
+        data_state = next_random(data_state);
+        data_open = (data_state % 100) < 32'(data_percent);
+      end
+
       if (!rvalid || rready) begin
-        if (outstanding > 0 && queue_due[queue_head] <= cycle + 1)
+        if (outstanding > 0 && queue_due[queue_head] <= cycle + 1 && data_open)
           present_beat();
         else
           rvalid <= 0;
