@@ -65,8 +65,7 @@
       "+test=power",
       "+test=tall_h20 +seed=2",
       "+test=raw_strip",
-      "+test=edges",
-      "+test=starve"
+      "+test=edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1389,6 +1389,7 @@ module latite_ste_tb;
     if (params[8][0] !== 1'b1)
       fail("raw_strip holds no raw strip");
     report_rate("raw_");
+    run_starved();
   endtask
 
   task automatic test_edges();
@@ -1414,11 +1415,10 @@ module latite_ste_tb;
   // Blocks near 812 bits at a 200-cycle read latency with read data in half the cycles. The tiles
   // run dry in most block rows, so a block's header is parsed before its last beat arrives and the
   // lanes take it only after the block ahead has left the queue.
-  task automatic test_starve();
+  task automatic run_starved();
     u_axi.configure(200, 100, seed);
     u_axi.throttle(50, seed);
     u_sink.configure(100, seed);
-    power_up();
     draw_dense_frame(2, 16, seed);
     previous_beat_cycle = -1;
     output_pauses = 0;
@@ -1481,7 +1481,6 @@ module latite_ste_tb;
       "tall_h20": test_tall_h20();
       "raw_strip": test_raw_strip();
       "edges": test_edges();
-      "starve": test_starve();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
