@@ -105,8 +105,8 @@ TILE_VIEWS := $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(T
 
 $(call level_rules,$(TILE),)
 $(call level_rules,$(TOP),$(TILE_VIEWS))
-# procs that only the top's clock tree stage reads
-$(STAMP_DIR)/$(TOP)/cts: flow/$(TOP)/clock_leaves.tcl
+# procs that the top's clock tree and ECO stages read
+$(STAMP_DIR)/$(TOP)/cts $(STAMP_DIR)/$(TOP)/eco: flow/$(TOP)/clock_leaves.tcl
 
 flow-tile: $(call last_odb,$(TILE))
 flow-top: $(call last_odb,$(TOP))

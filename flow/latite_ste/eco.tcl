@@ -4,6 +4,7 @@ set corners $repair_corners
 set ::clock_tree_built 1
 source [file join $script_dir .. lib setup.tcl]
 source [file join $script_dir .. lib report.tcl]
+source [file join $script_dir clock_leaves.tcl]
 set scenes [string tolower $corners]
 
 set block [ord::get_db_block]
@@ -101,21 +102,79 @@ foreach round {1 2} {
   unset_case_analysis [get_ports pwr_st_ack]
   read_sdc $::env(SDC)
 
-  # Flat timing takes a tile register near the mean arrival as the ports' reference. It shares no clock
-  # path with the top's output registers, so the common-path credit that the top's own timing gives
-  # them is lost, 28 ps of hold at FF on axi_arlen[4] (R20t) and about 35 ps on pix_data (R22). The core
-  # clock's outputs are therefore repaired for hold with more than that. The margin of this repair is
-  # just under 0, which adds no padding: on R21 the padding put three buffers on outputs that did not
-  # need them and cost up to 65 ps of their setup in flat timing.
+  # Flat timing takes a tile register near the mean arrival as the ports' reference. The top's own
+  # timing takes one of its registers, which shares clock path with the output registers, so on R27
+  # every output met hold at FF by 63.9 ps more and setup at SS by 84.5 ps more than in flat timing.
+  # The core clock's outputs are therefore repaired against a tile's clock pin, with the tile's own
+  # tree added, which gave each output's flat slack to 0.1 ps on R27. The hold margin is just under 0,
+  # which adds no padding: on R21 the padding put three buffers on outputs that did not need them and
+  # cost up to 65 ps of their setup in flat timing.
+  set tile_pins [get_pins -of_objects [get_cells u_tile*] -filter "name == core_clk"]
+  set tile_arrivals {}
+  foreach pin $tile_pins {
+    lappend tile_arrivals [list [expr {[pin_arrival $pin ss] + [pin_arrival $pin ff]}] $pin]
+  }
+  set tile_arrivals [lsort -real -index 0 $tile_arrivals]
+  set reference [lindex $tile_arrivals [expr {[llength $tile_arrivals] / 2}] 1]
+  puts "eco: outputs against [get_full_name $reference]"
+  set inside [list -clock core_clk -reference_pin $reference]
   set core_outputs [get_ports {axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arvalid axi_rready}]
   lappend core_outputs {*}[get_ports {pix_valid pix_data[*] pix_keep[*] pix_last}]
+  set stream_outputs $core_outputs
   for {set bit 0} {$bit < 17} {incr bit} {
     lappend core_outputs [get_ports "scan_out\[$bit\]"]
   }
-  set outside [at_mean_arrival core_clk]
-  set_output_delay {*}$outside -min [expr {-$port_hold_extra}] $core_outputs
+  foreach group {axi_ar* axi_rready pix_*} {
+    set ports [get_ports -filter "direction == output" $group]
+    with_output_to_variable text {report_checks -to [lindex $ports 0] -path_delay max -format full -digits 3}
+    if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+output external delay} $text -> budget]} {
+      error "eco: no output delay on [get_full_name [lindex $ports 0]]"
+    }
+    set_output_delay {*}$inside -max [expr {abs($budget) - $tile_tree_early_ss + $port_margin}] $ports
+  }
+  set_output_delay {*}$inside -min [expr {-$tile_tree_late_ff - $port_margin}] $core_outputs
   report_checks -path_delay min -to $core_outputs -format end -group_path_count 5
   repair_timing -hold -hold_margin -0.01
+
+  # The earlier stages padded the read address for hold up to 96.5 ps at FF in the top's timing, which
+  # left it 37.5 ps short of setup in flat timing (R27). The cells of an output that misses setup, from
+  # the port back to its register, are swapped for super-low threshold ones while it still meets hold.
+  # Their delay changes less between the corners, so a swap gains several times more setup at SS than
+  # it gives up hold at FF.
+  set swapped 0
+  foreach port $stream_outputs {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    while {[get_property $port slack_max] < 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(\w+)_ASAP7_75t_(R|L|SL)$} $master -> base threshold]} {
+        break
+      }
+      if {$threshold ne "SL"} {
+        if {[get_lib_cells -quiet */${base}_ASAP7_75t_SL] eq ""} {
+          break
+        }
+        replace_cell [get_cells [$inst getName]] ${base}_ASAP7_75t_SL
+        if {[get_property $port slack_min] < 0} {
+          replace_cell [get_cells [$inst getName]] $master
+          break
+        }
+        incr swapped
+      }
+      set input [$inst findITerm A]
+      if {[[$inst getMaster] isSequential] || $input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  puts "eco: $swapped cells on the outputs swapped to the super-low threshold"
+  report_checks -path_delay max -to $stream_outputs -format end -group_path_count 5
+  report_checks -path_delay min -to $core_outputs -format end -group_path_count 5
   read_sdc $::env(SDC)
 
   # The timing repairs fold some input buffers into the gates behind them, so each data input whose only

@@ -62,7 +62,11 @@ set hold_margin 4
 set route_wns_limit -34
 set eco_setup_margin 5
 set eco_hold_margin 4
-set port_hold_extra 42
+# the tile's own tree from its clock pin to a register near its mean, early at SS and late at FF, as
+# flat timing of R27 gave it against the top's timing to the pin
+set tile_tree_early_ss 181.4
+set tile_tree_late_ff 143.8
+set port_margin 2
 set filler_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
