@@ -133,6 +133,17 @@ foreach round {1 2} {
     set_output_delay {*}$inside -max [expr {abs($budget) - $tile_tree_early_ss + $port_margin}] $ports
   }
   set_output_delay {*}$inside -min [expr {-$tile_tree_late_ff - $port_margin}] $core_outputs
+  set stream_inputs {}
+  foreach group {{axi_arready axi_r*} pix_ready} {
+    set ports [get_ports -filter "direction == input" $group]
+    with_output_to_variable text {report_checks -from [lindex $ports 0] -path_delay max -format full -digits 3}
+    if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]?\s*input external delay} $text -> budget]} {
+      error "eco: no input delay on [get_full_name [lindex $ports 0]]"
+    }
+    set_input_delay {*}$inside -max [expr {abs($budget) + $tile_tree_late_ss + $port_margin}] $ports
+    set_input_delay {*}$inside -min [expr {$tile_tree_early_ff - $port_margin}] $ports
+    lappend stream_inputs {*}$ports
+  }
   report_checks -path_delay min -to $core_outputs -format end -group_path_count 5
   repair_timing -hold -hold_margin -0.01
 
@@ -172,7 +183,40 @@ foreach round {1 2} {
       set net [$input getNet]
     }
   }
-  puts "eco: $swapped cells on the outputs swapped to the super-low threshold"
+  # inputs alike, from the port forward to the register (R27 trial: axi_rresp[1] -2.6 ps flat)
+  foreach port $stream_inputs {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    while {[get_property $port slack_max] < 0} {
+      set loads [$net getITerms]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(\w+)_ASAP7_75t_(R|L|SL)$} $master -> base threshold]} {
+        break
+      }
+      if {$threshold ne "SL"} {
+        if {[get_lib_cells -quiet */${base}_ASAP7_75t_SL] eq ""} {
+          break
+        }
+        replace_cell [get_cells [$inst getName]] ${base}_ASAP7_75t_SL
+        if {[get_property $port slack_min] < 0} {
+          replace_cell [get_cells [$inst getName]] $master
+          break
+        }
+        incr swapped
+      }
+      set output [$inst findITerm Y]
+      if {[[$inst getMaster] isSequential] || $output eq "NULL"} {
+        break
+      }
+      set net [$output getNet]
+    }
+  }
+  puts "eco: $swapped cells on the stream and read ports swapped to the super-low threshold"
+  report_checks -path_delay max -from $stream_inputs -format end -group_path_count 5
+  report_checks -path_delay min -from $stream_inputs -format end -group_path_count 5
   report_checks -path_delay max -to $stream_outputs -format end -group_path_count 5
   report_checks -path_delay min -to $core_outputs -format end -group_path_count 5
   read_sdc $::env(SDC)

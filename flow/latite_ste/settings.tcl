@@ -62,9 +62,12 @@ set hold_margin 4
 set route_wns_limit -34
 set eco_setup_margin 5
 set eco_hold_margin 4
-# the tile's own tree from its clock pin to a register near its mean, early at SS and late at FF, as
-# flat timing of R27 gave it against the top's timing to the pin
+# the tile's own tree from its clock pin to a register near its mean, early and late at each corner,
+# as flat timing gave it against the top's timing to the pin (R27 for the outputs, its ECO trial for the
+# inputs)
 set tile_tree_early_ss 181.4
+set tile_tree_late_ss 219.0
+set tile_tree_early_ff 123.4
 set tile_tree_late_ff 143.8
 set port_margin 2
 set filler_cells {}
