@@ -187,7 +187,7 @@ foreach round {1 2} {
   foreach port $stream_inputs {
     set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
     while {[get_property $port slack_max] < 0} {
-      set loads [$net getITerms]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
       if {[llength $loads] != 1} {
         break
       }
