@@ -971,13 +971,18 @@ its tile's clock pin in the middle of the tile's spine edge, so the
 northeast tile is no later than the others. Each gate takes the power
 controller's tile clock enable from a register of its own placed beside
 it, because the enable cannot cross the die to the far gates in one
-cycle. Each tile builds its own tree on VDD_ST behind its gate.
+cycle. That register is clocked from a leaf of the top's register tree
+whose registers are near the tree's mean arrival. Each tile builds its own
+tree on VDD_ST behind its gate.
 
 The top's registers have a tree of their own, built by the tree builder
 from the clock port with their gated branches balanced. Delay buffers at
 its root bring its mean arrival to the mean arrival at the tiles'
 registers, which is the H-tree plus the tile's own tree. Were the tiles
-the earlier, the delay would go at the root of the H-tree instead.
+the earlier, the delay would go at the root of the H-tree instead. Each
+memory has a clock buffer of its own, fed from the input of a leaf buffer
+of the register tree or of the buffer above that leaf, whichever brings
+the memory nearer the mean arrival.
 
 .. list-table::
    :header-rows: 1

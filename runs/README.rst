@@ -83,6 +83,15 @@ R25c    c673b77     latite_ste  sign-off, part  +0.9      -          +7.3       
 R25c    c673b77     both        flat timing     -0.0      -          -1.3       -         -      FAIL, insertion 660.0
 R26     17fe637     ste_tile    sign-off        +21.5     -          +10.0      -         0      PASS, clean build
 R26     17fe637     latite_ste  sign-off, part  +2.0      -          +11.5      -         -      stopped in drc, 25 pass
+R27     8dbc8b4     latite_ste  final (ECO)     -6.2      -0.01      +11.5      0         0      10,016 um2
+R27     8dbc8b4     latite_ste  sign-off, part  +1.1      -          +6.4       -         -      slack only
+R27     8dbc8b4     both        flat timing     -37.5     -1.31      -4.2       -         -      FAIL, insertion 616.2
+R27e    267e9e9     both        flat timing     -2.6      -0.00      +2.4       -         -      FAIL, ECO trial
+R28s    7263f68     ste_tile    sign-off        +29.9     -          +6.7       -         0      PASS
+R29a    54ac168     both        flat timing     -1.4      -0.00      +2.7       -         -      FAIL
+R29     4115091     latite_ste  final (ECO)     -8.2      -0.04      +11.5      0         0      10,071 um2
+R29     4115091     latite_ste  sign-off, part  +3.3      -          +11.3      -         -      slack only
+R29     4115091     both        flat timing     +0.6      0.0        +2.6       -         -      PASS, insertion 616.2
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -101,6 +110,7 @@ Records
   extraction, and the top's whole sign-off.
 - `top_sixth_pass.rst`: runs R09d and R21 to R24s, the checks armed after reset, the shift clocks in phase,
   the port references of flat timing, and the top's whole sign-offs.
-- `raw_strip_rate.rst`: bench trials on the output rate with one raw strip, and runs R25 to R25c and R25s, the
-  layout trials and the tile's sign-off of a 28-beat input buffer (branch ``raw-strip-buffer``).
+- `raw_strip_rate.rst`: bench trials on the output rate with one raw strip, and runs R25 to R29s, the
+  layout trials and whole sign-offs of a 28-beat input buffer, the top's clock tree and the ECO against the
+  tile's clock.
 - `clean_build.rst`: run R26, a clean build of commit 17fe637 and the whole sign-offs on it.

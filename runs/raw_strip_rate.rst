@@ -1,5 +1,5 @@
-Output rate with one raw strip (bench trials and R25)
-=====================================================
+Output rate with one raw strip (bench trials and R25 to R29)
+============================================================
 
 The ``raw_strip`` run (512 x 64, four passes, one strip of each pass stored raw, 7 bits a pixel over the
 frame) gave 984 output beats per 1,000 cycles at commit 17fe637, against the 1,000 that the specification
@@ -115,5 +115,106 @@ Setup is +22.2 ps at SS and hold +9.4 ps at FF. Its bench figures are those of t
 queue (``u_header.queue_offset``), and the bench needs a case that catches it. R25c's tile differs from
 R25's in its clock root and needs a sign-off of its own.
 
-The top's whole sign-off was run on none of these layouts. The change is kept on the local branch
-``raw-strip-buffer``, and the raw-strip rate stays open at 984 in ``signoff/pending``.
+The top's whole sign-off was run on none of these layouts.
+
+Clock tree of the top (R27)
+---------------------------
+
+Three causes were read from R25c's flat clock report, and commit 8dbc8b4 changed the clock tree stage for
+each. Tile 3's enable register hung on the leaf nearest its gate, which drove only clock gates and came a
+gated branch early. Such leaves have no register to read, so the enable registers now take the nearest
+leaf whose registers are within 15 ps of the mean at both corners. The north banks' clock buffers copied
+the input of a leaf buffer 44 to 93 um away and hung on that wire. Each memory's buffer now tries the
+input of the leaf buffer and that of the buffer above it, and keeps the one that brings the memory
+nearer the top's mean at SS. A trunk stage costs about 21 ps whether it drives 3 or 13 fF, so the trunk
+steps 120 um instead of 80 um, six buffers instead of eight over its 525 um. The three changes were
+judged at the clock tree stage from R25c's placement before the flow ran on.
+
+R27 ran the top from the clock tree on with these changes. Sign-off's slack check (``--only
+parasitics,slack``) gave +1.1 ps setup and +6.4 ps hold. Flat timing::
+
+    session        setup_ps   hold_ps insert_ps   skew_ps offset_ps  result
+    func_SS           -37.5      19.6     616.2      36.6      -4.1    FAIL
+    func_FF           136.4      -4.2     426.8      37.3     -12.0    FAIL
+
+Insertion and skew now meet their limits with 34 and 83 ps to spare. The misses were all at ports:
+the read address outputs at SS setup (``axi_araddr[7]`` -37.5 ps, 49 outputs below 0) and the stream
+outputs at FF hold (``pix_data[204]`` -4.2 ps, 260 outputs below 0). Every output's flat slack was lower
+than in sign-off's own timing of the top by the same amount, 84.5 ps for setup at SS and 63.9 ps for hold
+at FF, to 0.1 ps. The two references differ: flat timing takes a tile register near the mean as the
+ports' reference, and the top's timing takes one of its own registers, which shares clock path with the
+output registers. The ECO stage repaired the outputs against the top's reference, and the earlier stages
+had padded the read address outputs with five hold buffers each (``axi_araddr[7]`` +96.5 ps of hold at FF
+in the top's timing).
+
+ECO against the tile's clock (R27e, R29a, R29)
+----------------------------------------------
+
+Timed against a tile's clock pin, every port's slack differed from its flat slack by one constant for
+each check and corner, the tile's own tree: 181.4 ps early at SS and 143.8 ps late at FF for the outputs,
+219.0 ps late at SS and 123.4 ps early at FF for the inputs (the last is the least of the input ports'
+differences, so the ECO's hold guard for inputs errs on the safe side). Commits 267e9e9, 54ac168 and
+4115091 make the ECO stage time the stream and read ports that way, with 2 ps of margin. It first
+repairs hold, then swaps the cells of each port that misses setup to the super-low threshold, from the
+port toward its register for an output and from the port forward for an input, while the port still
+meets hold. Such a cell changes its delay less between the corners, so a swap gains several times more
+setup at SS than it gives up hold at FF. In R29 the stage swapped 151 cells in its first round and 22 in
+its second.
+
+==============================================  ==============  ==============  ============
+ECO on R27's routed layout                      flat setup SS   flat hold FF    worst port
+==============================================  ==============  ==============  ============
+R27, against the top's register                 -37.5           -4.2            axi_araddr[7]
+R27e, outputs against the tile (267e9e9)        -2.6            +2.4            axi_rresp[1]
+R29a, inputs too (54ac168)                      -1.4            +2.7            axi_rdata[35]
+R29, walk along inputs fixed (4115091)          +0.6            +2.6            -
+==============================================  ==============  ==============  ============
+
+R27e ran the ECO and final stages in a scratch folder on R27's routed database. R29a and R29 ran the whole
+top flow at their commits and gave R27's layout up to the ECO, figure for figure. In R29a the walk along
+an input stopped after its first cell, because a net's terminals include its driver. Flat timing of R29
+passes in every mode at both corners::
+
+    session        setup_ps   hold_ps insert_ps   skew_ps offset_ps  result
+    func_SS             0.6      32.5     616.2      36.6      -4.0    PASS
+    func_FF           128.9       2.6     426.7      37.2     -11.9    PASS
+    shift_SS          301.3      32.5     616.2      36.6      -4.0    PASS
+    shift_FF          494.0       2.6     426.7      37.2     -11.9    PASS
+
+The router's own extraction of R29's final layout still shows -8.2 ps of setup at SS (``u_out_merge.stored``
+to ``pix_data[161]``), where the worst setup slack on sign-off's extraction is +3.3 ps. That figure stands in
+``signoff/pending`` as ``flow_latite_ste_setup``, so that the flow check in CI lists it.
+
+Bench case for the header queue (R28s)
+--------------------------------------
+
+R25s's new survivor sends one lane's row offset into the next lane's entry when the header's queue
+shifts. That only matters when a lane has not taken the second queued block before the head leaves, which
+needs a block whose header is parsed before its last beat arrives. With 28 beats and a full-buffer start
+no run starved the tiles, so no run caught it. The ``raw_strip`` run now ends with a dense frame (one
+block in three raw, the others near the raw size) at a 200-cycle read latency with read data in half the
+cycles. In a scratch copy of the RTL the mutant was applied for each of the four lanes and in both write
+orders, and that frame failed every variant while the other runs passed. A thirteenth run was tried first,
+but sign-off allows twelve bench runs, so the frame went into ``raw_strip``. The same trials found that on
+the 28-beat design the wrap frame alone catches the word wrap mutant of ``rtl/ste_lane.sv:47`` (``>`` to
+``>=``), first by the input buffer's address assertion and, with that assertion made a print, by 24 wrong
+pixels. The ``edges`` frame catches it too.
+
+The whole sign-off of the tile R28s (``signoff run signoff/ste_tile.toml -j 8 --record`` at commit
+7263f68, on R25c's tile layout, 63 minutes) ends in SIGNOFF PASS::
+
+    PASS  slack        30 of 30 items passed, 1261 s
+    PASS  mutants      2 of 2 items passed, 3687 s
+    PASS  gatesim      24 of 24 items passed, 3751 s
+    PASS  ir           2 of 2 items passed, 3781 s
+    SIGNOFF PASS ste_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +29.9 ps at SS, hold +6.7 ps at FF, IR drop 0.572% (limit 0.6%), mutants 86.7% (26 of 30, limit
+85%), control mutants 90%, line coverage 100% and branch coverage 98%. Four survivors of the draw remain:
+``rtl/ste_tile_lines.sv:166`` (a halo row gate enabled without a valid halo column),
+``rtl/ste_lane.sv:363`` (lane 0's count not cleared on a load), the lane's ring valid write address and
+the header's ``taken`` read address. The trials above applied the last three by hand and no run caught
+them. Reading the RTL, the count wraps to 0 at that load anyway, a ring is never read before a take writes
+it, and two neighbouring lanes always take a block in the same step relative to a shift. None of this was
+proved. The control draw leaves two survivors, ``u_header.queue_span`` after reset and lane 1's
+``two_words`` reset.
