@@ -34,15 +34,15 @@ ste_tile,bench_out_beats_per_kcycle,1000
 ste_tile,bench_out_pixels_per_kcycle,31030
 ste_tile,bench_raw_out_beats_per_kcycle,1000
 ste_tile,bench_raw_out_pixels_per_kcycle,31030
-ste_tile,cell_area_um2,12999.7
+ste_tile,cell_area_um2,13069.2
 ste_tile,core_area_um2,17218.7
 ste_tile,die_area_um2,17795
 ste_tile,excepted_endpoints,0
 ste_tile,exceptions,1
-ste_tile,hold_slack_ns,0.009356
+ste_tile,hold_slack_ns,0.006652
 ste_tile,period_ns,0.68
-ste_tile,power_mw,35.9441
-ste_tile,setup_slack_ns,0.022244
+ste_tile,power_mw,36.141
+ste_tile,setup_slack_ns,0.029891
 ste_tile,synth_cells,58872
 ste_tile,timed_endpoints,102989
-ste_tile,wire_length_um,392874
+ste_tile,wire_length_um,393319
