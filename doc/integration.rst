@@ -43,7 +43,13 @@ Port timing
 
 Every input is expected to be driven by the equivalent of a
 ``BUFx4_ASAP7_75t_R`` and every output to load about 5 fF. The external
-parts of the paths are budgeted as follows.
+parts of the paths are budgeted as follows. Each budget counts from the
+mean clock arrival at the engine's registers, tile registers included, as
+flat timing across both levels measures it. The top's own timing sees the
+tiles through their abstracts and counts from its own registers, which
+differ from that mean by up to 85 ps at the slow corner (run R27), so the
+top's layout flow repairs the ports against a tile's clock pin plus the
+tile's own tree.
 
 .. list-table::
    :header-rows: 1

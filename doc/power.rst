@@ -211,9 +211,10 @@ the pin, it sat at the end of a short row in the memories' pin channel,
 3 to 4.5 um from the nearest strap of one supply, where the rails are fed
 from one side only; in R18 these buffers gave the die's worst drop
 (14.1 mV on VSS, 2.010 %). The clock tree stage
-(``flow/latite_ste/cts.tcl``) places them. In the whole sign-off R19s the
-top's drop is 1.625 % on VDD, 1.516 % on VSS and 0.605 % on VDD_ST, still
-worst at these buffers, against a limit of 1.8 %.
+(``flow/latite_ste/cts.tcl``) places them. In the whole sign-off R29s the
+top's drop is 1.703 % on VDD, 1.476 % on VSS and 0.564 % on VDD_ST, against
+a limit of 1.8 %. The worst VDD drop lies in the pin channel of the north
+memories, the worst VSS drop at a clock buffer of the west block.
 
 Each bump feeds the M9 straps of its own net that lie under its 16 um
 pad, at three points along the pad, 4 um apart. The grid stage

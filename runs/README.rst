@@ -92,6 +92,8 @@ R29a    54ac168     both        flat timing     -1.4      -0.00      +2.7       
 R29     4115091     latite_ste  final (ECO)     -8.2      -0.04      +11.5      0         0      10,071 um2
 R29     4115091     latite_ste  sign-off, part  +3.3      -          +11.3      -         -      slack only
 R29     4115091     both        flat timing     +0.6      0.0        +2.6       -         -      PASS, insertion 616.2
+R29s    4115091     latite_ste  sign-off, part  +3.3      -          +11.3      -         -      stopped in drc, tiles unpowered
+R29s    4115091     latite_ste  sign-off        +3.3      -          +11.3      -         0      PASS
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records

@@ -216,5 +216,62 @@ Setup is +29.9 ps at SS, hold +6.7 ps at FF, IR drop 0.572% (limit 0.6%), mutant
 the header's ``taken`` read address. The trials above applied the last three by hand and no run caught
 them. Reading the RTL, the count wraps to 0 at that load anyway, a ring is never read before a take writes
 it, and two neighbouring lanes always take a block in the same step relative to a shift. None of this was
-proved. The control draw leaves two survivors, ``u_header.queue_span`` after reset and lane 1's
+proved. The control draw leaves two survivors, a write of the header's ``queue_span`` and lane 1's
 ``two_words`` reset.
+
+The remaining three were then applied by hand to a scratch copy and run through the twelve runs, with
+every output beat and read address compared against the unchanged design. The halo row mutant loads
+slot 3, row 0 with the edge columns in the gap before transfer 12. The slot's old contents have had
+their last read by then, and transfer 12 writes the new ones before their first read, so no beat
+changed. The ``queue_span`` mutant, as the trial builds it, writes one lane's span into the second
+queue entry in every cycle. That entry is only written while its block's row lengths are the ones in
+the parser, so it never changes a valid entry, and no beat changed in 387 to 43,832 such writes a run.
+Both are argued from the RTL, not proved. Lane 1's ``two_words`` under its mutant keeps its power-up
+value. The trial starts every register at 1, which is the right value for every row of two words or
+more and only costs an extra read for a shorter row, so all twelve runs pass. From a zero or random
+start every run fails from its first beat. No test at the ports can set the power-up state, so this one
+stays listed.
+
+Whole sign-off of the top (R29s)
+--------------------------------
+
+The first whole run of the top on R29 was stopped during DRC, after 26 checks had passed. Its power check had found no earlier run of
+the tile, because ``make gds-top`` had streamed the tile's GDS again (the worktree's fresh checkout made
+``scripts/stream_gds.py`` newer than the GDS), and the new file differed from the one that R28s signed off
+in its date fields. The tiles then counted with no power, and the top's VDD_ST drop came out as 0.00%. The
+tile's GDS of R28s was put back, the top's GDS streamed again from it, and the whole run repeated
+(``signoff run signoff/latite_ste.toml -j 8 --record`` at commit 4115091). Its power check counts each
+tile with the 36.14 mW of R28s::
+
+    PASS  slack        63 of 63 items passed, 885 s
+    PASS  power        4 of 4 items passed, 1484 s
+            note: each ste_tile counts with the 36.14 mW of its own run
+    PASS  gatesim      24 of 24 items passed, 2095 s
+    PASS  ir           3 of 3 items passed, 2473 s
+    PASS  mutants      2 of 2 items passed, 3186 s
+    PASS  drc          3 of 3 items passed, 5682 s
+    SIGNOFF PASS latite_ste: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +3.3 ps at SS in the functional and tiles-off modes and +340.4 ps in shift mode, hold +11.3 ps at
+FF. The drop is 1.703% on VDD (worst in the north memories' pin channel), 1.476% on VSS and 0.564% on VDD_ST,
+against 1.8%. The mutants run catches 27 of 30 and 16 of 20, with the same survivors as R22s and R24s
+(``rtl/latite_ste.sv:378`` is now line 381). Scan shift and the targets script pass on R29, and flat timing
+of R29 passes on the extractions of R29s and R28s (figures above, run again after R29s).
+
+==================================  ==============  ==============
+figure                              R24s (24 beats)  R29s (28 beats)
+==================================  ==============  ==============
+raw_strip, beats per 1,000 cycles   984             1000
+top setup at SS, sign-off           +2.0            +3.3
+top hold at FF, sign-off            +11.5           +11.3
+flat setup at SS                    +2.2            +0.6
+flat hold at FF                     +9.9            +2.6
+insertion delay                     647.0           616.2
+skew                                38.5            36.6
+VDD drop                            1.727%          1.703%
+tile IR drop                        0.547%          0.572%
+die                                 660.1 x 326.2   673.5 x 332.6
+==================================  ==============  ==============
+
+With both whole sign-offs at SIGNOFF PASS and the own checks passing, the branch was merged, and the raw-strip
+rate and the bench gap at the word wrap left ``signoff/pending``.

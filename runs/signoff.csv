@@ -1,28 +1,28 @@
 name,figure,value
-latite_ste,bench_backpressure_out_beats_per_kcycle,592
-latite_ste,bench_backpressure_out_pixels_per_kcycle,18378
-latite_ste,bench_cycles,5406
-latite_ste,bench_frame_cycles,4439
-latite_ste,bench_latency64_frame_cycles,4508
-latite_ste,bench_latency64_out_beats_per_kcycle,998
-latite_ste,bench_latency64_out_pixels_per_kcycle,30993
+latite_ste,bench_backpressure_out_beats_per_kcycle,589
+latite_ste,bench_backpressure_out_pixels_per_kcycle,18306
+latite_ste,bench_cycles,5583
+latite_ste,bench_frame_cycles,4611
+latite_ste,bench_latency64_frame_cycles,4719
+latite_ste,bench_latency64_out_beats_per_kcycle,1000
+latite_ste,bench_latency64_out_pixels_per_kcycle,31030
 latite_ste,bench_out_beats_per_kcycle,1000
 latite_ste,bench_out_pixels_per_kcycle,31030
-latite_ste,bench_raw_out_beats_per_kcycle,984
-latite_ste,bench_raw_out_pixels_per_kcycle,30538
-latite_ste,cell_area_um2,9215.87
-latite_ste,core_area_um2,213171
-latite_ste,die_area_um2,215297
+latite_ste,bench_raw_out_beats_per_kcycle,1000
+latite_ste,bench_raw_out_pixels_per_kcycle,31030
+latite_ste,cell_area_um2,9573.96
+latite_ste,core_area_um2,221860
+latite_ste,die_area_um2,224029
 latite_ste,excepted_endpoints,2692
 latite_ste,exceptions,17
-latite_ste,hold_slack_ns,0.011478
+latite_ste,hold_slack_ns,0.011296
 latite_ste,max_delays_ns,0.68
 latite_ste,period_ns,0.68
-latite_ste,power_mw,383.347
-latite_ste,setup_slack_ns,0.002019
-latite_ste,synth_cells,32644
-latite_ste,timed_endpoints,110273
-latite_ste,wire_length_um,850297
+latite_ste,power_mw,386.295
+latite_ste,setup_slack_ns,0.003283
+latite_ste,synth_cells,32671
+latite_ste,timed_endpoints,110343
+latite_ste,wire_length_um,865066
 ste_tile,bench_backpressure_out_beats_per_kcycle,589
 ste_tile,bench_backpressure_out_pixels_per_kcycle,18306
 ste_tile,bench_cycles,5583
