@@ -162,7 +162,7 @@ added for them in this pass.
 
 Own checks on R19: scan shift passes on all 18 top chains and both tile chains; SLVT 13.58 % of cells;
 tile utilization 67.96 % at the floorplan; widest channel 11.792 um; equivalence of the final netlist with
-the RTL (eqcheck, ``make equiv-top``) exit 0.
+the RTL (the equivalence checker, ``make equiv-top``) exit 0.
 
 Trial of the clock tree's balance (R20t, not committed)
 -------------------------------------------------------

@@ -211,7 +211,7 @@ lines / branches       100 % / 98.5 %      100 % / 98.5 %
 
 The project's own checks on R24: scan shift passes on all 18 chains of the top and both of the tile; SLVT
 12.96 % of cells over both levels; tile utilization 67.96 % at the floorplan; widest channel 11.792 um;
-equivalence of the final netlist with the RTL (eqcheck exit 0). Flat timing on the extractions of R24s and
+equivalence of the final netlist with the RTL (the equivalence checker exits 0). Flat timing on the extractions of R24s and
 R09d passes in every mode and corner:
 
 =============  ========  =======  =========  =======  ==========
