@@ -65,3 +65,7 @@ macro_mw.fakeram_256x64 = 1.5
 [[goal]]
 figure = "bench_out_beats_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 225000
