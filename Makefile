@@ -101,7 +101,8 @@ $(eval $(1)_input := build/$(1)/1_synth.v)
 $(foreach stage,$(call present_stages,$(1)),$(eval $(call stage_rule,$(1),$(stage),$($(1)_input),$(2)))$(eval $(1)_input := build/$(1)/$(stage_file_$(stage)).odb))
 endef
 
-TILE_VIEWS := $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_tt.lib $(TILE_DIR)/$(TILE)_ff.lib
+TILE_VIEWS := $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_tt.lib $(TILE_DIR)/$(TILE)_ff.lib \
+  $(TILE_DIR)/$(TILE)_clock_ss.tcl $(TILE_DIR)/$(TILE)_clock_tt.tcl $(TILE_DIR)/$(TILE)_clock_ff.tcl
 
 $(call level_rules,$(TILE),)
 $(call level_rules,$(TOP),$(TILE_VIEWS))
@@ -128,7 +129,9 @@ final-top: $(call stage_target,$(TOP),final)
 # The top's ECO stage times the routed wires as sign-off extracts them: sign-off's parasitics check
 # runs on the routed database, and flow/latite_ste/eco.tcl reads the SPEF of each corner.
 TOP_RC := $(TOP_DIR)/5_2_signoff_rc
-$(TOP_RC)/parasitics/SS.spef: $(TOP_DIR)/5_route.odb $(TILE_VIEWS) signoff/$(TOP).toml signoff/$(TOP).limits.toml
+$(STAMP_DIR)/$(TOP)/signoff_rc: $(TOP_DIR)/5_route.def $(TILE_VIEWS) signoff/$(TOP).toml signoff/$(TOP).limits.toml FORCE
+	$(write_stamp)
+$(TOP_RC)/parasitics/SS.spef: $(STAMP_DIR)/$(TOP)/signoff_rc
 	$(SIGNOFF) run signoff/$(TOP).toml -j 8 -D top_def=$(TOP_DIR)/5_route.def --only parasitics --out $(TOP_RC) \
 	  > $(TOP_DIR)/5_2_signoff_rc.log 2>&1 || { tail -20 $(TOP_DIR)/5_2_signoff_rc.log; exit 1; }
 	test -s $(TOP_RC)/parasitics/FF.spef
@@ -216,11 +219,17 @@ signoff: signoff-tile signoff-top
 	$(MAKE) --no-print-directory own-checks
 # GDS of a level from its final DEF, with the kit's cell layouts
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb scripts/stream_gds.py
+# The streams follow the content of their inputs, never their dates: the top's sign-off finds the tile's
+# run by the hash of the tile GDS, so the GDS that the tile's run judged must be the one that the top reads.
+$(STAMP_DIR)/$(TILE)/gds: $(TILE_DIR)/6_final.def scripts/stream_gds.py FORCE
+	$(write_stamp)
+$(TILE_DIR)/6_final.gds: $(STAMP_DIR)/$(TILE)/gds
 	$(PYTHON_KLAYOUT) scripts/stream_gds.py $(TILE_DIR)/6_final.def $@ --top $(TILE)
 gds-tile: $(TILE_DIR)/6_final.gds
 # the memory is a black box of the kit, with no layout
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds $(TILE_DIR)/$(TILE).lef scripts/stream_gds.py
+$(STAMP_DIR)/$(TOP)/gds: $(TOP_DIR)/6_final.def $(TILE_DIR)/6_final.gds $(TILE_DIR)/$(TILE).lef scripts/stream_gds.py FORCE
+	$(write_stamp)
+$(TOP_DIR)/6_final.gds: $(STAMP_DIR)/$(TOP)/gds
 	$(PYTHON_KLAYOUT) scripts/stream_gds.py $(TOP_DIR)/6_final.def $@ --top $(TOP) \
 	  --lef $(TILE_DIR)/$(TILE).lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	  --gds $(TILE_DIR)/6_final.gds --black-box fakeram_256x64

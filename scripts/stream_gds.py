@@ -64,7 +64,10 @@ def main():
     pins = sum(top.shapes(index).size() for index in layout.layer_indexes()
                if layout.get_info(index).datatype == PIN_DATATYPE)
 
-    layout.write(arguments.gds_file)
+    # no dates in the stream, so that the same layout gives the same file and the same hash at sign-off
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(arguments.gds_file, save)
     instances = sum(1 for _ in top.each_inst())
     print(f"stream: {arguments.gds_file}, {layout.cells()} cells, {instances} instances in {arguments.top}, "
           f"{pins} pin shapes on datatype {PIN_DATATYPE} ({copied} copied)")
