@@ -109,6 +109,17 @@ foreach round {1 2} {
   # tree added, which gave each output's flat slack to 0.1 ps on R27. The hold margin is just under 0,
   # which adds no padding: on R21 the padding put three buffers on outputs that did not need them and
   # cost up to 65 ps of their setup in flat timing.
+  foreach scene {ss ff} {
+    set latency_file [file join $tile_views ste_tile_clock_$scene.tcl]
+    if {![file exists $latency_file]} {
+      error "eco: no tile clock latency at $latency_file"
+    }
+    source $latency_file
+    if {![info exists tile_tree_early_$scene] || ![info exists tile_tree_late_$scene]} {
+      error "eco: $latency_file does not give the tile's early and late latency"
+    }
+  }
+  puts "eco: tile tree ss $tile_tree_early_ss to $tile_tree_late_ss, ff $tile_tree_early_ff to $tile_tree_late_ff"
   set tile_pins [get_pins -of_objects [get_cells u_tile*] -filter "name == core_clk"]
   set tile_arrivals {}
   foreach pin $tile_pins {
@@ -215,6 +226,10 @@ foreach round {1 2} {
     }
   }
   puts "eco: $swapped cells on the stream and read ports swapped to the super-low threshold"
+
+  # ports that the swaps left short, then their hold again
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin -0.01
   report_checks -path_delay max -from $stream_inputs -format end -group_path_count 5
   report_checks -path_delay min -from $stream_inputs -format end -group_path_count 5
   report_checks -path_delay max -to $stream_outputs -format end -group_path_count 5

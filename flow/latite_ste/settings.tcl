@@ -60,16 +60,13 @@ set shift_cases {scan_en free scan_mode 1}
 set func_cases {scan_en 0 scan_mode 0}
 set hold_margin 4
 set route_wns_limit -34
-set eco_setup_margin 5
+# The router's extraction gave the long output wires up to 11.5 ps less than sign-off's (R29,
+# pix_data[161]), so the ECO repairs with that much more margin, so that both extractions meet.
+set eco_setup_margin 15
 set eco_hold_margin 4
-# the tile's own tree from its clock pin to a register near its mean, early and late at each corner,
-# as flat timing gave it against the top's timing to the pin (R27 for the outputs, its ECO trial for the
-# inputs)
-set tile_tree_early_ss 181.4
-set tile_tree_late_ss 219.0
-set tile_tree_early_ff 123.4
-set tile_tree_late_ff 143.8
-set port_margin 2
+# The tile's latency comes from its own database with an ideal edge at the clock pin, which on R29 read
+# the late arrival 5.1 ps under the flat one at SS. The ports keep 11 ps, so that flat timing keeps 5.
+set port_margin 11
 set filler_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

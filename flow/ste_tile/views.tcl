@@ -62,3 +62,23 @@ puts "views: corner $corner, clock tree [expr {$tree_built ? {built} : {ideal}}]
 write_abstract_lef -bloat_occupied_layers $out_dir/ste_tile.lef
 write_timing_model -library_name ste_tile_[string tolower $corner] -cell_name ste_tile \
   $out_dir/ste_tile_[string tolower $corner].lib
+
+# Clock latency of the tile register nearest the mean arrival, early and late, from the clock pin. The
+# top's ECO adds it to each tile pin's arrival to time the stream ports against the same register as flat
+# timing does.
+if {!$tree_built || !$routed} {
+  error "views: the clock latency file needs a routed tile with its clock tree"
+}
+set reference [lindex [at_mean_arrival core_clk] end]
+set early [get_property $reference arrival_min_rise]
+set late [get_property $reference arrival_max_rise]
+if {$early eq "" || $late eq ""} {
+  error "views: no clock arrival at [get_full_name $reference]"
+}
+set suffix [string tolower $corner]
+set latency_file [open $out_dir/ste_tile_clock_$suffix.tcl w]
+puts $latency_file "# written by flow/ste_tile/views.tcl from [get_full_name $reference]"
+puts $latency_file [format "set tile_tree_early_%s %.1f" $suffix $early]
+puts $latency_file [format "set tile_tree_late_%s %.1f" $suffix $late]
+close $latency_file
+puts [format "views: clock latency at %s early %.1f late %.1f" [get_full_name $reference] $early $late]
