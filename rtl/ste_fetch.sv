@@ -281,6 +281,12 @@ module ste_fetch
       end
     end
 
+    // The carry and the low bits are assigned apart. A reader that packs an unpacked array written through
+    // a concatenation numbers its elements from the other end, and the register checks pair them by name.
+    logic [27:0] low_sum;
+
+    assign low_sum = {1'b0, base[26:0]} + {1'b0, beat_data[32*t+5 +: 27]};
+
     always_ff @(posedge clk) begin
       if (local_rst) begin
         slot_low[t] <= '0;
@@ -289,7 +295,8 @@ module ste_fetch
         slot_length[t] <= '0;
       end else if (table_write) begin
         if (!slot_second) begin
-          {slot_carry[t], slot_low[t]} <= {1'b0, base[26:0]} + {1'b0, beat_data[32*t+5 +: 27]};
+          slot_low[t] <= low_sum[26:0];
+          slot_carry[t] <= low_sum[27];
         end else begin
           slot_length[t] <= beat_data[32*t +: 16];
           slot_high[t] <= base[34:27] + {7'd0, slot_carry[t]};

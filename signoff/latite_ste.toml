@@ -56,10 +56,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the rtl ties the top's scan_out bits low"
 
-[[retimed]]
-registers = ["u_fetch.slot_carry*", "u_fetch.slot_high*"]
-reason = "the register comparison reports the next states of these strip address registers as different from the RTL, while the equivalence proof of the top's netlist against the RTL (make equiv-top, run in CI) passes on them; what they feed rests on the random runs"
-
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
