@@ -25,13 +25,14 @@ constraints = $(wildcard constraints/$(1)/*.sdc)
         bench model-test lock-tile lock-top mutants-tile mutants-top flow-check-tile flow-check-top flow-check-bad \
         gds-tile gds-top early early-tile early-top \
         equiv equiv-tile equiv-top floorplan-check clamp-check xprop \
-        bumps-check signoff signoff-tile signoff-top scan-shift targets flat-timing ir-maps own-checks ci clean FORCE
+        bumps-check signoff signoff-tile signoff-top scan-shift targets flat-timing ir-maps own-checks handoff ci clean FORCE
 
 all: flow-top
 
 # Content stamps. A stamp holds the hashes of a target's inputs and is rewritten only when one of them
 # changes, so that a file that is touched but not changed redoes nothing. Targets depend on their stamp.
-write_stamp = @mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+write_stamp = $(call write_stamp_of,$(filter-out FORCE,$^))
+write_stamp_of = @mkdir -p $(@D); sha256sum $(1) > $@.$$$$; \
   if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 FORCE:
@@ -252,6 +253,51 @@ ir-maps:
 	  $(PYTHON_KLAYOUT) scripts/ir_map.py build/signoff/$(level)/ir/$(net).voltage.csv --def build/$(level)/6_final.def \
 	    --supply 0.7 --net $(net) -o doc/pictures/ir_$(level)_$(net).png &&)) true
 own-checks: scan-shift targets flat-timing ir-maps
+
+# hand-off views of both levels, from the signed-off layouts and the extraction and drop of their last
+# whole sign-off
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_INPUTS := $(foreach level,$(TILE) $(TOP),build/$(level)/6_final.gds build/$(level)/6_final.odb \
+    build/$(level)/6_final.def build/$(level)/6_final.v build/signoff/$(level)/report.json \
+    $(foreach corner,SS TT FF,build/signoff/$(level)/parasitics/$(corner).spef) \
+    $(foreach net,$(IR_NETS_$(level)),build/signoff/$(level)/ir/$(net).voltage.csv) \
+    $(foreach mode,$(basename $(notdir $(call constraints,$(level)))),$(if $(filter common,$(mode)),, \
+      build/signoff/$(level)/timing/$(mode)/SS/effective.sdc))) \
+  $(TILE_VIEWS)
+HANDOFF_SOURCES := scripts/handoff.py scripts/ir_map.py flow/$(TOP)/views.tcl flow/$(TOP)/settings.tcl \
+  flow/$(TILE)/handoff.tcl $(FLOW_LIB) $(call constraints,$(TILE)) $(call constraints,$(TOP)) $(wildcard upf/*.upf)
+
+handoff: $(HANDOFF_DIR)/MANIFEST.tsv
+	$(PYTHON) scripts/handoff.py check $(HANDOFF_DIR)
+
+# The layouts and sign-off outputs are hashed by name instead of being prerequisites, so that a stale
+# stamp of the flow never rebuilds a signed-off layout here.
+$(STAMP_DIR)/handoff: $(HANDOFF_SOURCES) FORCE
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+	  if [ ! -s $$file ]; then echo "handoff: $$file is missing or empty; make handoff builds no layout"; missing=1; fi; \
+	done; exit $$missing
+	$(call write_stamp_of,$(HANDOFF_SOURCES) $(HANDOFF_INPUTS))
+
+$(HANDOFF_DIR)/MANIFEST.tsv: $(STAMP_DIR)/handoff
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR)/$(TILE) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_WORK)
+	$(PYTHON) scripts/handoff.py sdc $(HANDOFF_DIR)
+	LEVEL=$(TILE) IN=$(TILE_DIR)/6_final.odb OUT=$(HANDOFF_DIR)/$(TILE) \
+	  $(call place_and_route,flow/$(TILE)/handoff.tcl,$(HANDOFF_WORK)/$(TILE)_netlist.log,1) > /dev/null \
+	  || { tail -20 $(HANDOFF_WORK)/$(TILE)_netlist.log; exit 1; }
+	for corner in SS TT FF; do \
+	  LEVEL=$(TOP) IN=$(TOP_DIR)/6_final.odb SDC=$(HANDOFF_DIR)/$(TOP)/$(TOP)_func.sdc CORNER=$$corner \
+	    SPEF=build/signoff/$(TOP)/parasitics/$$corner.spef OUT=$(HANDOFF_DIR)/$(TOP) WORK=$(HANDOFF_WORK) \
+	    $(call place_and_route,flow/$(TOP)/views.tcl,$(HANDOFF_WORK)/views_$$corner.log,1) > /dev/null \
+	    || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; } & \
+	done; status=0; for job in 1 2 3; do wait -n || status=1; done; exit $$status
+	$(foreach level,$(TILE) $(TOP),$(foreach net,$(IR_NETS_$(level)), \
+	  OMP_NUM_THREADS=1 $(PYTHON_KLAYOUT) scripts/ir_map.py build/signoff/$(level)/ir/$(net).voltage.csv \
+	    --def build/$(level)/6_final.def --supply 0.7 --net $(net) -o $(HANDOFF_DIR)/$(level)/ir_$(level)_$(net).png &&)) true
+	$(PYTHON) scripts/handoff.py ports $(HANDOFF_DIR)/$(TOP)/$(TOP)_ss.lib $(HANDOFF_WORK)/port_timing_ss.tsv \
+	  $(HANDOFF_DIR)/$(TOP)/$(TOP)_func.sdc $(HANDOFF_WORK)/port_model_ss.tsv
+	$(PYTHON) scripts/handoff.py assemble $(HANDOFF_DIR)
 
 # CI runs lanes at once: the simulations; the layout of the tile, after which its checks run beside the
 # layout of the top; and the checks of the top, beside its early constraints check. Every step runs even
