@@ -269,7 +269,7 @@ HANDOFF_SOURCES := scripts/handoff.py scripts/ir_map.py flow/$(TOP)/views.tcl fl
   flow/$(TILE)/handoff.tcl $(FLOW_LIB) $(call constraints,$(TILE)) $(call constraints,$(TOP)) $(wildcard upf/*.upf)
 
 handoff: $(HANDOFF_DIR)/MANIFEST.tsv
-	$(PYTHON) scripts/handoff.py check $(HANDOFF_DIR)
+	$(PYTHON) scripts/handoff.py check $(HANDOFF_DIR) || { echo "handoff: remove $(HANDOFF_DIR) to write it again"; exit 1; }
 
 # The layouts and sign-off outputs are hashed by name instead of being prerequisites, so that a stale
 # stamp of the flow never rebuilds a signed-off layout here.
@@ -286,6 +286,7 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(STAMP_DIR)/handoff
 	LEVEL=$(TILE) IN=$(TILE_DIR)/6_final.odb OUT=$(HANDOFF_DIR)/$(TILE) \
 	  $(call place_and_route,flow/$(TILE)/handoff.tcl,$(HANDOFF_WORK)/$(TILE)_netlist.log,1) > /dev/null \
 	  || { tail -20 $(HANDOFF_WORK)/$(TILE)_netlist.log; exit 1; }
+	# the three corners at once, one thread each
 	for corner in SS TT FF; do \
 	  LEVEL=$(TOP) IN=$(TOP_DIR)/6_final.odb SDC=$(HANDOFF_DIR)/$(TOP)/$(TOP)_func.sdc CORNER=$$corner \
 	    SPEF=build/signoff/$(TOP)/parasitics/$$corner.spef OUT=$(HANDOFF_DIR)/$(TOP) WORK=$(HANDOFF_WORK) \

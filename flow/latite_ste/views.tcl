@@ -42,7 +42,7 @@ if {$view_corner eq "ss"} {
 
   # worst setup path through each port, for the comparison with the timing model
   set ports {}
-  foreach pattern {axi_arready axi_rvalid axi_rlast axi_rresp[0] axi_rdata[0] axi_rdata[100] axi_rdata[255]
+  foreach pattern {axi_arready axi_rvalid axi_rlast axi_rresp[0] axi_rdata[0] axi_rdata[100] axi_rdata[190] axi_rdata[255]
       axi_araddr[6] axi_araddr[31] axi_arlen[0] axi_arvalid axi_rready
       pix_ready pix_valid pix_last pix_keep[0] pix_data[0] pix_data[161] pix_data[511]
       reg_req reg_write reg_addr[2] reg_wdata[0] reg_wdata[31] reg_ack reg_irq reg_rdata[0] reg_rdata[31]} {
