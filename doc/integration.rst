@@ -164,6 +164,266 @@ The abstracts are needed only to rebuild the top. The SoC integrates
 ``latite_ste`` as one block from its own LEF, Liberty, netlist, SPEF, SDC
 and GDS, which the build produces.
 
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels into ``build/handoff/``,
+one folder a level, from the signed-off layouts in ``build/``. It builds
+no layout. It stops with the name of the file if an input or a view is
+missing or empty, and it runs again only when the content of an input
+changes. The figures in this section come from the views of the R29 top
+and R28s tile layouts, whose whole sign-offs are R29s and R28s, written
+at commit 378cb42 in 33 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - View
+     - Files
+     - Contents
+   * - GDS
+     - ``LEVEL.gds``
+     - The final GDS that sign-off judged. The top's holds the tile's
+       layout. The SRAMs stay black boxes, as the kit has no layout of
+       them.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - The tile's is the abstract that the top was built and signed off
+       with. The top's is written by the router from its final database,
+       with every layer that it occupies blocked.
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing models. The tile's are those that the top's sign-off read.
+       The top's are written from its final database, one router session
+       a corner, on sign-off's extraction of that corner and with the
+       tile's model of the same corner. The SRAM has a typical view only,
+       which is read at every corner.
+   * - Netlist
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - The final netlist of the layout. The second adds the supply ports
+       and the supply pins of every cell, fillers and taps included, for
+       use with the UPF.
+   * - SPEF
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Sign-off's extraction of the final layout. It extracts once with
+       one rule file, so the three files of a level are the same byte for
+       byte.
+   * - SDC
+     - ``LEVEL_MODE.sdc``
+     - One file a mode: ``func`` and ``shift``, and ``tiles_off`` at the
+       top. See Constraints below.
+   * - UPF
+     - ``LEVEL.upf``
+     - The power intent of the level.
+   * - IR drop
+     - ``ir_LEVEL_NET.png``, ``ir_LEVEL_NET.voltage.csv``
+     - The drop map and the voltage of every supply pin of each rail, from
+       the level's sign-off. The top's VDD_ST file holds one point a tile,
+       at the tile's supply pin.
+   * - Manifest
+     - ``MANIFEST.tsv``
+     - One row a file. See Manifest below.
+
+The worst static drops in the maps are those of the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Level
+     - Rail
+     - Worst drop
+     - Run
+   * - ``latite_ste``
+     - VDD
+     - 11.919 mV (1.703%)
+     - R29s
+   * - ``latite_ste``
+     - VSS
+     - 10.329 mV (1.476%)
+     - R29s
+   * - ``latite_ste``
+     - VDD_ST
+     - 3.949 mV (0.564%)
+     - R29s
+   * - ``ste_tile``
+     - VDD_ST
+     - 4.001 mV (0.572%)
+     - R28s
+   * - ``ste_tile``
+     - VSS
+     - 3.691 mV (0.527%)
+     - R28s
+
+Constraints
+-----------
+
+The project's constraints source ``common.sdc`` by a path from the root
+of the repository, and they time each port from the register nearest the
+mean clock arrival, which a procedure of the sign-off command finds on the
+layout. The hand-off files stand alone. Each holds the files that it
+sources in place, so ``tiles_off`` holds ``func`` and ``common``. Each
+port budget names the register that sign-off's timing of that mode took
+at SS, and the files end by propagating every clock through the built
+tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Level
+     - Clock
+     - Budgets count from
+   * - ``latite_ste``
+     - ``core_clk``
+     - ``u_out_merge.g_entry[2].data[157]$_DFF_P_/CLK``
+   * - ``latite_ste``
+     - ``reg_clk``
+     - ``u_reg_bridge.wdata_hold[5]$_SDFF_PP0_/CLK``
+   * - ``ste_tile``
+     - ``core_clk``
+     - ``u_ibuf.g_beat[0].stored[116]$_DFF_P_/CLK``
+
+At TT and FF sign-off took other registers near the mean, for example
+one in ``u_out_merge.g_entry[13]`` and ``u_reg_bridge.wdata_hold[4]`` at
+the top's FF corner. Hold at FF with these files therefore counts from a
+register a little off that corner's mean.
+
+Manifest
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Column
+     - Contents
+   * - file, level, view
+     - The file in ``build/handoff/``, its level and its kind.
+   * - corner or mode
+     - SS, TT or FF, the mode of an SDC, the rail of a drop map, or ``-``.
+   * - bytes, sha256
+     - Size and hash of the delivered file.
+   * - source
+     - The file that it is a copy of, or that it is written from.
+   * - commit, tree
+     - ``git rev-parse --short HEAD`` when the views were written, and
+       whether the tree was clean or dirty.
+   * - sign-off report
+     - The name and verdict of the report of the run that the file belongs
+       to. The tile's abstract and models belong to the top's run, which
+       read them.
+   * - hash in report inputs
+     - The hash that the report lists for the source, or ``-`` where it
+       lists none.
+
+A copied file whose hash differs from the one in the report stops the
+build, and ``make handoff`` checks every file against the manifest on each
+call.
+
+Reading the top's timing models
+-------------------------------
+
+The models are written from the functional constraints without their
+driving cells, so an input is timed from a zero transition and the SoC's
+own driver takes the place of ``BUFx4_ASAP7_75t_R``. A setup value counts
+from the edge at the clock port and includes the engine's clock tree. It
+holds no clock uncertainty, which the SoC adds. The late clock-to-output
+arcs carry no derate, and the early ones (the groups with an
+``sdf_cond``, as the file's comment says) none either. The SoC's timing
+must therefore apply the top's derates of 0.95 early and 1.05 late to the
+model's output arcs. The models leave out exceptions given with ``-to`` or
+``-through``, namely the bounds between the two clocks and on
+``pwr_st_req``, so the model is tighter than the top on those paths.
+
+The models were compared at SS with the top's own timing of the same
+ports on the final layout, with the same SPEF and the same constraints. An
+input is compared by its setup value against the top's requirement at
+the port, the period less uncertainty, slack and the port's arrival. An
+output is compared by its late delay at the port's 5 fF against the top's
+arrival at the port. The table gives a few ports of each interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Port
+     - Clock
+     - Own slack (ps)
+     - Own (ps)
+     - Model (ps)
+     - Model less own (ps)
+   * - ``axi_rdata[190]``, to its first register
+     - ``core_clk``
+     - 13.52
+     - -278.48
+     - -278.49
+     - -0.01
+   * - ``axi_rdata[0]``
+     - ``core_clk``
+     - 24.60
+     - -289.56
+     - -289.56
+     - 0.00
+   * - ``axi_rvalid``
+     - ``core_clk``
+     - 26.47
+     - -291.43
+     - -286.78
+     - +4.65
+   * - ``pix_ready``
+     - ``core_clk``
+     - 13.54
+     - -208.50
+     - -208.51
+     - -0.01
+   * - ``reg_wdata[0]``
+     - ``reg_clk``
+     - 2502.38
+     - 107.83
+     - 107.83
+     - 0.00
+   * - ``pix_data[161]``, from its register
+     - ``core_clk``
+     - 146.78
+     - 795.82
+     - 758.64
+     - -37.18
+   * - ``pix_valid``
+     - ``core_clk``
+     - 169.03
+     - 773.57
+     - 737.85
+     - -35.72
+   * - ``axi_araddr[6]``
+     - ``core_clk``
+     - 55.86
+     - 807.08
+     - 769.37
+     - -37.71
+   * - ``reg_rdata[0]``
+     - ``reg_clk``
+     - 2347.93
+     - 495.93
+     - 472.69
+     - -23.24
+
+The setup values agree with the top's own timing within 0.01 ps on every
+compared input except ``axi_rvalid``, whose falling edge into
+``u_fetch.port_valid`` is 4.65 ps tighter in the model. That makes the
+model safe there, and the cause was not found. The output delays are 17
+to 38 ps earlier in the model, about 5% of the arrival, which is the late
+derate. With no load on ``pix_data[161]`` the top's arrival is 761.86 ps
+with its derates and 725.58 ps without, against 726.45 ps in the model.
+Its early arrival is 646.00 ps, which is 0.95 times the model's 680.00 ps.
+
+The driving cells cost the inputs about 8 to 10 ps. Sign-off's timing of
+R29s at SS, with them, gives ``pix_ready`` +3.3 ps and ``axi_rdata[190]``
++5.2 ps, against 13.54 and 13.52 ps here. The comparison is written to
+``build/handoff_work/port_model_ss.tsv`` on each run, next to the full
+reports of both named paths.
+
 Scan
 ====
 
