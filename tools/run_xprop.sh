@@ -5,6 +5,7 @@ repo=$(cd "$(dirname "$0")/.." && pwd)
 out=$repo/build/power/xprop
 seeds=${*:-1 2 3}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+threads=${THREADS:-4}
 mkdir -p "$out"
 cd "$repo"
 
@@ -14,7 +15,7 @@ sim() {
   poppy sim "$@" \
     -v "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
     -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-    --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4 >"$log" 2>&1
+    --timescale 1ns/1ps -nospecify --threads "$threads" --build-threads "$threads" >"$log" 2>&1
 }
 
 failed=0
