@@ -24,7 +24,7 @@ constraints = $(wildcard constraints/$(1)/*.sdc)
         floorplan-top pdn-top place-top cts-top route-top final-top \
         bench model-test lock-tile lock-top mutants-tile mutants-top flow-check-tile flow-check-top flow-check-bad \
         gds-tile gds-top early early-tile early-top \
-        equiv equiv-tile equiv-top floorplan-check clamp-check xprop \
+        equiv equiv-tile equiv-top floorplan-check clamp-check clamp-check-bad xprop xprop-netlist \
         bumps-check signoff signoff-tile signoff-top scan-shift targets flat-timing ir-maps own-checks ci clean FORCE
 
 all: flow-top
@@ -203,13 +203,28 @@ floorplan-check: $(call placed_def,$(TILE)) $(TILE_DIR)/2_floorplan.def $(call p
 	LEVEL=$(TOP) DEF=$(call placed_def,$(TOP)) FLOORPLAN_DEF=$(TOP_DIR)/2_floorplan.def TILE_LEF=$(TILE_DIR)/$(TILE).lef \
 	  $(call place_and_route,scripts/check_floorplan.tcl,$(TOP_DIR)/floorplan_check.log)
 
-# every tile output through a clamp
-clamp-check: $(TOP_DIR)/1_synth.v
-	$(PYTHON) scripts/check_clamps.py $<
+# every tile output through a clamp, in the synthesized and in the final netlist
+clamp-check: $(TOP_DIR)/1_synth.v $(TOP_DIR)/6_final.v
+	status=0; for netlist in $^; do echo "$$netlist"; $(PYTHON) scripts/check_clamps.py $$netlist || status=1; done; \
+	  exit $$status
 
-# four-state runs of the power sequence
+# the clamp check on its cases: exit status and one line that the report must hold
+CLAMP_CASES := build/clamp_cases
+clamp_case = $(PYTHON) scripts/check_clamps.py tests/cases/$(1) > $(CLAMP_CASES)/$(subst /,.,$(1)).txt; \
+  status=$$?; cat $(CLAMP_CASES)/$(subst /,.,$(1)).txt; test $$status -eq $(2) && grep -qF '$(3)' $(CLAMP_CASES)/$(subst /,.,$(1)).txt
+clamp-check-bad:
+	@mkdir -p $(CLAMP_CASES)
+	$(call clamp_case,clamps_bad/latite_ste.v,1,FAIL tile1_raw[1]: from u_tile1/out_valid (ste_tile) reaches _4_/B (OR2x2_ASAP7_75t_R) unclamped)
+	$(call clamp_case,clamps_final_bad/clamped.v,0,clamped 8)
+	$(call clamp_case,clamps_final_bad/buffered.v,1,FAIL _21_: from u_tile1/seq_ready (ste_tile) reaches hold503/A (BUFx2_ASAP7_75t_R) unclamped)
+	$(call clamp_case,clamps_final_bad/buffered.v,1,FAIL clamp g_clamp[1].u_clamp.g_bit[1].u_cell takes no tile output)
+	$(call clamp_case,clamps_final_bad/plain_and.v,1,FAIL _21_: from u_tile1/seq_ready (ste_tile) reaches _48_/A (AND2x2_ASAP7_75t_R) unclamped)
+
+# four-state runs of the power sequence, on the rtl and on the top's final netlist
 xprop:
 	$(run_xprop)
+xprop-netlist: $(TOP_DIR)/6_final.v
+	$(run_xprop_netlist) $<
 
 # whole sign-off, one level at a time, then the own checks
 signoff: signoff-tile signoff-top
@@ -251,18 +266,18 @@ ir-maps:
 	$(foreach level,$(TILE) $(TOP),$(foreach net,$(IR_NETS_$(level)), \
 	  $(PYTHON_KLAYOUT) scripts/ir_map.py build/signoff/$(level)/ir/$(net).voltage.csv --def build/$(level)/6_final.def \
 	    --supply 0.7 --net $(net) -o doc/pictures/ir_$(level)_$(net).png &&)) true
-own-checks: scan-shift targets flat-timing ir-maps
+own-checks: scan-shift targets flat-timing ir-maps clamp-check xprop-netlist
 
 # CI runs lanes at once: the simulations; the layout of the tile, after which its checks run beside the
 # layout of the top; and the checks of the top, beside its early constraints check. Every step runs even
 # after a failure, so that one run shows all that is broken, and a step whose inputs failed to build
 # fails too. Each step writes build/ci/STEP.log.
-CI_SIMULATION := model-test flow-check-bad lock-tile lock-top xprop mutants-tile mutants-top
+CI_SIMULATION := model-test flow-check-bad clamp-check-bad lock-tile lock-top xprop mutants-tile mutants-top
 CI_TILE := synth-tile flow-check-tile
 CI_TILE_CHECKS := equiv-tile early-tile
 CI_TOP := views-tile synth-top flow-check-top
 CI_TOP_EARLY := early-top
-CI_TOP_CHECKS := clamp-check equiv-top floorplan-check bumps-check
+CI_TOP_CHECKS := clamp-check xprop-netlist equiv-top floorplan-check bumps-check
 CI_STEPS := $(CI_SIMULATION) $(CI_TILE) $(CI_TILE_CHECKS) $(CI_TOP) $(CI_TOP_EARLY) $(CI_TOP_CHECKS)
 CI_DIR := build/ci
 

@@ -93,8 +93,11 @@ instant as the PMIC reports a loss, without waiting for the two-flop
 synchronizer. The scan bank stays closed outside scan
 mode whatever the rail, so the tile chains reach no port in functional
 operation. Synthesis keeps the clamp cells as written (they are marked
-dont-touch). Tile inputs are not isolated, and the tile scan inputs are
-ANDed with ``scan_mode`` in the top.
+dont-touch). The layout flow keeps their instance names but may change
+their drive and threshold and swap their two inputs, so the final netlist
+of R29 holds ``AND2x2``, ``AND2x4`` and ``AND2x6`` clamps in the R, L and
+SL flavours, with the tile output on A or on B. Tile inputs are not
+isolated, and the tile scan inputs are ANDed with ``scan_mode`` in the top.
 
 Power sequence
 ==============
@@ -309,28 +312,113 @@ and requires each to fail with the message shown.
        register
      - ``control output unknown`` (``pwr_st_req``) at 20.4 ns
 
+Four-state simulation of the final netlist
+------------------------------------------
+
+``tools/run_xprop_netlist.sh [NETLIST [SEED ...]]`` (``make
+xprop-netlist``, part of the own checks of ``make signoff``) runs the
+``off`` and ``power`` runs on the top's final netlist, seeds 1, 2 and 3 by
+default, and writes the logs to ``build/power/xprop_netlist``. The same
+testbench, PMIC model and configuration bind the stand-in to every
+``ste_tile`` instance. The cells run on the kit's models with their
+timing off. The kit models the R flavour only, so the run writes a copy of
+each model for L and SL, which differ in timing alone. The memories run
+on the same model as the RTL runs.
+
+The netlist keeps no hierarchy, so ``tests/xprop/netlist_probes.py`` reads
+it and writes the probes that replace the checks on the clamp banks. It
+finds the clamp cells by instance name and, for each, the input that a
+tile output reaches directly or through buffers. Every ``core_clk`` cycle
+from time 0 the probes fail on an unknown clamp output, on a tile side
+that is not wholly unknown while VDD_ST is off, and on an unknown tile
+side while the bank's ``u_power_ctrl.clamp_open`` register is set and the
+rail is on. The top outputs are checked from the release of both resets,
+as in the RTL runs, which covers the control outputs after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - Netlist
+     - Seen (seeds 1 to 3)
+   * - ``off``
+     - final netlist of the top layout R29
+     - pass, 4,075 to 4,079 cycles checked
+   * - ``power``
+     - final netlist of the top layout R29
+     - pass, 3,529 to 4,659 cycles checked, 3 ups, 1 down, 1 loss,
+       1,174 to 1,435 cycles with the clamps open
+   * - ``scan_bypass``
+     - copy with the output net of ``u_scan_clamp.g_bit[6].u_cell`` tied
+       to its tile side (``scan_out[0]`` of tile 3)
+     - fails as required, ``scan_out unknown`` at 43.52 ns
+   * - ``clamp_open``
+     - copy with the enable of ``g_clamp[3].u_clamp.g_bit[70].u_cell``
+       tied to 1
+     - fails as required, ``tile 3: unknown past the clamps`` at 680 ps
+
+In R29's netlist the probes find 909 of the 968 bank clamps by name (112,
+119, 120, 118, 118, 119, 118 and 85 for tiles 0 to 7) and all 16 of the
+scan bank. The other 59 no longer exist under their names, and the
+tile outputs behind them are checked only through the top outputs. The
+eight runs above took 52 to 69 s in all on three threads.
+
 Clamp check on the netlist
 --------------------------
 
-``scripts/check_clamps.py NETLIST`` reads the synthesized top netlist and
-the kit's Liberty files (pin directions, and which cells are registers,
-clock gates or memories). It takes the tile pins from ``rtl/ste_tile.sv``
-where the netlist declares no ``ste_tile`` module. Every net driven by an
-output pin of a tile instance must have no other driver and reach only the
-data input of a clamp cell (``AND2x2_ASAP7_75t_R``, inside an ``ste_clamp``
-instance when the netlist keeps its hierarchy). The fan-in of the clamp's
-other input, traced back through logic, must end only at registers, clock
-gates, memories or top inputs, never at a tile pin or a constant. The
-script exits with 1 and lists each offending net.
+``scripts/check_clamps.py NETLIST`` reads a top netlist, synthesized or
+final, and the kit's Liberty files (pin directions, and which cells are
+registers, clock gates or memories). It takes the tile pins from
+``rtl/ste_tile.sv`` where the netlist declares no ``ste_tile`` module, and
+skips cells without pins (filler, tap and decap cells). A clamp is known
+by its instance name: ``g_bit[i].u_cell`` inside an ``ste_clamp``
+instance where the netlist keeps its hierarchy, and
+``g_clamp[t].u_clamp.g_bit[i].u_cell`` or ``u_scan_clamp.g_bit[i].u_cell``
+where it is flat. Its cell must be a two-input AND of the kit of any drive
+and threshold. Every net driven by an output pin of a tile instance must
+have no other driver and reach only inputs of clamps, so a buffer between
+a tile pin and its clamp fails, and so does an AND gate that stands in for
+a clamp under another name. The fan-in of the clamp's other input, traced
+back through logic, must end only at registers, clock gates, memories or
+top inputs, never at a tile pin or a constant. A clamp that no tile output
+reaches is a fault as well. The script exits with 1 and lists each fault.
+
+``make clamp-check`` runs it on the synthesized and on the final netlist
+of the top and fails on either. CI and the own checks of ``make signoff``
+run that target. ``make clamp-check-bad`` runs the failing cases below and
+requires each exit status and fault.
 
 On the top synthesized from the RTL of commit 15c45b1 it found 984 of 984
-tile output bits clamped. With ``--verbose`` it lists nine enable nets:
+tile output bits clamped, and on the synthesized netlist of R29 it finds
+984 of 984 again. With ``--verbose`` it lists nine enable nets:
 eight come from ``pwr_st_ack``, ``scan_mode`` and one bit of the register
 ``u_power_ctrl.clamp_open`` each, and the scan bank's from ``pwr_st_ack``
 and ``scan_mode`` alone. The failing
 case is ``tests/cases/clamps_bad``. A copy of the synthesized netlist in
 which the loads of one clamp output were moved to the tile net before it
 gave four faults on that one net and exit status 1.
+``tests/cases/clamps_final_bad`` holds a small netlist in the form of the
+final one, which passes, and two copies of it that fail: one with a
+buffer between a tile pin and its clamp, and one with the clamp replaced
+by a plain ``AND2x2_ASAP7_75t_R`` under another name.
+
+The final netlist of the top layout R29 fails the check. Of its 984 tile
+output bits only 79 reach their clamp directly, and the check lists 1,751
+faults. On 905 nets the tile pin drives a buffer of the top on VDD before
+the clamp: 506 hold buffers (``hold*``), 226 ``rebuffer*``, 136
+``load_slew*`` and 35 ``wire*`` buffers. Two tile outputs reach an AND
+gate that replaced the clamp under another name (``remap*``). 846 clamp
+cells keep their name but take their data from such a buffer, and 59 no
+longer exist by name. The placed netlist already shows 352 such nets
+(rebuffering, slew repair and remapping), and the routed netlist 872,
+529 of them behind hold buffers. In four-state simulation these buffers pass
+the unknown on to the clamp, which stops it, so the runs on the final
+netlist pass. The fault is electrical: a VDD buffer whose input floats
+while VDD_ST is off draws current and its output is undefined until the
+clamp. The clamp cells and the nets between the tile pins and the clamps
+must be kept from repair and restructuring in the layout flow before the
+check can pass on a final netlist.
 
 Reading the UPF
 ---------------
@@ -353,15 +441,17 @@ What is not covered
 -------------------
 
 * No tool here checks the UPF against IEEE 1801 as a whole.
-* The simulations run on RTL without delays. A rail that collapses before
+* The simulations run on RTL and on the final netlist, both without
+  delays. A rail that collapses before
   the PMIC lowers ``pwr_st_ack`` would pass unknown values for that time,
   and glitches on ``clamp_enable`` are not seen. The PMIC must lower the
   acknowledge no later than VDD_ST leaves its range.
 * The stand-in models the rail only, not the tile's logic. The real tile
   RTL runs only in the ``reset`` run, where the tiles stay off.
-* The gate-level netlist is not simulated with the rail switched.
+* The final netlist runs the ``off`` and ``power`` runs only, not the
+  ``scan`` and ``reset`` runs. The real tile netlist is not simulated.
 * The clamp check is structural. It does not prove the function of the
-  enable, and in a flattened netlist it accepts any ``AND2x2_ASAP7_75t_R``
-  as the clamp because the ``ste_clamp`` boundary is gone.
+  enable. In a flat netlist it trusts the instance names that the flow
+  keeps from the ``ste_clamp`` hierarchy.
 * Current into the inputs of an unpowered tile, and leakage in
   ``TILES_OFF``, are not analysed.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check that every tile output of a synthesized top netlist is clamped."""
+"""Check that every tile output of a top netlist, synthesized or final, is clamped."""
 
 import argparse
 import glob
@@ -382,6 +382,8 @@ def flatten(design, modules, module, path, leaf_kinds):
         for target, source in zip(left_bits, right_bits):
             design.join(net_key(path, target), net_key(path, source))
     for cell, name, connections in module.instances:
+        if not connections:
+            continue
         instance_path = f"{path}/{name}" if path else name
         child = modules.get(cell)
         if child is not None and leaf_kinds.get(cell) != "tile":
@@ -408,8 +410,11 @@ def main():
     parser.add_argument("--tile-ports", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                           "..", "rtl", "ste_tile.sv"),
                         help="source of the tile's port directions where the netlist declares none")
-    parser.add_argument("--clamp-cell", default="AND2x2_ASAP7_75t_R")
+    parser.add_argument("--clamp-cell", default=r"AND2x\d+_ASAP7_75t_(R|L|SL)",
+                        help="cells that may serve as a clamp, a regular expression")
     parser.add_argument("--clamp-module", default="ste_clamp")
+    parser.add_argument("--clamp-name", default=r"(g_clamp\[\d+\]\.u_clamp|u_scan_clamp)\.g_bit\[\d+\]\.u_cell",
+                        help="instance names of the clamp cells in a flat netlist, a regular expression")
     parser.add_argument("--verbose", action="store_true", help="list the sources of every clamp enable")
     args = parser.parse_args()
 
@@ -427,9 +432,10 @@ def main():
     if not tile_directions:
         raise SystemExit(f"no port directions for {args.tile_module}: give --tile-ports")
 
+    # filler, tap and decap cells have neither pins nor timing
     used = set()
     for module in modules.values():
-        used.update(cell for cell, _, _ in module.instances)
+        used.update(cell for cell, _, connections in module.instances if connections)
     leaf_cells = used - set(modules) | ({args.tile_module} & used)
     liberty = read_liberty(args.liberty if args.liberty is not None else default_liberty(), leaf_cells)
 
@@ -470,6 +476,23 @@ def main():
                 sinks[root].append(record)
 
     parents = hierarchy_of(modules, top)
+    clamp_cell = re.compile(args.clamp_cell)
+    clamp_name = re.compile(args.clamp_name)
+
+    # A clamp is known by its instance name, in the hierarchy of an ste_clamp or, where the netlist is
+    # flat, by the name that it keeps from that hierarchy. The cell may change drive and threshold.
+    def clamp_problem(instance, cell):
+        if "/" in instance:
+            owner_path, leaf = instance.rsplit("/", 1)
+            owner = parents.get(owner_path, "")
+            named = owner.startswith(args.clamp_module) and re.fullmatch(r"g_bit\[\d+\]\.u_cell", leaf)
+        else:
+            named = clamp_name.fullmatch(instance)
+        if not named:
+            return "is not a clamp by name"
+        if not clamp_cell.fullmatch(cell):
+            return f"is a clamp by name but a {cell}"
+        return None
 
     def pin_text(record):
         instance, cell, pin, index, _ = record
@@ -531,6 +554,7 @@ def main():
 
     checked = 0
     unconnected = 0
+    clamps_fed = set()
     tile_instances = sorted({record[0] for records in drivers.values() for record in records
                              if record[1] == args.tile_module})
     if not tile_instances:
@@ -550,13 +574,11 @@ def main():
             continue
         for sink in sinks[root]:
             instance, cell, pin, _, _ = sink
-            if cell != args.clamp_cell:
-                fail(root, f"from {source} reaches {pin_text(sink)} unclamped")
+            problem = clamp_problem(instance, cell) if cell != "port" else "is a port"
+            if problem:
+                fail(root, f"from {source} reaches {pin_text(sink)} unclamped ({problem})")
                 continue
-            owner = parents.get(instance.rsplit("/", 1)[0]) if "/" in instance else None
-            if owner is not None and not owner.startswith(args.clamp_module):
-                fail(root, f"clamp {instance} sits in {owner}, not {args.clamp_module}")
-                continue
+            clamps_fed.add(instance)
             inputs = [record for record, direction in pins_of_instance[instance]
                       if direction == "input" and record[2] != pin]
             if not inputs:
@@ -567,9 +589,18 @@ def main():
                 if problem:
                     fail(root, f"clamp {instance}: {problem}")
 
+    # a clamp by name whose inputs no tile output reaches
+    clamps = sorted({record[0] for records in sinks.values() for record in records
+                     if record[1] != "port" and clamp_problem(record[0], record[1]) is None})
+    for instance in clamps:
+        if instance not in clamps_fed:
+            inputs = [record for record, direction in pins_of_instance[instance] if direction == "input"]
+            failures.append(f"clamp {instance} takes no tile output: "
+                            + ", ".join(f"{record[2]} on {net_text(record[4])}" for record in inputs))
+
     clamped = checked - unconnected - len(failed_nets)
     print(f"tiles {len(tile_instances)}, tile output bits {checked}, clamped {clamped}, "
-          f"unloaded {unconnected}, faults {len(failures)}")
+          f"unloaded {unconnected}, clamp cells {len(clamps)}, faults {len(failures)}")
     if args.verbose:
         groups = defaultdict(list)
         for root, names in enable_sources.items():

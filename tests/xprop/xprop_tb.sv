@@ -108,6 +108,17 @@ module xprop_tb;
     end
   endfunction
 
+`ifdef XPROP_NETLIST
+  // A flat netlist keeps no hierarchy of its own. The probes, written from it, check the clamp cells found
+  // by instance name, and take tiles_on from the clamp_open register of tile 0, which is set in ON alone.
+  xprop_netlist_probes u_probes ();
+  wire tiles_on = u_probes.tiles_on;
+  wire clamp_enable = u_probes.clamp_enable;
+`else
+  wire tiles_on = u_dut.u_power_ctrl.tiles_on;
+  wire clamp_enable = u_dut.clamp_enable;
+`endif
+
   // top outputs
   always @(negedge core_clk) begin
     if (checks_on) begin
@@ -134,14 +145,15 @@ module xprop_tb;
         rail_off_request_cycles++;
       end
     end
-    if (u_dut.clamp_enable === 1'b1) begin
+    if (clamp_enable === 1'b1) begin
       clamp_open_cycles++;
     end
-    if (u_dut.u_power_ctrl.tiles_on === 1'b1) begin
+    if (tiles_on === 1'b1) begin
       tiles_on_cycles++;
     end
   end
 
+`ifndef XPROP_NETLIST
   // both sides of every clamp bank, from time 0
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     always @(negedge core_clk) begin
@@ -161,6 +173,7 @@ module xprop_tb;
       end
     end
   end
+`endif
 
   // register port, four-phase
   task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,

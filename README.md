@@ -41,7 +41,8 @@ Figures come from the commit and run named in each row; runs are described in `r
 | channels | at most 12 um | widest 11.8 um | scripts/check_targets.py on R29 |
 | scan chains | every chain shifts | 18 chains at the top, 2 in the tile, all pass | scripts/scan_shift.py on R29 |
 | cells | tile about 36,000, top about 30,000 | tile 58,872, top 32,671 (limits 72,000 and 60,000) | runs R28s and R29s |
-| four-state check | no unknown past the clamps with VDD_ST off | passes, and fails on a bypassed clamp | tests/xprop, CI on commit 7db0075 |
+| four-state check | no unknown past the clamps with VDD_ST off | passes on the RTL and on R29's final netlist, and fails on a bypassed clamp | tests/xprop, CI on commit 7db0075; `make xprop-netlist` on R29 |
+| clamp check | every tile output reaches only its clamp | synthesized netlist 984 of 984; R29's final netlist fails, 79 of 984, buffers of the layout flow before 905 clamps | scripts/check_clamps.py on R29 |
 
 ## Closed and open
 
@@ -49,10 +50,14 @@ Closed: the specification, reference model and review table; the RTL of both lev
 and changed three times since for reports or failing runs, with the tile at 133.4 x 133.4 um (68% at the
 floorplan) and the top at 673.5 x 332.6 um; the testbench (twelve runs, all passing on the RTL and on both
 levels' netlists in sign-off's simulations); equivalence of each level's synthesized and last layout netlist with its RTL; UPF for both rails;
-the four-state power simulations and the clamp netlist check; the whole sign-off of the tile (R28s) and of the
+the four-state power simulations on the RTL and on the top's final netlist, and the clamp check on the
+synthesized netlist; the whole sign-off of the tile (R28s) and of the
 top (R29s), each SIGNOFF PASS; the project's own checks of scan shift, SLVT share, tile utilization, channel
 widths, flat timing, insertion and skew; the output rate with one raw strip (1000).
 
+Open outside `signoff/pending`: the clamp check on the top's final netlist, which fails on R29 because placement, hold repair and the
+ECO put buffers of the top between 905 tile outputs and their clamps (the power chapter, section Clamp check on
+the netlist); `make clamp-check`, and with it CI and `make signoff`, fail until the layout flow keeps those nets.
 Open, each listed in `signoff/pending`: mutants that survive the bench (both mutants runs pass; two of the top's
 survivors are real faults that no port-level test catches, one of the tile's is caught only from a start state
 that the trial does not use, and the rest are argued equivalent, not proved), and the router's own extraction
@@ -68,7 +73,7 @@ date after run R29s.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, sign-off lock, design and bench at both levels, mutants, synthesis and the flow at both levels to the final stage (the top's ECO stage runs the sign-off command's parasitics check on its routed database), the early sign-off checks, equivalence, the floorplan, bump, clamp and four-state checks |
-| `make signoff` | rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then the top, and then the project's own checks (`make own-checks`: scan shift, targets, flat timing, drop maps) |
+| `make signoff` | rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then the top, and then the project's own checks (`make own-checks`: scan shift, targets, flat timing, drop maps, the clamp check on both netlists and the four-state runs on the final netlist) |
 | `make bench` | the testbench on the RTL in the simulator |
 | `make flow-tile`, `make flow-top` | the layout stages of one level |
 
