@@ -437,7 +437,9 @@ A link has one register in the relay, and two on the link from tile 3
 to tile 4, which crosses the spine. With the receiver's port register and
 the line store write, a halo row is in the receiver's line store 3 or 4
 cycles after it leaves the sender's ``halo_out`` register, within the 5
-cycles allowed.
+cycles allowed. None of these registers has an enable, so the figures hold
+whatever the steps do. The line store's assertion "halo row missing at the
+window" (``ste_tile_lines``) checks every halo row in every bench run.
 
 Window and lag
 --------------
@@ -459,7 +461,8 @@ step 39. The relay, the receiver's port register and the line store write
 may take up to 5 cycles (3 as built, 4 across the spine), so the row can
 be read from step 45, and one step of margin gives ``STE_WIN_LAG`` = 46. A
 stall delays the steps but not the link, so it can only make a halo row
-arrive earlier in steps.
+arrive earlier in steps. In the bench runs the window loads the latest halo
+row 4 steps after the line store has taken it, and 3 steps in tile 4.
 
 Line stores
 -----------
@@ -555,8 +558,9 @@ one burst.
 
 The read port's pins reach only registers. The address registers load
 only while ``axi_arvalid`` is low, so a request that is picked while the
-one before it waits for ``axi_arready`` is held in a spare register and
-leaves one cycle after that handshake. Every accepted beat (``axi_rvalid``
+one before it waits for ``axi_arready`` is held in a spare register.
+``axi_arvalid`` is low in the cycle after that handshake and rises for the
+held request in the second cycle after it. Every accepted beat (``axi_rvalid``
 and ``axi_rready``) lands in a port register, and the burst count, the
 error check and the steering to a strip act on it in the next cycle. A
 strip beat reaches tiles 0 and 7 two cycles after it was accepted, and
@@ -576,17 +580,24 @@ Step and credit loops
 ---------------------
 
 A frame starts in the cycle ``S`` in which the ``START`` write is
-performed. ``BUSY`` is 1 from cycle ``S + 3``, the sequencer decides the
-clear in that cycle, and ``seq_clear`` reaches every tile in ``S + 6``.
-The fetch starts in ``S + 4`` and raises ``axi_arvalid`` for pass table
-entry 0 in ``S + 8``. The sequencer then waits in a settle state for at
+performed. The command register takes the write at the end of ``S``, and
+the sequencer registers the request once more at its own place in the
+spine, so it leaves idle at the end of ``S + 2``. ``BUSY`` is 1 from cycle
+``S + 3``, the sequencer decides the clear in that cycle, and
+``seq_clear`` reaches every tile in ``S + 6``. The fetch starts in
+``S + 4`` and raises ``axi_arvalid`` for pass table entry 0 in ``S + 8``,
+so at a read latency of 32 cycles the first read beat arrives in
+``S + 40``. The sequencer then waits in a settle state for at
 least 16 cycles and until the fetch reports its buffers full. The fetch
 reports them full in a cycle in which every strip has loaded its pass 0
 start, no strip has both a burst left to read and the credits for it, no
 pass table read or strip load is pending, and no burst is outstanding or
 waiting to be issued. For a frame whose strips are shorter than the buffer
 this comes shortly after the last beat. The first step also waits for every
-tile's ``seq_ready``.
+tile's ``seq_ready``. In the ``workload`` run (32-cycle read latency) the
+first step is decided in ``S + 310`` and the first beat leaves on
+``pix_valid`` in ``S + 370``, and for the smallest frame (run
+``small_frames``) in ``S + 147`` and ``S + 207``.
 
 The sequencer gives a step in a cycle when both of these hold:
 
@@ -612,7 +623,9 @@ drops ``seq_ready`` at the end of that cycle, and the sequencer's two
 input registers bring the new value to the decision 7 cycles after the
 first. The next block-row start is at least 16 steps, and so at least 16
 cycles, later, so the sequencer never reads a ready that belongs to the
-block row just started.
+block row just started. The parser's assertion "block row start without
+seq_ready" (``ste_tile_header``) checks every block-row start in every
+bench run.
 
 The sequencer holds 16 output credits. A step whose window position is
 valid takes a credit, and the credit returns when the beat leaves on
@@ -641,9 +654,21 @@ at one beat per cycle only if the credits cover the whole loop, which is
      - 1
 
 The 16 credits sustain the rate with none to spare. The output FIFO holds
-15 beats of ``{last, keep[31:0], data[511:0]}`` and the ``pix_`` output
-register is the sixteenth, so it holds every beat that the credits allow
-and never overflows.
+15 beats of 521 bits, ``{last, keep[7:0], data[511:0]}`` with one keep bit
+for each tile, since all four rows of a tile's column share it. The
+``pix_`` output register is the sixteenth, so the merge holds every beat
+that the credits allow and never overflows. The sequencer's assertions
+"output credit taken with none free" and "output credits above 16" and
+the merge's assertion "output fifo overflow" check the loop in every bench
+run, and the ``workload`` and ``latency64`` runs measure 1000 beats per
+1,000 cycles.
+
+The first four rows of the table also give the output latency. At full
+rate a beat leaves on ``pix_valid`` 14 cycles after the decision of the
+step that loads its window position, and that step comes ``STE_WIN_LAG``
+= 46 steps after the decode step of the same position. The first beat of
+an output block row therefore leaves 60 cycles after the decision that
+starts the decoding of that block row, if no step is refused in between.
 
 ``pix_ready`` only selects. The output register, ``pix_valid``, the FIFO
 count and the read slot each load one of two values prepared from
@@ -663,7 +688,10 @@ The last beat carries ``pix_last``. The merge registers the handshake
 that takes it, and at the next edge ``FRAME_DONE`` is set and, once the
 fetch is idle, the sequencer returns to idle. ``BUSY`` is therefore 0 from
 the second cycle after the handshake, and a ``START`` performed from that
-cycle on is accepted.
+cycle on is accepted. The ``small_frames`` run writes the second of two
+frames and its ``START`` from the first ``reg_clk`` cycle after
+``pix_last``, and the bench checks after every frame that ``BUSY`` has
+fallen.
 
 Abort
 -----
@@ -671,11 +699,14 @@ Abort
 ``ABORT``, an error response on the read port and a loss of VDD_ST abort a
 frame. The abort takes effect in the sequencer in cycle ``A``:
 
-* two cycles after the cycle in which the ``ABORT`` write is performed,
+* two cycles after the cycle in which the ``ABORT`` write is performed
+  (the command register and the sequencer's request register),
 * three cycles after the cycle in which a beat with an error response is
-  accepted,
+  accepted (the read port register, the fetch's error register and the
+  request register),
 * two cycles after the cycle in which the power controller sees the
-  synchronized acknowledge low.
+  synchronized acknowledge low (its ``POWER_LOST`` register and the
+  request register).
 
 A step may still be decided in cycle ``A``, and none after it. From
 ``A + 1`` the fetch picks no more bursts (one already picked or waiting in
@@ -686,7 +717,11 @@ that will not come, and ``seq_clear`` reaches the tiles 4 cycles later. ``BUSY``
 19 cycles after the credit return at the earliest, and only once the
 output FIFO and the merge are empty. Beats already in the output FIFO are
 still delivered, and no beat of an aborted frame carries ``pix_last``, so
-the output stream must drain for ``BUSY`` to fall.
+the output stream must drain for ``BUSY`` to fall. The ``slverr`` run
+aborts on an error beat and on ``ABORT`` and checks that no read is issued
+later than 4 cycles after the error beat and that ``BUSY`` falls with no
+burst outstanding. The ``power`` run aborts on a loss. The sequencer's
+assertion "credit refund while beats still move" checks the credit return.
 
 Once the frame's last beat has entered the output FIFO, none of these
 events aborts the frame any more. It ends normally with ``pix_last`` and
@@ -732,14 +767,24 @@ comes a block row after that pass reads it, so every read returns the data
 of the pass before.
 
 The store collects tile 7's four rows in a 192-bit register as they
-arrive, and the write of entry ``n`` takes them from there. At full rate
-row 3 of block row ``n`` is in the register one cycle before the write,
-and a stall only widens that gap. Row 0 of block row ``n + 1``, which
-replaces the register's first row, arrives at least nine cycles after the
-write. An assertion in the store checks that all four rows are new at
-every write and that no read meets a write. A read presents its four rows
+arrive, and the write of entry ``n`` takes them from there. Tile 7's lane 3
+registers column 15 of block row ``n`` at step 24 of that block row, four
+cycles after that step's decision, and the row passes the lane's send
+register, the ``halo_out`` register and the clamps into the store's
+register two cycles later. The write is decided with step 28 (step 12 of
+the next block row) and reaches the macro three cycles after that
+decision. At full rate the register therefore takes row 3 at the edge before
+the one at which the macro writes it, with no cycle to spare, and a stall
+only widens that gap. Row 0 of block row ``n + 1``, which replaces the
+register's first row, arrives at least nine cycles after the write. The
+store's assertions "halo store read and write in one cycle", "halo store
+write before all four edge rows arrived" and "halo store read while the
+last one is still sent" (``ste_halo_store``) check both slots in every
+bench run, and the ``tall_h20`` run (five block rows, random stalls) has
+the pass boundary with ``M mod 4 = 1``. A read presents its four rows
 to tile 0 in the sixth to ninth cycle after its decision, and tile 0 first
-needs them at least 28 steps later.
+needs them at least 28 steps later (46 steps of lag less an 18-step block
+row), which tile 0's line store assertion checks.
 
 Resets
 ======
@@ -747,7 +792,7 @@ Resets
 Each of the two resets is asserted asynchronously into the synchronizer of
 its own domain and released synchronously. Each raw reset is also
 synchronized into the other domain, where it resets that side of the
-register bridge. Every other flop in the engine has a synchronous reset.
+register bridge. Every other reset in the engine is synchronous.
 
 .. list-table::
    :header-rows: 1
@@ -782,18 +827,31 @@ domains each reset synchronizer feeds a pipeline of two stages, in which
 only the first sees the synchronizer's output. In the ``reg_clk`` domain
 the register port's flops act on the edge after the pipeline, so
 ``reg_ack`` is 0 from the third ``reg_clk`` edge after either reset is
-asserted and stays 0 until that reset ends. In the ``core_clk`` domain
-several units register the reset once more at their own place on the die.
-The core logic is therefore in reset from the fourth ``core_clk`` edge
-after the fall of ``core_rst_n`` (two pipeline stages, the unit's register
-and the edge that acts on it), and leaves it at the fifth edge after the
-rise (two synchronizer stages, two pipeline stages and the unit's
-register).
+asserted and stays 0 until that reset ends. After the rise the pipeline's
+last stage falls at the fourth ``reg_clk`` edge (two synchronizer stages and
+two pipeline stages), and the fifth edge is the first that does not reset.
+
+In the ``core_clk`` domain the fetch, the input bus, the sequencer, the
+halo relay, the halo store and the merge register the reset once more at
+their own place on the die. The core logic is therefore in reset from the
+fourth ``core_clk`` edge after the fall of ``core_rst_n`` (two pipeline
+stages, the unit's register and the edge that acts on it). The unit's
+register falls at the fifth edge after the rise (two synchronizer stages,
+two pipeline stages and the unit's register), so the sixth edge is the
+first that does not reset. The registers, the power controller and the core
+side of the bridge take the pipeline's output directly and follow one edge
+earlier, from the third edge after the fall to the fifth after the rise.
 
 Both resets must be asserted for at least 20 ns, four ``reg_clk`` periods.
 The slower clock sets the figure, and four periods cover the three edges
-that the ``reg_clk`` side needs with one to spare. In the core domain they
-are 29 cycles, against the 4 that the core logic needs.
+that the ``reg_clk`` side needs before ``reg_ack`` is forced to 0, with one
+to spare. In the core domain 20 ns are 29 cycles, against the 4 that the
+core logic needs before the read port and the output stream are idle. The
+``reset_min`` run asserts each reset alone and both together for exactly
+20 ns, from a random start state, and the bench
+checks in every run that ``reg_ack`` is 0 from the third ``reg_clk`` edge
+of a reset and that ``reg_ack``, ``axi_arvalid``, ``axi_rready``,
+``pix_valid`` and ``pwr_st_req`` are 0 when the reset ends.
 
 Power sequence
 ==============
@@ -832,12 +890,20 @@ The table gives the controller's own outputs. The tile clock enable and
 the clock starts and stops, and ``tile_rst`` changes, one cycle after the
 controller's state. The clamps change in the same cycle as the state.
 
-Every clock gate inside a tile is open while ``tile_rst`` is high, so the
-reset reaches the flops behind the step enables too. It takes the tile's
-reset edge register and one gated edge. The tile clock runs from the
+Every clock gate in front of a flop with a reset inside a tile is open
+while the reset is high, so the reset reaches the flops behind the step
+enables too. The gates that only load data, such as those of the input
+buffer's beats and the lanes' ring words, stay shut. The reset takes three
+tile edges: the tile's reset edge register takes ``tile_rst``, each unit's
+own reset register (the input buffer, the header parser, the lanes, the
+line store, the window and the stencil) takes it from there, and the next
+edge, gated or not, resets the unit's flops. The tile clock runs from the
 second cycle of FLUSH, and the tile samples ``tile_rst`` high on eight
 clock edges, seven at the ends of FLUSH cycles and one at the end of
-RELEASE, which covers the two that it needs with margin. The clamps open
+RELEASE, which covers the three that it needs with margin. The ``power``
+run of the bench, in the four-state simulator and with the real tiles,
+powers the tiles up four times and finds no unknown on any output port. The
+clamps open
 in the first cycle of ON, the same cycle in which ``tile_rst`` falls at
 the tile, and every tile output is then at its reset value of 0. Every
 valid bit and every tile output has a reset. Data registers without one
@@ -922,16 +988,46 @@ controller sits.
 Sizes
 -----
 
-The tile synthesizes to 58,872 cells (run R25), against a first estimate
-of 36,000 and a limit of 72,000. The floorplan counts every flop as its
+The tile synthesizes to 58,872 cells (runs R25 and R28s), against a first
+estimate of 36,000 and a limit of 72,000. The floorplan counts every flop as its
 scan flop and sizes a square core for 68% utilization. In run R25 this
 gave a core of 131.2 x 131.2 um at 68.3%, so about 11,700 um² of cells,
 0.20 um² a cell on average. With a margin of about 1.1 um on each side the
 tile is 133.4 x 133.4 um.
 
-The top synthesizes to 49,960 cells (commit 3d7c67f), against a first
-estimate of 30,000 and a limit of 60,000. Its logic is placed in the
-spine.
+The top synthesizes to 32,671 cells (run R29s), against a first estimate
+of 30,000 and a limit of 60,000. Its logic is placed in the spine.
+
+The whole engine, eight tiles and the top, synthesizes to 8 x 58,872 +
+32,671 = 503,647 cells, against a first estimate of 8 x 36,000 + 30,000 =
+318,000. The placed count, with the scan flops, clock trees, buffers and
+repairs of the layouts signed off in R28s and R29s, is given here:
+
+Placed cells of the whole engine: figure from the release run.
+
+Nearly all of the difference lies in the tiles. The tile's first RTL came
+to 64,493 cells, 29,547 of them in an input buffer with five full read
+ports. Banking the buffer by word, with a fixed rotating bank slot for each
+reader, brought the tile to 54,454 cells (run R02). Meeting 680 ps then
+took a deeper lane (a registered fetch address, a stage of its own for the
+Rice value and a registered difference from the lane above) and a copy of
+the coefficients for each output row, 55,831 cells (run R03). The raw-strip
+rate needed an input buffer of 28 beats instead of 24, 7,168 data flops
+instead of 6,144, which gave 58,872 cells (run R25). The buffer's flops,
+the lanes' row rings, the stencil's 24 multipliers and the delay lines of
+the own rows are all needed by the function, so the estimate of 36,000 was
+too low and the tile is held to the limit of 72,000 instead.
+
+The top first came to 49,960 cells, because ``pix_ready`` selected the next
+beat for 545 data registers and the raw acknowledge met 984 clamp cells.
+With ``pix_ready`` and the read handshakes reaching only clock-gate enables,
+a clock gate for each output FIFO entry and one clamp gate for each bank it
+fell to 30,474 (run R08). A clock gate and an enable register for each
+tile, scan ports gated by ``scan_mode`` and the fetch's drain-rate order
+brought it to 31,320 (run R10), and a register at every functional input
+port, with the two-value selects behind ``pix_ready`` and ``axi_arready``,
+to 32,761 (run R11). The final RTL gives 32,671 (run R29s), within about 9%
+of the estimate.
 
 The west block holds the halo store. A macro is 16.72 x 42 um with every
 pin on one 42 um edge, and every macro stands unrotated. A bank is one row
