@@ -374,7 +374,9 @@ five readers have fixed rotating bank slots. In cycle ``c`` lane ``r``
 reads bank ``(c + 2r) mod 8``, and the header parser reads a bank at an
 odd offset from ``c``, so no two readers ever meet on a bank. A reader
 chooses each read in the cycle before its slot, and the word arrives in
-the cycle after the slot.
+the cycle after the slot. The buffer's assertions "lane read outside its
+bank slot" and "header read outside its bank slots" (``ste_tile_ibuf``)
+check every read in every bench run.
 
 Each lane keeps three row rings: the row that it decodes and the rows of
 the next two blocks. A ring holds words 0 and 1 of its row in two spare
@@ -395,7 +397,10 @@ the retire. A word that arrives in the cycle in which it is needed goes
 straight to the lane. The slot in the cycle right after the retire must be
 chosen while the entry is still full, so the lane asks ahead for the word
 of its head entry and drops the word on arrival if no retire has freed
-the entry.
+the entry. The lane's assertion "ran out of words" (``ste_lane``) checks
+every retire. The built frames of the ``edges`` and ``tall_h20`` runs step
+the lanes through rows of up to 448 bits, and the ``raw_strip`` run through
+raw blocks.
 
 The header parser raises ``seq_ready`` when the next block, with its
 header and all ``L`` bits, is wholly in the buffer, the parser holds its
@@ -515,18 +520,24 @@ The halo line store keeps four block rows of four rows of four columns, 64
 pixels of 12 bits (768 bits). The halo of block row ``n`` is read last for
 output block row ``n + 1``, at most 18 + 46 = 64 steps after block row
 ``n`` began. The halo of block row ``n + 4``, which takes its place, is
-decoded at the earliest 4 x 16 + 15 = 79 steps after that start. A
-tile assertion checks every halo row against both limits.
+decoded at the earliest 4 x 16 + 15 = 79 steps after that start. The line
+store's assertion "halo row missing at the window" checks every halo row
+against both limits.
 
 Stencil and output
 ------------------
 
 The stencil forms the six group sums, multiplies them by their
 coefficients, adds, rounds, shifts and clamps, in a pipeline enabled by the
-step. A beat is in the tile's output register ``STE_OUT_STEPS`` = 6 steps
-after the step that loaded its window position, and ``out_valid`` is high
-in the cycle that follows. ``out_valid`` is high for exactly one cycle for
-each beat, even when a stall follows, and the merge captures only on it.
+step. Column pairs, group sums, products, partial sums with the rounding
+term and the total take one step each, and the shift and clamp sit in front
+of the output register, so a beat is in the tile's output register
+``STE_OUT_STEPS`` = 6 steps after the step that loaded its window position,
+and ``out_valid`` is high in the cycle that follows. ``out_valid`` is high
+for exactly one cycle for each beat, even when a stall follows, and the
+merge captures only on it. The merge's assertion "tiles raised out_valid in
+different cycles" checks in every bench run that the eight tiles stay in
+lock step.
 
 Frame control
 =============
