@@ -5,22 +5,32 @@ Design review
 The plan was checked against the requirements before design work began.
 Each finding below was shown with a concrete failing case, and the plan was
 changed before any RTL was written. A second check followed the first
-changes to the architecture (cases S1 to S5). The last column names the
-testbench run, the tile assertion or the sign-off check that covers the
-case. Every case is closed except S4.
+changes to the architecture (cases S1 to S5). The column "Covered by"
+names the testbench run, the RTL assertion or the check that covers the
+case, and the last column gives its latest result. Every case is closed.
+
+The results come from the whole sign-offs R28s (tile) and R29s (top), both
+SIGNOFF PASS, and from the CI run on commit 7db0075, which passed 19 of 19
+steps. Both sign-offs run the twelve bench runs on the RTL and in
+gate-level simulation of the netlists, and CI runs them on the RTL through
+the sign-off command's lock groups of both levels. All of these run the
+bench in two states. The four-state bench (``make bench``) is part of neither,
+and on the final RTL (commit 1d7e1b6 onward) all twelve runs pass in it.
+The RTL assertions named below are active in every bench run on the RTL.
 
 Plan review
 ===========
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 30 23
+   :widths: 5 27 8 22 20 18
 
    * - ID
      - Failing case
      - Severity
      - Fix or reason for none
      - Covered by
+     - Latest result
    * - R1
      - Output for block row ``m`` needs the left neighbour's columns 12 to
        15 of rows 0 and 1 of block row ``m+1``. These are decoded 31 and 33
@@ -31,9 +41,11 @@ Plan review
      - The window lags the decoder by a fixed number of steps derived from
        the latest halo arrival. The tile keeps its own rows for the lag
        and four block rows of halo columns.
-     - Tile assertion on every halo row (written before read, not
-       overwritten before its last read). Runs ``edges`` and
-       ``backpressure``.
+     - The line store's assertion "halo row missing at the window"
+       (``ste_tile_lines``) on every halo row in every run, checking that
+       it was written before its read and not overwritten before its last
+       one. Runs ``edges`` and ``backpressure``.
+     - Pass. All twelve runs pass in R28s, R29s and CI on 7db0075.
    * - R2
      - A window that only shifts by one column cannot begin a block row:
        at its first step it still holds the tile's columns 12 to 15 of the
@@ -42,7 +54,8 @@ Plan review
      - The four halo columns are loaded in parallel at the first step of
        each output block row.
      - Run ``edges``, which compares the first four output columns of
-       every tile pixel by pixel.
+       every tile pixel by pixel, as every run compares every kept pixel.
+     - Pass in R28s, R29s and CI on 7db0075.
    * - R3
      - Eight outstanding four-beat reads at a 32-cycle read latency free a
        read slot every 36 to 37 cycles, which carries 216 to 228 bits a
@@ -50,8 +63,11 @@ Plan review
        reads.
      - serious
      - Up to 16 bursts outstanding, one ID, in order.
-     - Runs ``workload`` (32-cycle latency, 1000 beats per 1000 cycles)
-       and ``latency64``.
+     - Runs ``workload`` (32-cycle latency) and ``latency64``, the
+       bench's check of at most 16 outstanding bursts and the fetch's
+       assertion "more than 16 bursts outstanding".
+     - Pass. 1000 beats per 1,000 cycles in ``workload`` and
+       ``latency64`` (R28s and R29s).
    * - R4
      - An output FIFO only as deep as the step-to-output latency throttles
        the stream, because a credit comes back only after the whole loop.
@@ -59,7 +75,11 @@ Plan review
      - serious
      - FIFO depth and credits cover the whole credit loop (specification,
        section Step and credit loops).
-     - Runs ``workload`` and ``backpressure``.
+     - Runs ``workload`` and ``backpressure``, the sequencer's assertions
+       "output credit taken with none free" and "output credits above 16"
+       and the merge's assertion "output fifo overflow".
+     - Pass. ``workload`` 1000 beats per 1,000 cycles, ``backpressure``
+       589 with ``pix_ready`` high 60% of the time (R28s and R29s).
    * - R5
      - The last rows of a frame never leave. At a block-row start the
        sequencer waits for ``seq_ready``, which no tile gives after the
@@ -67,17 +87,27 @@ Plan review
      - serious
      - Flush steps without ``seq_ready`` run after the last block until
        the last beat. Frames are at least 16 rows high.
-     - Run ``small_frames`` (128 x 16, a one-pass frame, two frames back to
-       back with a start right after ``pix_last``).
+     - Run ``small_frames`` (128 x 16, a one-pass frame, two frames back
+       to back with a start right after ``pix_last``, and ``START``
+       rejected below four block rows).
+     - Pass in R28s, R29s and CI on 7db0075.
    * - R6
      - The synchronous ``tile_rst`` cannot reach flops behind the step clock
        gates, since no step comes during the reset. ``out_valid`` and
        ``out_keep`` are unknown when the clamps open.
      - serious
-     - Every tile clock gate is open while ``tile_rst`` is high, which is
-       held for 8 cycles with the tile clock running.
-     - Run ``power`` in four states: no unknown on a tile output after the
-       release and none past the clamps at any time.
+     - Every tile clock gate in front of a flop with a reset is open
+       while the reset is high. ``tile_rst`` is held for 8 tile edges,
+       where the tile needs 3.
+     - Run ``power`` of the bench in four states, with the real tiles: no
+       unknown on any output port after four power-ups. The four-state
+       power runs of ``make xprop`` check both sides of every clamp bank,
+       with a stand-in for the tile that is unknown until an edge with
+       ``tile_rst`` high.
+     - The ``power`` run passes in two states in R28s, R29s and CI on
+       7db0075. In four states it is not run by CI or sign-off, and it
+       passes on the final RTL. The four-state power runs pass in CI on
+       7db0075.
    * - R7
      - A loss of VDD_ST during a frame stops the sequencer for good,
        leaves the fetch credits wrong and raises no error. In scan,
@@ -88,8 +118,14 @@ Plan review
        the read port drained and the credits restored, and raises
        ``POWER_LOST``. In scan the clamps open only while the raw
        ``pwr_st_ack`` is high.
-     - Run ``power`` (loss during a frame, then power-up and a clean frame,
-       and VDD_ST off with ``scan_mode`` at 1).
+     - Run ``power`` (loss during a frame, then power-up and a clean
+       frame). VDD_ST off with ``scan_mode`` at 1 is not in the bench,
+       whose runs all hold ``scan_mode`` at 0. The ``scan`` run of ``make
+       xprop`` covers it, and its broken input with one bank's clamps
+       tied open must fail.
+     - Pass in R28s, R29s and CI on 7db0075. The mutant that inverts
+       ``scan_mode`` in tile 2's clamp enable (``latite_ste.sv``, line
+       381) survives the bench in R29s and stays open.
    * - R8
      - ``core_rst_n`` alone with reads outstanding: the fabric returns beats
        after the reset, and the first stale beat is taken as the next
@@ -98,8 +134,9 @@ Plan review
      - ``core_rst_n`` is the reset of the read port and is asserted with
        the fabric's reset. The testbench resets its AXI slave with it. An
        abort without reset waits for every outstanding beat.
-     - Runs ``reset_core`` (reset during a burst, start in the first cycle
-       after it) and ``slverr``.
+     - Runs ``reset_core`` (reset during a burst, start in the first
+       cycle after it) and ``slverr``.
+     - Pass in R28s, R29s and CI on 7db0075.
    * - R9
      - The SRAM banks do not fit a 60 um west block. A macro is 16.72 x
        42 um with every pin on one 42 um edge, and neither a rotated bank
@@ -109,8 +146,11 @@ Plan review
      - West block about 80 um wide with unrotated macros, a mirrored pair
        facing one pin channel and the third facing the tile channel. The
        die follows from the tile size, 660.1 x 326.2 um in run R05.
-     - Sign-off macro check, the floorplan check in CI, hold buffer count
-       on the SRAM inputs.
+     - Sign-off's macro check, the floorplan check in CI. No check counts
+       the hold buffers on the SRAM inputs.
+     - Macro check pass in R29s, floorplan check pass in CI on 7db0075.
+       The die is 673.5 x 332.6 um since R25. The hold buffer count is
+       not run.
    * - R10
      - A stage budget of 520 ps left out clock skew and the derate on data.
      - serious
@@ -118,6 +158,8 @@ Plan review
        with a register at both ends of every level crossing.
      - Sign-off timing at the slow corner at both levels, and flat timing
        across the hierarchy.
+     - Pass. Setup +29.9 ps (R28s) and +3.3 ps (R29s) at SS, flat timing
+       +0.6 ps setup and +2.6 ps hold (R29).
    * - R11
      - The draft limits set ``cells`` at twice the planned size, asked for
        980 beats per 1000 cycles where 32 pixels a cycle means 1000, and
@@ -126,9 +168,14 @@ Plan review
      - The goal is 1000 and the tile's supply layer is M7. The cell limit
        stays a ceiling against synthesis spread, and each level's count is
        reported against the estimates of 36,000 and 30,000. The tile has
-       55,831 cells (run R03) and the top 49,960 (commit 3d7c67f), under
-       the limits of 72,000 and 60,000.
-     - Sign-off goals at the top and the size report of every synthesis.
+       58,872 cells (run R28s) and the top 32,671 (run R29s), under the
+       limits of 72,000 and 60,000.
+     - Sign-off's size check against the cell limits, the goal of 1000
+       beats per 1,000 cycles at the top, and the size report of every
+       synthesis. The die area goals (17,900 and 225,000 um²) were added
+       after R28s and R29s.
+     - Pass. Tile 58,872 cells (R28s), top 32,671 (R29s). The die area
+       goals have not run in a sign-off yet.
    * - R12
      - The two extra steps of each last-pass block row cost output slots,
        and partly kept beats would hide a lower pixel rate.
@@ -136,20 +183,24 @@ Plan review
      - The workload also reports kept pixels per 1000 cycles, the frame-edge
        cost is given as a formula, and every beat inside the frame keeps
        all 32 pixels.
-     - Run ``workload`` and the testbench assertion on ``pix_keep``.
+     - Run ``workload`` and the bench's check of ``pix_keep`` against the
+       pattern that the frame size gives.
+     - Pass. 31,030 kept pixels per 1,000 cycles in ``workload`` (R28s
+       and R29s).
 
 Second review
 =============
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 30 23
+   :widths: 5 27 8 22 20 18
 
    * - ID
      - Failing case
      - Severity
      - Fix or reason for none
      - Covered by
+     - Latest result
    * - S1
      - From start offsets alone the fetch cannot know where a strip ends.
        Surplus beats enter the buffer as the next pass's data, and a read
@@ -159,14 +210,17 @@ Second review
        beats. The fetch never reads past it, and each pass starts on a new
        beat.
      - Run ``small_frames`` with strips stored out of order, and the
-       testbench check of every read address against the frame's strips.
+       bench's check of every read address against the frame's strips.
+     - Pass in R28s, R29s and CI on 7db0075.
    * - S2
      - A power-up can take a stale ``pwr_st_ack`` that is still high from
        the last power-down.
      - serious
      - Full four-phase handshake. A power-up starts only when the
        synchronized acknowledge is low.
-     - Run ``power`` with a slow PMIC model.
+     - Run ``power`` with a slow PMIC model, and the bench's check that
+       ``pwr_st_req`` never rises while ``pwr_st_ack`` is high.
+     - Pass in R28s, R29s and CI on 7db0075.
    * - S3
      - On a stall the tile outputs freeze but the top's relay and merge
        registers keep sampling, so one item is taken twice.
@@ -175,6 +229,7 @@ Second review
        per item, and the relay, the receiver and the merge capture only
        on valid.
      - Runs ``backpressure`` and ``tall_h20``.
+     - Pass in R28s, R29s and CI on 7db0075.
    * - S4
      - A 16-beat input buffer cannot keep up with one raw strip while the
        frame averages 7 bits a pixel.
@@ -183,10 +238,13 @@ Second review
        strips that drain fastest, and a frame starts with every buffer
        full.
      - Run ``raw_strip``.
+     - Pass. 1000 beats per 1,000 cycles in R28s and R29s (984 with 24
+       beats).
    * - S5
      - When ``H/4 mod 4 = 1`` the halo store's read and write can meet on
        one bank at a pass boundary.
      - serious
      - Reads and writes take fixed step slots of the block row.
      - Run ``tall_h20`` (384 x 20 with random stalls) and the store's
-       assertion.
+       assertion "halo store read and write in one cycle".
+     - Pass in R28s, R29s and CI on 7db0075.
