@@ -1011,8 +1011,8 @@ of 30,000 and a limit of 60,000. Its logic is placed in the spine.
 
 The whole engine, eight tiles and the top, synthesizes to 8 x 58,872 +
 32,671 = 503,647 cells, against a first estimate of 8 x 36,000 + 30,000 =
-318,000. The placed count, with the scan flops, clock trees, buffers and
-repairs of the layouts signed off in R28s and R29s, is given here:
+318,000. Placed, with the scan flops, clock trees, buffers and repairs of
+the layouts signed off in R28s and R29s, it counts as follows.
 
 Placed cells of the whole engine: figure from the release run.
 
@@ -1029,11 +1029,11 @@ the lanes' row rings, the stencil's 24 multipliers and the delay lines of
 the own rows are all needed by the function, so the estimate of 36,000 was
 too low and the tile is held to the limit of 72,000 instead.
 
-The top first came to 49,960 cells, because ``pix_ready`` selected the next
-beat for 545 data registers and the raw acknowledge met 984 clamp cells.
-With ``pix_ready`` and the read handshakes reaching only clock-gate enables,
-a clock gate for each output FIFO entry and one clamp gate for each bank it
-fell to 30,474 (run R08). A clock gate and an enable register for each
+The top first came to 49,960 cells (commit 3d7c67f). Its rework for
+680 ps brought it to 30,474 (run R08): ``pix_ready`` and the read handshakes
+reach only clock-gate enables instead of 545 flop enables, each output FIFO
+entry has a clock gate of its own, the keep bits are stored once for each
+tile, and the raw acknowledge meets one gate for each clamp bank. A clock gate and an enable register for each
 tile, scan ports gated by ``scan_mode`` and the fetch's drain-rate order
 brought it to 31,320 (run R10), and a register at every functional input
 port, with the two-value selects behind ``pix_ready`` and ``axi_arready``,
