@@ -442,8 +442,9 @@ A link has one register in the relay, and two on the link from tile 3
 to tile 4, which crosses the spine. With the receiver's port register and
 the line store write, a halo row is in the receiver's line store 3 or 4
 cycles after it leaves the sender's ``halo_out`` register, within the 5
-cycles allowed. None of these registers has an enable, so the figures hold
-whatever the steps do. The line store's assertion "halo row missing at the
+cycles allowed. The relay's registers and the receiver's port register
+have no enable, and the line store writes on the port register's valid, so
+the figures hold whatever the steps do. The line store's assertion "halo row missing at the
 window" (``ste_tile_lines``) checks every halo row in every bench run.
 
 Window and lag
