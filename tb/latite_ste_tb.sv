@@ -827,6 +827,8 @@ module latite_ste_tb;
       span = 1;
     $display("FIGURE %sout_beats_per_kcycle %0d", prefix, longint'(u_sink.received) * 1000 / span);
     $display("FIGURE %sout_pixels_per_kcycle %0d", prefix, u_sink.kept_pixels * 1000 / span);
+    $display("FIGURE %sstream_first_ns %0d", prefix, $rtoi(u_sink.first_time));
+    $display("FIGURE %sstream_last_ns %0d", prefix, $rtoi(u_sink.last_time) + 1);
   endtask
 
   // With pix_ready high the output pauses only while the sequencer waits for seq_ready.

@@ -27,6 +27,8 @@ module ste_tb_pixel_sink #(
   longint       cycle;
   longint       first_cycle;
   longint       last_cycle;
+  realtime      first_time;
+  realtime      last_time;
   int           mismatches;
   int           error_count;
 
@@ -50,6 +52,8 @@ module ste_tb_pixel_sink #(
     cycle = 0;
     first_cycle = 0;
     last_cycle = 0;
+    first_time = 0;
+    last_time = 0;
     mismatches = 0;
     error_count = 0;
     ready_percent = 100;
@@ -157,9 +161,12 @@ module ste_tb_pixel_sink #(
       fail($sformatf("beat %0d beyond the frame's %0d beats", received, beats));
       return;
     end
-    if (received == 0)
+    if (received == 0) begin
       first_cycle = cycle;
+      first_time = $realtime;
+    end
     last_cycle = cycle;
+    last_time = $realtime;
     reference = expected[received];
     keep = keep_of(received);
     bad = 0;
