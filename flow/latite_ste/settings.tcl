@@ -60,8 +60,9 @@ set shift_cases {scan_en free scan_mode 1}
 set func_cases {scan_en 0 scan_mode 0}
 set hold_margin 4
 set route_wns_limit -34
-# The router's extraction gave the long output wires up to 11.5 ps less than sign-off's (R29,
-# pix_data[161]), so the ECO repairs with that much more margin, so that both extractions meet.
+# The router's extraction read the output select of the merge 13.6 ps slower than sign-off's (R29), so
+# the ECO repairs with 15 ps. Repair does not reach that path, which stayed at +3.5 ps in sign-off's
+# extraction and -8.9 ps in the router's on a trial of this margin.
 set eco_setup_margin 15
 set eco_hold_margin 4
 # The tile's latency comes from its own database with an ideal edge at the clock pin, which on R29 read
