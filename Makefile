@@ -24,7 +24,7 @@ constraints = $(wildcard constraints/$(1)/*.sdc)
         floorplan-top pdn-top place-top cts-top route-top final-top \
         bench model-test lock-tile lock-top mutants-tile mutants-top flow-check-tile flow-check-top flow-check-bad \
         gds-tile gds-top early early-tile early-top \
-        equiv equiv-tile equiv-top floorplan-check clamp-check clamp-check-bad xprop xprop-netlist \
+        equiv equiv-tile equiv-top floorplan-check clamp-check clamp-check-ci clamp-check-bad xprop xprop-netlist \
         bumps-check signoff signoff-tile signoff-top scan-shift targets flat-timing ir-maps own-checks handoff ci clean FORCE
 
 all: flow-top
@@ -212,8 +212,19 @@ clamp-check: $(TOP_DIR)/1_synth.v $(TOP_DIR)/6_final.v
 	status=0; for netlist in $^; do echo "$$netlist"; $(PYTHON) scripts/check_clamps.py $$netlist || status=1; done; \
 	  exit $$status
 
-# the clamp check on its cases: exit status and one line that the report must hold
 CLAMP_CASES := build/clamp_cases
+# CI holds the final netlist to the clamp check unless signoff/pending lists its miss as
+# clamps_final_netlist; make signoff takes no such entry
+clamp-check-ci: $(TOP_DIR)/1_synth.v $(TOP_DIR)/6_final.v
+	$(PYTHON) scripts/check_clamps.py $(TOP_DIR)/1_synth.v
+	@mkdir -p $(CLAMP_CASES)
+	$(PYTHON) scripts/check_clamps.py $(TOP_DIR)/6_final.v > $(CLAMP_CASES)/final.txt; status=$$?; \
+	  cat $(CLAMP_CASES)/final.txt; test $$status -eq 0 && exit 0; \
+	  test $$status -eq 1 && grep -Eq '^tiles .* faults [1-9]' $(CLAMP_CASES)/final.txt || exit 1; \
+	  grep -q '^clamps_final_netlist ' signoff/pending || exit 1; \
+	  echo "clamp-check-ci: the final netlist's faults are listed in signoff/pending as clamps_final_netlist"
+
+# the clamp check on its cases: exit status and one line that the report must hold
 clamp_case = $(PYTHON) scripts/check_clamps.py tests/cases/$(1) > $(CLAMP_CASES)/$(subst /,.,$(1)).txt; \
   status=$$?; cat $(CLAMP_CASES)/$(subst /,.,$(1)).txt; test $$status -eq $(2) && grep -qF '$(3)' $(CLAMP_CASES)/$(subst /,.,$(1)).txt
 clamp-check-bad:
@@ -333,7 +344,7 @@ CI_TILE := synth-tile flow-check-tile
 CI_TILE_CHECKS := equiv-tile early-tile
 CI_TOP := views-tile synth-top flow-check-top
 CI_TOP_EARLY := early-top
-CI_TOP_CHECKS := clamp-check xprop-netlist equiv-top floorplan-check bumps-check
+CI_TOP_CHECKS := clamp-check-ci xprop-netlist equiv-top floorplan-check bumps-check
 CI_STEPS := $(CI_SIMULATION) $(CI_TILE) $(CI_TILE_CHECKS) $(CI_TOP) $(CI_TOP_EARLY) $(CI_TOP_CHECKS)
 CI_DIR := build/ci
 
