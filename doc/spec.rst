@@ -1141,10 +1141,42 @@ and wire to its pin), and the top gets the other 340 ps.
 IR drop and threshold voltage
 -----------------------------
 
-Static IR drop must stay within 3% on each rail at 1.25 times the power of
-the workload run. The drops of the two levels add on VDD_ST, so the limit
-is divided at the workload's power: 0.6% inside a tile and 1.8% in the
-top's mesh, 2.4% together, which is 3.0% at 1.25 times that power. The
-VDD rail carries only the top's share. SRAMs are counted at 1.5 mW each.
+Static IR drop must stay within 3% on each rail at 1.25 times the peak
+power, which is that of every tile streaming. The drops of the two levels
+add on VDD_ST, so the limit is divided at the peak power: 0.6% inside a
+tile and 1.8% in the top's mesh, 2.4% together, which is 3.0% at 1.25 times
+that power. The VDD rail carries only the top's share. SRAMs are counted at
+1.5 mW each.
+
+The peak is taken from the ``workload`` run between its first and its last
+output beat, which the run prints as ``stream_first_ns`` and
+``stream_last_ns``. The 256-bit input carries at most 8 bits a pixel at 32
+pixels a cycle, so a frame of more noise lowers the output rate, and no
+bench run streams harder than the workload frame at the full rate. On the
+tile of R28s the power was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Activity
+     - Tile power
+     - Tile IR drop
+   * - ``workload``, whole run
+     - 36.14 mW
+     - 0.572%
+   * - ``workload``, 925 to 3,796 ns
+     - 42.07 mW
+     - not run
+   * - ``raw_strip``, whole run
+     - 21.59 mW
+     - 0.463%
+
+The second row covers the stream from shortly after its first beat to past
+its last. The whole ``workload`` run includes 744 ns of reset, register
+writes and power-up before its first beat. ``raw_strip`` streams its dense
+frame at about 164 beats per 1,000 cycles, held back by its input. The
+other runs were not measured. Run R34 gives the figures over the stream
+window on the final layouts.
 
 SLVT cells may be at most 35% of the cells of both levels together.
