@@ -60,7 +60,10 @@ rtl check
 The rtl check found 72 registers (u_fetch.slot_carry and slot_high) different on R12 and again on R17,
 in 308 s. The netlist cone of u_fetch.slot_carry[0] holds exactly the RTL's inputs (beat_data[31:5],
 base[26:0], slot_second, table_beat and local_rst), and the equivalence proof passes, so these registers
-are listed under [[retimed]], and the rtl check on R18 passes.
+are listed under [[retimed]], and the rtl check on R18 passes. The cause was found later: the check's RTL
+reader numbers the elements of an array written through a concatenation from the other end, so it paired
+``slot_carry[i]`` with ``slot_carry[7-i]``. The RTL now assigns them apart and the entry is gone (record
+'Closure for release 1.0').
 
 ECO stage
 ---------
