@@ -225,6 +225,11 @@ at commit 378cb42 in 33 s.
      - ``MANIFEST.tsv``
      - One row a file. See Manifest below.
 
+The twelve SRAMs (``fakeram_256x64``) are black boxes in the GDS, and the
+kit gives them a typical timing view only. DRC and LVS inside them were
+not run, and every figure of a path into or out of an SRAM is an estimate,
+at every corner. The SoC must put the memory's own layout in its place.
+
 The worst static drops in the maps are those of the sign-off runs.
 
 .. list-table::
