@@ -1148,12 +1148,14 @@ tile and 1.8% in the top's mesh, 2.4% together, which is 3.0% at 1.25 times
 that power. The VDD rail carries only the top's share. SRAMs are counted at
 1.5 mW each.
 
-The peak is taken from the ``workload`` run between its first and its last
-output beat, which the run prints as ``stream_first_ns`` and
-``stream_last_ns``. The 256-bit input carries at most 8 bits a pixel at 32
-pixels a cycle, so a frame of more noise lowers the output rate, and no
-bench run streams harder than the workload frame at the full rate. On the
-tile of R28s the power was:
+The peak is the ``workload`` run between its first and its last output
+beat, which the run prints as ``stream_first_ns`` and ``stream_last_ns``.
+The 256-bit input carries at most 8 bits a pixel at 32 pixels a cycle, so a
+frame of more noise lowers the output rate, and no bench run streams harder
+than the workload frame at the full rate. Sign-off's power check still
+averages the whole run, which reads 14% under the stream, so the drop at
+the peak is not signed off (signoff/pending, ``ir_peak_load``). On the tile
+of R28s the power was:
 
 .. list-table::
    :header-rows: 1
@@ -1176,7 +1178,8 @@ The second row covers the stream from shortly after its first beat to past
 its last. The whole ``workload`` run includes 744 ns of reset, register
 writes and power-up before its first beat. ``raw_strip`` streams its dense
 frame at about 164 beats per 1,000 cycles, held back by its input. The
-other runs were not measured. Run R34 gives the figures over the stream
-window on the final layouts.
+other runs were not measured. With M5 straps every 2.7 um in the tile
+(trial R31) the tile dropped 0.325% at 42.35 mW over the stream, but the
+top did not route on that tile's views (run R34a).
 
 SLVT cells may be at most 35% of the cells of both levels together.

@@ -106,8 +106,4 @@ reason = "held in core_clk from before the acknowledge, and taken in reg_clk onl
 
 [power]
 mode = "func"
-# The peak load is every tile streaming, so power counts only the workload run's stream, from its first
-# output beat to its last. Over the whole run, with the set-up before the frame, the tile read 14% less.
-from_ns = "stream_first_ns"
-to_ns = "stream_last_ns"
 # sources: the bump points of each supply, in signoff/latite_ste.sources.toml

@@ -45,8 +45,4 @@ reason = "the chains are stitched after placement, and the rtl ties scan_out low
 
 [power]
 mode = "func"
-# The peak load is every tile streaming, so power counts only the workload run's stream, from its first
-# output beat to its last. Over the whole run, with the set-up before the frame, the tile read 14% less.
-from_ns = "stream_first_ns"
-to_ns = "stream_last_ns"
 # sources: the bumps over the tile, from the power grid

@@ -22,10 +22,7 @@ set_voltage_domain -name CORE -power VDD_ST -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-# M5 straps every 2.7 um, so that no rail runs more than 1.35 um from a via stack: at 5.4 um the clock
-# leaf buffers between straps dropped 4.0 mV on the rails over the whole run (R28s), and 0.67% of the
-# supply was projected over the stream alone
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
 # M6 straps go in pairs, so that both supplies have one within a micron of the pin edge, where the
 # input registers sit densely; M7 carries no signals and is doubled
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.432 -pitch 5.4 -offset 0.513
