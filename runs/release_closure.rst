@@ -114,9 +114,10 @@ raw_strip, whole run       raw strip frame, then a dense frame held back     21.
 
 At 32 pixels a cycle the input carries at most 8 bits a pixel, so a frame of more noise slows the output,
 and no bench run streams harder than the workload frame at the full rate. The bench now prints the times of
-the first and last output beat (``stream_first_ns`` 744, ``stream_last_ns`` 3,617 in the workload run), and
-``[power]`` of both levels counts only that window. The runs ``latency64``, ``backpressure``, ``edges`` and
-``tall_h20`` were not measured.
+the first and last output beat (``stream_first_ns`` 744, ``stream_last_ns`` 3,617 in the workload run). A
+``[power]`` window on them needs the tile grid of R31, which the top has not closed on (R34a below), so
+sign-off still averages the whole run and the drop at the stream's power is listed as ``ir_peak_load``. The
+runs ``latency64``, ``backpressure``, ``edges`` and ``tall_h20`` were not measured.
 
 Clamps on the final netlist (R33, R33b)
 ---------------------------------------
@@ -141,3 +142,19 @@ clocked 80 ps after the capturing register. A tile margin of 60 ps made the tile
 routing. Neither trial went into R34, so the final netlist's clamp check fails there too and stays in
 signoff/pending. The four-state off and power runs pass on R29's final netlist, since a buffer passes the
 unknown value to its clamp, which blocks it.
+
+First clean build (R34a)
+------------------------
+
+R34a ran ``make signoff`` from an empty build folder at commit 6b87b1c, which had the grid of R31 and the
+power window. The tile's flow gave R31's layout byte for byte. Its tree was longer than R28s's, since the M5
+straps take tracks from the clock's layers: the latency file gave 190.7 and 230.8 ps at SS against 177.8 and
+213.9. The top's flow on those views stopped at global routing::
+
+    route: no detailed route, overflow 0 and setup -59.57 ps at global route
+    pix_ready (input)  ->  u_out_merge.read_slot[14]     -59.57
+    pix_ready (input)  ->  u_out_merge.pix_data[93]      -56.66
+
+The TNS was -11.5 ns, against -0.2 ns on R29 at the same stage, and the clock tree stage already missed by
+51.3 ps against 33.8. The run was stopped. The cause was not found in the time left, so the grid and the
+window were taken out again (commit f54016b) and the clean build R34 was started on the tile of R28s.
