@@ -94,6 +94,16 @@ R29     4115091     latite_ste  sign-off, part  +3.3      -          +11.3      
 R29     4115091     both        flat timing     +0.6      0.0        +2.6       -         -      PASS, insertion 616.2
 R29s    4115091     latite_ste  sign-off, part  +3.3      -          +11.3      -         -      stopped in drc, tiles unpowered
 R29s    4115091     latite_ste  sign-off        +3.3      -          +11.3      -         0      PASS
+R30     89602a2     latite_ste  final (ECO)     -8.9      -0.03      +11.5      0         0      10,107 um2
+R30     89602a2     latite_ste  sign-off, part  +3.5      -          +11.3      -         -      slack only
+R30     89602a2     both        flat timing     +3.1      -          +9.0       -         -      func only
+R31     6b87b1c     ste_tile    final           +15.7     0.0        +9.4       0         0      13,335 um2, 77.4%
+R31     6b87b1c     ste_tile    power and ir    -         -          -          -         -      0.325% at 42.35 mW
+R32     trial       latite_ste  global route    -43.8     -0.10      +8.0       3         -      stopped
+R33     trial       latite_ste  global route    -56.2     -1.69      +4.0       1         -      stopped
+R33a    trial       latite_ste  global route    -44.9     -0.44      +4.9       1         -      stopped
+R33b    trial       latite_ste  global route    -47.3     -0.38      +5.0       0         -      stopped
+R34a    6b87b1c     latite_ste  global route    -59.6     -11.5      +4.1       0         -      stopped, clean build
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -116,3 +126,6 @@ Records
   layout trials and whole sign-offs of a 28-beat input buffer, the top's clock tree and the ECO against the
   tile's clock.
 - `clean_build.rst`: run R26, a clean build of commit 17fe637 and the whole sign-offs on it.
+- `release_closure.rst`: trials R30 to R33b (the tile's clock latency read from its database, the two
+  extractions on the merge's select, the tile grid, power at the peak load, clamps on the final netlist) and
+  the clean builds R34a and R34 of release 1.0.

@@ -128,12 +128,14 @@ hold, 226 rebuffer, 136 slew and 35 wire buffers), which takes a floating input 
 
 R33 held each clamp 1.5 um from its tile pin and kept the nets between them out of every repair. Hold
 repair then put the buffers after the clamp, on the path of the clamp enable, and the top stopped at global
-routing. R33b moved 30 ps of hold margin into the tile's outputs as well.
+routing. R33a added R32's copies of ``stored``, and R33b the grid of R31 and 30 ps of hold margin moved into
+the tile's outputs as well.
 
 ======  ===================================================================  ========  ========
 run     worst path at global routing                                         slack     overflow
 ======  ===================================================================  ========  ========
 R33     ``u_power_ctrl.clamp_open[7]`` to ``u_halo_store.edge_rows[136]``    -56.2     1
+R33a    ``u_power_ctrl.clamp_open[7]`` to ``u_halo_store.edge_rows[21]``     -44.9     1
 R33b    ``u_power_ctrl.clamp_open[4]`` to ``u_out_merge.edge_data[4][13]``   -47.3     0
 ======  ===================================================================  ========  ========
 
