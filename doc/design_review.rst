@@ -9,9 +9,9 @@ changes to the architecture (cases S1 to S5). The column "Covered by"
 names the testbench run, the RTL assertion or the check that covers the
 case, and the last column gives its latest result. Every case is closed.
 
-The results come from the whole sign-offs R28s (tile) and R29s (top), both
-SIGNOFF PASS, and from the CI run on commit 7db0075, which passed 19 of 19
-steps. Both sign-offs run the twelve bench runs on the RTL and in
+The results come from the clean build of release 1.0 (run R34), whose
+whole sign-offs of the tile and the top both end in SIGNOFF PASS, and from
+the CI run on commit 30b8e44, which passed 21 of 21 steps. Both sign-offs run the twelve bench runs on the RTL and in
 gate-level simulation of the netlists, and CI runs them on the RTL through
 the sign-off command's lock groups of both levels. All of these run the
 bench in two states. The four-state bench (``make bench``) is part of neither,
@@ -45,7 +45,7 @@ Plan review
        (``ste_tile_lines``) on every halo row in every run, checking that
        it was written before its read and not overwritten before its last
        one. Runs ``edges`` and ``backpressure``.
-     - Pass. All twelve runs pass in R28s, R29s and CI on 7db0075.
+     - Pass. All twelve runs pass in R34 and CI on 30b8e44.
    * - R2
      - A window that only shifts by one column cannot begin a block row:
        at its first step it still holds the tile's columns 12 to 15 of the
@@ -55,7 +55,7 @@ Plan review
        each output block row.
      - Run ``edges``, which compares the first four output columns of
        every tile pixel by pixel, as every run compares every kept pixel.
-     - Pass in R28s, R29s and CI on 7db0075.
+     - Pass in R34 and CI on 30b8e44.
    * - R3
      - Eight outstanding four-beat reads at a 32-cycle read latency free a
        read slot every 36 to 37 cycles, which carries 216 to 228 bits a
@@ -67,7 +67,7 @@ Plan review
        bench's check of at most 16 outstanding bursts and the fetch's
        assertion "more than 16 bursts outstanding".
      - Pass. 1000 beats per 1,000 cycles in ``workload`` and
-       ``latency64`` (R28s and R29s).
+       ``latency64`` (R34).
    * - R4
      - An output FIFO only as deep as the step-to-output latency throttles
        the stream, because a credit comes back only after the whole loop.
@@ -79,7 +79,7 @@ Plan review
        "output credit taken with none free" and "output credits above 16"
        and the merge's assertion "output fifo overflow".
      - Pass. ``workload`` 1000 beats per 1,000 cycles, ``backpressure``
-       589 with ``pix_ready`` high 60% of the time (R28s and R29s).
+       589 with ``pix_ready`` high 60% of the time (R34).
    * - R5
      - The last rows of a frame never leave. At a block-row start the
        sequencer waits for ``seq_ready``, which no tile gives after the
@@ -90,7 +90,7 @@ Plan review
      - Run ``small_frames`` (128 x 16, a one-pass frame, two frames back
        to back with a start right after ``pix_last``, and ``START``
        rejected below four block rows).
-     - Pass in R28s, R29s and CI on 7db0075.
+     - Pass in R34 and CI on 30b8e44.
    * - R6
      - The synchronous ``tile_rst`` cannot reach flops behind the step clock
        gates, since no step comes during the reset. ``out_valid`` and
@@ -104,10 +104,10 @@ Plan review
        power runs of ``make xprop`` check both sides of every clamp bank,
        with a stand-in for the tile that is unknown until an edge with
        ``tile_rst`` high.
-     - The ``power`` run passes in two states in R28s, R29s and CI on
-       7db0075. In four states it is not run by CI or sign-off, and it
-       passes on the final RTL. The four-state power runs pass in CI on
-       7db0075.
+     - The ``power`` run passes in two states in R34 and CI on
+       30b8e44. In four states it is not run by CI or sign-off, and it
+       passes on the final RTL. The four-state power runs pass on the RTL
+       in CI on 30b8e44 and on the top's final netlist in R34.
    * - R7
      - A loss of VDD_ST during a frame stops the sequencer for good,
        leaves the fetch credits wrong and raises no error. In scan,
@@ -123,9 +123,9 @@ Plan review
        whose runs all hold ``scan_mode`` at 0. The ``scan`` run of ``make
        xprop`` covers it, and its broken input with one bank's clamps
        tied open must fail.
-     - Pass in R28s, R29s and CI on 7db0075. The mutant that inverts
+     - Pass in R34 and CI on 30b8e44. The mutant that inverts
        ``scan_mode`` in tile 2's clamp enable (``latite_ste.sv``, line
-       381) survives the bench in R29s and stays open.
+       381) survives the bench in R34 and stays open.
    * - R8
      - ``core_rst_n`` alone with reads outstanding: the fabric returns beats
        after the reset, and the first stale beat is taken as the next
@@ -136,7 +136,7 @@ Plan review
        abort without reset waits for every outstanding beat.
      - Runs ``reset_core`` (reset during a burst, start in the first
        cycle after it) and ``slverr``.
-     - Pass in R28s, R29s and CI on 7db0075.
+     - Pass in R34 and CI on 30b8e44.
    * - R9
      - The SRAM banks do not fit a 60 um west block. A macro is 16.72 x
        42 um with every pin on one 42 um edge, and neither a rotated bank
@@ -148,7 +148,7 @@ Plan review
        die follows from the tile size, 660.1 x 326.2 um in run R05.
      - Sign-off's macro check, the floorplan check in CI. No check counts
        the hold buffers on the SRAM inputs.
-     - Macro check pass in R29s, floorplan check pass in CI on 7db0075.
+     - Macro check pass in R34, floorplan check pass in CI on 30b8e44.
        The die is 673.5 x 332.6 um since R25. The hold buffer count is
        not run.
    * - R10
@@ -158,8 +158,8 @@ Plan review
        with a register at both ends of every level crossing.
      - Sign-off timing at the slow corner at both levels, and flat timing
        across the hierarchy.
-     - Pass. Setup +29.9 ps (R28s) and +3.3 ps (R29s) at SS, flat timing
-       +0.6 ps setup and +2.6 ps hold (R29).
+     - Pass. Setup +29.9 ps (tile) and +3.5 ps (top) at SS, flat timing
+       +2.8 ps setup and +9.0 ps hold (all in R34).
    * - R11
      - The draft limits set ``cells`` at twice the planned size, asked for
        980 beats per 1000 cycles where 32 pixels a cycle means 1000, and
@@ -168,14 +168,13 @@ Plan review
      - The goal is 1000 and the tile's supply layer is M7. The cell limit
        stays a ceiling against synthesis spread, and each level's count is
        reported against the estimates of 36,000 and 30,000. The tile has
-       58,872 cells (run R28s) and the top 32,671 (run R29s), under the
-       limits of 72,000 and 60,000.
+       58,872 cells and the top 32,671 (run R34), under the limits of
+       72,000 and 60,000.
      - Sign-off's size check against the cell limits, the goal of 1000
-       beats per 1,000 cycles at the top, and the size report of every
-       synthesis. The die area goals (17,900 and 225,000 um²) were added
-       after R28s and R29s.
-     - Pass. Tile 58,872 cells (R28s), top 32,671 (R29s). The die area
-       goals have not run in a sign-off yet.
+       beats per 1,000 cycles at the top, the die area goals (17,900 and
+       225,000 um²) and the size report of every synthesis.
+     - Pass. Tile 58,872 cells, top 32,671, die areas 17,795 and 224,029
+       um², 1000 beats per 1,000 cycles (R34).
    * - R12
      - The two extra steps of each last-pass block row cost output slots,
        and partly kept beats would hide a lower pixel rate.
@@ -185,8 +184,7 @@ Plan review
        all 32 pixels.
      - Run ``workload`` and the bench's check of ``pix_keep`` against the
        pattern that the frame size gives.
-     - Pass. 31,030 kept pixels per 1,000 cycles in ``workload`` (R28s
-       and R29s).
+     - Pass. 31,030 kept pixels per 1,000 cycles in ``workload`` (R34).
 
 Second review
 =============
@@ -211,7 +209,7 @@ Second review
        beat.
      - Run ``small_frames`` with strips stored out of order, and the
        bench's check of every read address against the frame's strips.
-     - Pass in R28s, R29s and CI on 7db0075.
+     - Pass in R34 and CI on 30b8e44.
    * - S2
      - A power-up can take a stale ``pwr_st_ack`` that is still high from
        the last power-down.
@@ -220,7 +218,7 @@ Second review
        synchronized acknowledge is low.
      - Run ``power`` with a slow PMIC model, and the bench's check that
        ``pwr_st_req`` never rises while ``pwr_st_ack`` is high.
-     - Pass in R28s, R29s and CI on 7db0075.
+     - Pass in R34 and CI on 30b8e44.
    * - S3
      - On a stall the tile outputs freeze but the top's relay and merge
        registers keep sampling, so one item is taken twice.
@@ -229,7 +227,7 @@ Second review
        per item, and the relay, the receiver and the merge capture only
        on valid.
      - Runs ``backpressure`` and ``tall_h20``.
-     - Pass in R28s, R29s and CI on 7db0075.
+     - Pass in R34 and CI on 30b8e44.
    * - S4
      - A 16-beat input buffer cannot keep up with one raw strip while the
        frame averages 7 bits a pixel.
@@ -238,7 +236,7 @@ Second review
        strips that drain fastest, and a frame starts with every buffer
        full.
      - Run ``raw_strip``.
-     - Pass. 1000 beats per 1,000 cycles in R28s and R29s (984 with 24
+     - Pass. 1000 beats per 1,000 cycles in R34 (984 with 24
        beats).
    * - S5
      - When ``H/4 mod 4 = 1`` the halo store's read and write can meet on
@@ -247,4 +245,4 @@ Second review
      - Reads and writes take fixed step slots of the block row.
      - Run ``tall_h20`` (384 x 20 with random stalls) and the store's
        assertion "halo store read and write in one cycle".
-     - Pass in R28s, R29s and CI on 7db0075.
+     - Pass in R34 and CI on 30b8e44.

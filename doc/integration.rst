@@ -34,7 +34,10 @@ Clocks
 
 The engine's clock tree takes at most 650 ps of insertion delay from the
 ``core_clk`` pin to the tile flops, with at most 120 ps of skew, so it can
-be balanced with neighbouring ISP stages. Both clocks must run whenever
+be balanced with neighbouring ISP stages. Flat timing of the release build
+(run R34) measured 616.2 ps of insertion and 36.6 ps of skew at SS, and
+427.0 ps and 37.4 ps at FF, over every register of both levels and the
+SRAMs. Both clocks must run whenever
 either reset is asserted or released, since every flop behind the
 synchronizers has a synchronous reset.
 
@@ -112,6 +115,15 @@ section Power handshake:
   The engine does not request the rail again until it sees the acknowledge
   low.
 
+Every one of the 984 tile outputs is held at 0 by an AND clamp on VDD in
+the top while the tile is off. The power controller sets the clamps
+before it lowers ``pwr_st_req`` and releases them only after the tile's
+reset, and a loss of the raw acknowledge closes them at once. In the
+release build, layout repair left a VDD buffer between 905 tile outputs
+and their clamps. Those buffers take a floating input while VDD_ST is off,
+so each can draw short-circuit current, but no unknown value passes the
+clamps (four-state runs on the final netlist). The item is open.
+
 The engine sets no time limit on the PMIC. The acknowledge is synchronized
 inside, so it may change at any time. During scan test the engine holds
 ``pwr_st_req`` high, and the PMIC must power VDD_ST and raise
@@ -171,9 +183,9 @@ Hand-off views
 one folder a level, from the signed-off layouts in ``build/``. It builds
 no layout. It stops with the name of the file if an input or a view is
 missing or empty, and it runs again only when the content of an input
-changes. The figures in this section come from the views of the R29 top
-and R28s tile layouts, whose whole sign-offs are R29s and R28s, written
-at commit 378cb42 in 33 s.
+changes. The figures in this section come from the views of the release
+build, run R34 at commit f54016b, which wrote them in 26 s after both
+whole sign-offs.
 
 .. list-table::
    :header-rows: 1
@@ -243,23 +255,28 @@ The worst static drops in the maps are those of the sign-off runs.
    * - ``latite_ste``
      - VDD
      - 11.919 mV (1.703%)
-     - R29s
+     - R34
    * - ``latite_ste``
      - VSS
      - 10.329 mV (1.476%)
-     - R29s
+     - R34
    * - ``latite_ste``
      - VDD_ST
      - 3.949 mV (0.564%)
-     - R29s
+     - R34
    * - ``ste_tile``
      - VDD_ST
      - 4.001 mV (0.572%)
-     - R28s
+     - R34
    * - ``ste_tile``
      - VSS
      - 3.691 mV (0.527%)
-     - R28s
+     - R34
+
+The load is the power of the whole ``workload`` run: 386.4 mW for the
+engine, of which 36.14 mW for each tile and 1.5 mW for each SRAM. Over the
+stream alone a tile draws 16% more, and its drop at that load has not been
+judged (specification, section IR drop and threshold voltage).
 
 Constraints
 -----------
@@ -432,20 +449,25 @@ reports of both named paths.
 Scan
 ====
 
-The engine has 18 scan chains, each on one clock.
+The engine has 18 scan chains, each on one clock. The lengths are those of
+the release build (run R34).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 22 48 30
 
    * - Chain bits
      - Flops
+     - Length
    * - ``2t`` and ``2t + 1``
      - Tile ``t`` (0 to 7), ``core_clk``
+     - 10,236 each
    * - 16
      - Top, ``core_clk``
+     - 13,825
    * - 17
      - Top, ``reg_clk``
+     - 81
 
 Shift runs at 100 MHz with ``scan_en`` = ``scan_mode`` = 1. ``scan_mode``
 must stay at 1 for the whole test. It opens every clock gate through its

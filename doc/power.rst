@@ -343,10 +343,10 @@ as in the RTL runs, which covers the control outputs after reset.
      - Netlist
      - Seen (seeds 1 to 3)
    * - ``off``
-     - final netlist of the top layout R29
+     - final netlist of the top layouts R29 and R34
      - pass, 4,075 to 4,079 cycles checked
    * - ``power``
-     - final netlist of the top layout R29
+     - final netlist of the top layouts R29 and R34
      - pass, 3,529 to 4,659 cycles checked, 3 ups, 1 down, 1 loss,
        1,174 to 1,435 cycles with the clamps open
    * - ``scan_bypass``
@@ -358,7 +358,7 @@ as in the RTL runs, which covers the control outputs after reset.
        tied to 1
      - fails as required, ``tile 3: unknown past the clamps`` at 680 ps
 
-In R29's netlist the probes find 909 of the 968 bank clamps by name (112,
+In the netlists of R29 and R34 the probes find 909 of the 968 bank clamps by name (112,
 119, 120, 118, 118, 119, 118 and 85 for tiles 0 to 7) and all 16 of the
 scan bank. The other 59 no longer exist under their names, and the
 tile outputs behind them are checked only through the top outputs. The
@@ -403,10 +403,10 @@ final one, which passes, and two copies of it that fail: one with a
 buffer between a tile pin and its clamp, and one with the clamp replaced
 by a plain ``AND2x2_ASAP7_75t_R`` under another name.
 
-The final netlist of the top layout R29 fails the check. Of its 984 tile
-output bits only 79 reach their clamp directly, and the check lists 1,751
-faults. On 905 nets the tile pin drives a buffer of the top on VDD before
-the clamp: 506 hold buffers (``hold*``), 226 ``rebuffer*``, 136
+The final netlists of the top layouts R29 and R34 fail the check. In each
+only 79 of the 984 tile output bits reach their clamp directly, and the
+check lists 1,751 faults. In R29's netlist the tile pin of 905 nets
+drives a buffer of the top on VDD before the clamp: 506 hold buffers (``hold*``), 226 ``rebuffer*``, 136
 ``load_slew*`` and 35 ``wire*`` buffers. Two tile outputs reach an AND
 gate that replaced the clamp under another name (``remap*``). 846 clamp
 cells keep their name but take their data from such a buffer, and 59 no

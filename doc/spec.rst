@@ -1012,10 +1012,10 @@ of 30,000 and a limit of 60,000. Its logic is placed in the spine.
 
 The whole engine, eight tiles and the top, synthesizes to 8 x 58,872 +
 32,671 = 503,647 cells, against a first estimate of 8 x 36,000 + 30,000 =
-318,000. Placed, with the scan flops, clock trees, buffers and repairs of
-the layouts signed off in R28s and R29s, it counts as follows.
-
-Placed cells of the whole engine: figure from the release run.
+318,000. Placed in the release build (run R34), with the scan flops, clock
+trees, buffers and repairs, and without fill, decap and tap cells, it
+counts 8 x 73,973 + 59,884 = 651,668 cells. Sign-off counts 500,510 logic
+cells over both levels, buffers and ties aside.
 
 Nearly all of the difference lies in the tiles. The tile's first RTL came
 to 64,493 cells, 29,547 of them in an input buffer with five full read

@@ -104,6 +104,10 @@ R33     trial       latite_ste  global route    -56.2     -1.69      +4.0       
 R33a    trial       latite_ste  global route    -44.9     -0.44      +4.9       1         -      stopped
 R33b    trial       latite_ste  global route    -47.3     -0.38      +5.0       0         -      stopped
 R34a    6b87b1c     latite_ste  global route    -59.6     -11.5      +4.1       0         -      stopped, clean build
+R34     f54016b     ste_tile    sign-off        +29.9     -          +6.7       -         0      PASS, clean build
+R34     f54016b     latite_ste  final (ECO)     -8.9      -0.03      +11.5      0         0      10,107 um2
+R34     f54016b     latite_ste  sign-off        +3.5      -          +11.3      -         0      PASS, clean build
+R34     f54016b     both        flat timing     +2.8      0.0        +9.0       -         -      PASS, insertion 616.2
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records

@@ -160,3 +160,43 @@ straps take tracks from the clock's layers: the latency file gave 190.7 and 230.
 The TNS was -11.5 ns, against -0.2 ns on R29 at the same stage, and the clock tree stage already missed by
 51.3 ps against 33.8. The run was stopped. The cause was not found in the time left, so the grid and the
 window were taken out again (commit f54016b) and the clean build R34 was started on the tile of R28s.
+
+Clean build of release 1.0 (R34)
+--------------------------------
+
+R34 ran ``make -j2 -k signoff`` and then ``make handoff`` in a checkout of commit f54016b with an empty build
+folder, from 19:37 to 21:49 UTC (7,876 s for ``make signoff``, 26 s more for the views). Nothing was done by
+hand. The tile's layout equals R28s's and the top's equals R30's, byte for byte in the DEF. The tile GDS was
+streamed once, and the top's sign-off found the tile's run on it::
+
+    SIGNOFF PASS ste_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS latite_ste: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ==========================  ==================================
+figure                                 ste_tile                    latite_ste
+=====================================  ==========================  ==================================
+setup at SS, hold at FF                +29.9 ps, +6.7 ps           +3.5 ps, +11.3 ps (shift +308.3)
+IR drop                                VDD_ST 0.572%, VSS 0.527%   VDD 1.703%, VSS 1.476%,
+                                                                   VDD_ST 0.564%
+power over the whole workload run      36.14 mW                    386.4 mW
+die area (goal)                        17,795 um2 (17,900)         224,029 um2 (225,000)
+mutants, all and control               26 of 30, 19 of 20          27 of 30, 16 of 20
+coverage, lines and branches           100%, 98.0%                 100%, 98.5%
+cells, sign-off's count                58,484                      32,638 (all levels 500,510)
+=====================================  ==========================  ==================================
+
+The own checks on the same layouts::
+
+    PASS slvt: 16.76 % of cells by count over both levels (109205 of 651668, tile counted 8 times)
+    PASS utilization: tile floorplan 67.96 %, final placed 76.27 %
+    PASS channels: widest 11.792 um, 0 of 36 over the limit of 12 um
+    flat timing: setup +3.1 (func), +2.8 (tiles off), +301.6 (shift) ps at SS; hold +9.0 ps at FF;
+                 insertion 616.2 ps, skew 36.6 ps
+    scan shift: 18 chains at the top and 2 in the tile, all pass
+    four-state runs on the final netlist: off and power, seeds 1 to 3, pass; both broken copies fail
+    clamp check: synthesized netlist 984 of 984; final netlist 79 of 984, 1,751 faults   FAIL
+
+``make signoff`` therefore ended with an error, on the clamp check alone, which is listed in signoff/pending.
+The manifest of the views names commit f54016b with a dirty tree, because the run itself rewrites two
+committed files, ``runs/signoff.csv`` (``--record``) and the top's drop maps in ``doc/pictures``. Both are
+committed after the run.

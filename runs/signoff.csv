@@ -1,39 +1,55 @@
 name,figure,value
 latite_ste,bench_backpressure_out_beats_per_kcycle,589
 latite_ste,bench_backpressure_out_pixels_per_kcycle,18306
+latite_ste,bench_backpressure_stream_first_ns,745
+latite_ste,bench_backpressure_stream_last_ns,1963
 latite_ste,bench_cycles,5583
 latite_ste,bench_frame_cycles,4611
 latite_ste,bench_latency64_frame_cycles,4719
 latite_ste,bench_latency64_out_beats_per_kcycle,1000
 latite_ste,bench_latency64_out_pixels_per_kcycle,31030
+latite_ste,bench_latency64_stream_first_ns,818
+latite_ste,bench_latency64_stream_last_ns,3691
 latite_ste,bench_out_beats_per_kcycle,1000
 latite_ste,bench_out_pixels_per_kcycle,31030
 latite_ste,bench_raw_out_beats_per_kcycle,1000
 latite_ste,bench_raw_out_pixels_per_kcycle,31030
-latite_ste,cell_area_um2,9573.96
+latite_ste,bench_raw_stream_first_ns,744
+latite_ste,bench_raw_stream_last_ns,1463
+latite_ste,bench_stream_first_ns,744
+latite_ste,bench_stream_last_ns,3617
+latite_ste,cell_area_um2,9609.08
 latite_ste,core_area_um2,221860
 latite_ste,die_area_um2,224029
 latite_ste,excepted_endpoints,2692
 latite_ste,exceptions,17
-latite_ste,hold_slack_ns,0.011296
+latite_ste,hold_slack_ns,0.011297
 latite_ste,max_delays_ns,0.68
 latite_ste,period_ns,0.68
-latite_ste,power_mw,386.295
-latite_ste,setup_slack_ns,0.003283
+latite_ste,power_mw,386.405
+latite_ste,setup_slack_ns,0.003452
 latite_ste,synth_cells,32671
 latite_ste,timed_endpoints,110343
-latite_ste,wire_length_um,865066
+latite_ste,wire_length_um,866245
 ste_tile,bench_backpressure_out_beats_per_kcycle,589
 ste_tile,bench_backpressure_out_pixels_per_kcycle,18306
+ste_tile,bench_backpressure_stream_first_ns,745
+ste_tile,bench_backpressure_stream_last_ns,1963
 ste_tile,bench_cycles,5583
 ste_tile,bench_frame_cycles,4611
 ste_tile,bench_latency64_frame_cycles,4719
 ste_tile,bench_latency64_out_beats_per_kcycle,1000
 ste_tile,bench_latency64_out_pixels_per_kcycle,31030
+ste_tile,bench_latency64_stream_first_ns,818
+ste_tile,bench_latency64_stream_last_ns,3691
 ste_tile,bench_out_beats_per_kcycle,1000
 ste_tile,bench_out_pixels_per_kcycle,31030
 ste_tile,bench_raw_out_beats_per_kcycle,1000
 ste_tile,bench_raw_out_pixels_per_kcycle,31030
+ste_tile,bench_raw_stream_first_ns,744
+ste_tile,bench_raw_stream_last_ns,1463
+ste_tile,bench_stream_first_ns,744
+ste_tile,bench_stream_last_ns,3617
 ste_tile,cell_area_um2,13069.2
 ste_tile,core_area_um2,17218.7
 ste_tile,die_area_um2,17795
