@@ -43,7 +43,7 @@ Every figure comes from run R34 at commit f54016b unless the row names another s
 | cells | about 318,000 placed | 651,668 placed (eight tiles of 73,973 and a top of 59,884, fill and decaps excluded); 500,510 logic cells in sign-off's count | R34 |
 | four-state check | no unknown past the clamps with VDD_ST off | passes on the RTL and on the top's final netlist (off and power, three seeds each) and fails on a bypassed clamp | R34 and CI |
 | clamp check | every net leaving VDD_ST goes straight to its clamp | synthesized netlist 984 of 984; final netlist 79 of 984, 1,751 faults (fails) | R34 |
-| mutants | 26 of 30 and 14 of 20 caught | tile 86.7% and 95.0%, top 90.0% and 80.0% | R34 |
+| mutants | sign-off's bar: 26 of 30 drawn and 14 of 20 in control logic caught | tile 26 of 30 and 19 of 20, top 27 of 30 and 16 of 20 | R34 |
 
 ## Closed and open
 
@@ -57,8 +57,9 @@ hand-off views (`make handoff`, `build/handoff/MANIFEST.tsv`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- `clamps_final_netlist`: repair puts VDD buffers between 905 tile outputs and their clamps in the top's final netlist (79 of 984 reach their clamp directly). Two trials that kept each clamp beside its tile pin stopped at global
-  routing, because the hold buffers then stand on the clamp enable's path.
+- `clamps_final_netlist`: repair puts VDD buffers between 905 tile outputs and their clamps in the top's final
+  netlist (79 of 984 reach their clamp directly). Three trials that kept each clamp beside its tile pin stopped
+  at global routing, because the hold buffers then stand on the clamp enable's path.
 - `ir_peak_load`: the power check averages the whole workload run. Over the stream alone the tile draws 16%
   more. A tile grid with M5 straps every 2.7 um dropped 0.325% there, but the top did not close on it (R34a).
 - `flow_latite_ste_setup`: the router's extraction gives the top -8.9 ps on the merge's output select, where
@@ -67,8 +68,10 @@ Open, each in `signoff/pending` with its figure and cause:
 - `mutant_survivors`: both mutants runs pass, but two of the top's survivors are real faults that no port-level
   test catches, and others are argued equivalent, not proved.
 
-Margins: flat timing keeps +2.8 ps of setup and +9.0 ps of hold (R29: +0.6 and +2.6), and the top's own setup +3.5 ps. Flat setup is held by the merge's output select (above) and the AXI read inputs (+4.1 to +4.9 ps); the aim of +5 ps was not reached. The tile's VDD_ST drop keeps 4.7% of its limit and the top's VDD drop 5.4%, against
-an aim of 5%; the tile is limited by rails between M5 straps 5.4 um apart, the top by the memories' clock
+Margins: flat timing keeps +2.8 ps of setup and +9.0 ps of hold (R29: +0.6 and +2.6), and the top's own setup
++3.5 ps. Flat setup is held by the merge's output select (above) and the AXI read inputs (+4.1 to +4.9 ps), so
+the aim of +5 ps was reached for hold only. The tile's VDD_ST drop keeps 4.7% of its limit and the top's VDD
+drop 5.4%, against an aim of 5%; the tile is limited by rails between M5 straps 5.4 um apart, the top by the memories' clock
 buffers in the west block.
 
 ## Use
