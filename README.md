@@ -14,8 +14,8 @@ empty build folder at that commit with no step by hand. The tile's whole sign-of
 both end in SIGNOFF PASS, goals included. Of the project's own checks, scan shift, the targets check, flat timing, the drop maps, the four-state runs on the final netlist and the clamp check on the synthesized netlist pass; the clamp check on the top's final netlist fails, so `make signoff` ends with an error. `make handoff` then built every view in 26 s. The build took 2 h 11 min on 15 cores. The design is therefore **not signed off**: the top's
 final netlist puts VDD buffers between 905 tile outputs and their clamps, and sign-off's power averages the
 whole workload run, so the drop at the peak load (every tile streaming) is not judged. Both stand in
-`signoff/pending` with their figures and causes. CI passed 21 of 21 steps on a fresh clone of commit 30b8e44,
-which differs from the release only in records and documents.
+`signoff/pending` with their figures and causes. CI passed 21 of 21 steps on fresh clones of commit 30b8e44
+and of commit 4fb6195 (1,798 s, empty HOME), which differ from the release only in records and documents.
 
 ## Targets and results
 
