@@ -309,6 +309,41 @@ foreach gate $gates iterm $tile_pins {
     [format %.1f [expr {double($distance) / $dbu}]] um away"
 }
 
+# The clamp enable's registers take the earliest balanced leaf within reach. Their path runs through
+# the enable tree of a bank and the clamp into the hold buffers that the tile outputs need after it, and
+# on a leaf of its own one was clocked 80 ps after the register that it reached (trial R33b).
+set first_mean [mean_clock_arrival core_clk $first]
+foreach inst [$block getInsts] {
+  if {![regexp $clamp_register_pattern [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  lassign [iterm_center $clock_pin] x y
+  set best NULL
+  set best_offset 0
+  foreach {net points} $enable_leaves {
+    set distance [tcl::mathfunc::min {*}[lmap point $points {
+      expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
+    }]]
+    if {$distance > $port_register_reach * $dbu} {
+      continue
+    }
+    set offset [expr {[pin_arrival [iterm_pin [dict get $leaf_samples [$net getName]]] $first] - $first_mean}]
+    if {$best eq "NULL" || $offset < $best_offset} {
+      set best $net
+      set best_offset $offset
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts: no balanced leaf within $port_register_reach um of [$inst getName]"
+  }
+  set before [expr {[pin_arrival [iterm_pin $clock_pin] $first] - $first_mean}]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  puts "cts: [$inst getName] from [format %+.1f $before] to [format %+.1f $best_offset] ps of the mean\
+    at $first, on [$best getName]"
+}
+
 balance_port_registers cts $leaves $leaf_samples $scenes $port_register_spread $port_register_reach
 estimate_parasitics -placement
 

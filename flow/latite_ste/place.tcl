@@ -2,6 +2,7 @@ set script_dir [file dirname [info script]]
 source [file join $script_dir .. lib setup.tcl]
 source [file join $script_dir .. lib scan.tcl]
 source [file join $script_dir settings.tcl]
+source [file join $script_dir clock_leaves.tcl]
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -42,6 +43,90 @@ foreach inst [$block getInsts] {
 
 # first placement, only to order the chains
 global_placement -density $place_density
+
+# Each tile output goes straight into its clamp, which stands beside the tile pin. A buffer between the
+# two would be on VDD with a floating input while VDD_ST is off, so the net between them is kept out of
+# every repair, and hold and slew buffers go after the clamp.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clamp_depth [expr {round($clamp_offset * $dbu)}]
+set clamps {}
+foreach inst [$block getInsts] {
+  if {![regexp $clamp_name_pattern [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  set pin NULL
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin $iterm
+    }
+  }
+  if {$pin eq "NULL" || [llength [$net getITerms]] != 2} {
+    error "place: clamp [$inst getName] is not the only load of a tile pin"
+  }
+  lassign [iterm_center $pin] x y
+  set box [[$pin getInst] getBBox]
+  set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] \
+    [expr {[$box yMax] - $y}]]
+  set side [lsearch $edges [tcl::mathfunc::min {*}$edges]]
+  switch $side {
+    0 { set x [expr {[$box xMin] - $clamp_depth}] }
+    1 { set x [expr {[$box xMax] + $clamp_depth}] }
+    2 { set y [expr {[$box yMin] - $clamp_depth}] }
+    3 { set y [expr {[$box yMax] + $clamp_depth}] }
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus FIRM
+  $net setDoNotTouch 1
+  lappend clamps $inst
+}
+if {[llength $clamps] != $clamp_count} {
+  error "place: [llength $clamps] clamps found, not $clamp_count"
+}
+
+# Each bank's enable register and the gate that drives its clamps stand at the middle of the bank, so
+# that the enable tree grows from there. Placed freely they sat together at the power controller, and
+# the far banks' enables crossed the die.
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp $clamp_register_pattern $name] || ![regexp {\[(\d+)\]} $name -> bank]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set gates {}
+  foreach clamp $clamps {
+    if {![string match "g_clamp?$bank?.*" [string map {\\ {}} [$clamp getName]]]} {
+      continue
+    }
+    lassign [$clamp getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    set driver [[[$clamp findITerm B] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [lsearch $gates [$driver getInst]] < 0} {
+      lappend gates [$driver getInst]
+    }
+  }
+  if {![llength $xs] || [llength $gates] != 1} {
+    error "place: bank $bank has [llength $xs] clamps and [llength $gates] enable drivers"
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  set step [expr {$y > $core_middle ? -1 : 1}]
+  set y [expr {$y + $step * round($pin_edge_keepout * $dbu)}]
+  foreach cell [list [lindex $gates 0] $inst] {
+    set master [$cell getMaster]
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $cell setPlacementStatus FIRM
+    lappend clamps $cell
+  }
+  puts "place: enable register and gate of bank $bank at\
+    ([format %.1f [expr {double($x) / $dbu}]], [format %.1f [expr {double($y) / $dbu}]]) um"
+}
+detailed_placement
+puts "place: [llength $clamps] clamps, enable registers and gates beside their tile pins"
 
 # The stream and read port pins spread over far more height than the spine, so the register at each
 # such pin, with the buffers and inverter between them, is placed beside the pin and held there. The
@@ -118,7 +203,7 @@ scan_stitch_chains $scan_chains
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 
-foreach inst $held {
+foreach inst [concat $held $clamps] {
   $inst setPlacementStatus PLACED
 }
 

@@ -27,6 +27,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
 set pin_edge_keepout 4.0
+set clamp_name_pattern {^(g_clamp\[\d+\]\.u_clamp|u_scan_clamp)\.g_bit\[\d+\]\.u_cell$}
+set clamp_count 984
+set clamp_offset 1.5
+set clamp_register_pattern {^u_power_ctrl\.clamp_open\[[0-7]\]}
 set place_setup_margin 0
 set scan_chains {
   {scan_in[16] scan_out[16] core_clk}
