@@ -99,20 +99,6 @@ foreach inst [$block getInsts] {
 foreach gate $gates {
   [$gate findITerm CLK] disconnect
 }
-# The RTL's clock gates are RVT cells, whose delay falls far more from SS to FF than that of the SLVT tree.
-# A register behind one was early against the mean at SS and late at FF, so hold repair at FF padded the
-# port paths that are tightest at SS (the output register's gate took 60 to 87 ps at SS and 22 at FF).
-# Gates of the tree's threshold keep the balance at both corners: on the tile of R34a the clock tree
-# stage missed setup by 11.5 ps against 39.5 (trials R35d and R35b).
-set gate_master [$db findMaster $clock_gate_cell]
-set swapped_gates 0
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
-    $inst swapMaster $gate_master
-    incr swapped_gates
-  }
-}
-puts "cts: $swapped_gates clock gates to $clock_gate_cell"
 detailed_placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   {*}$clock_tree_options

@@ -45,7 +45,6 @@ set repair_corners {SS FF}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
-set clock_gate_cell ICGx1_ASAP7_75t_SL
 # delay cells of the same threshold as the trees, so that they keep the balance at every corner
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 # four rows, so that two memory clock buffers never share a VDD rail
