@@ -401,26 +401,9 @@ proc nearest_value {values target} {
 set vdd_m5 [open_m5_straps VDD]
 set vss_m5 [open_m5_straps VSS]
 set first_scene [lindex $scenes 0]
-# The two memories of a mirrored pair face one pin channel, so their buffers came to the same strap gap,
-# side by side on one rail, and that rail dropped 13.0 mV, 1.86% of VDD (R36). A buffer that would stand
-# within two straps' width of another moves along the channel until it has a rail of its own.
-set sram_buffer_points {}
-set spacing [expr {round($sram_clock_spacing * $dbu)}]
 foreach iterm $sram_clocks {
   lassign [iterm_center $iterm] pin_x y
   set x [expr {([nearest_value $vdd_m5 $pin_x] + [nearest_value $vss_m5 $pin_x]) / 2}]
-  set crowded 1
-  while {$crowded} {
-    set crowded 0
-    foreach point $sram_buffer_points {
-      if {abs([lindex $point 0] - $x) < 2 * $spacing && abs([lindex $point 1] - $y) < $spacing} {
-        set crowded 1
-        set y [expr {$y + $spacing}]
-        break
-      }
-    }
-  }
-  lappend sram_buffer_points [list $x $y]
   lassign [nearest_leaf $enable_leaves $x $y] best best_distance
   if {$best eq "NULL"} {
     error "cts: no balanced leaf of the register tree for [[$iterm getInst] getName]"

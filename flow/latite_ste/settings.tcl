@@ -47,8 +47,6 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 # delay cells of the same threshold as the trees, so that they keep the balance at every corner
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
-# four rows, so that two memory clock buffers never share a VDD rail
-set sram_clock_spacing 1.08
 # A trunk stage costs about 21 ps whether it drives 3 or 13 fF, so long steps shorten the trunk. At
 # 80 um the 525 um trunk of the 673.5 um die put the latest tile register at 648.6 ps (R25c).
 set clock_trunk_step 120.0
