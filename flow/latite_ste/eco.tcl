@@ -77,6 +77,39 @@ foreach round {1 2} {
   global_route -start_incremental
   remove_fillers
 
+  # The two memories of a mirrored pair face one pin channel, and their clock buffers came to stand side by
+  # side on one rail, which dropped 13.0 mV there, 1.86% of VDD (R36). Each buffer within 2 um across
+  # and four rows of another moves four rows along the channel, and its nets are routed again.
+  if {$round == 1} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set spacing [expr {4 * $row_height}]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set placed {}
+    set moved 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+        [lmap inst [$block getInsts] {expr {[string match clock_sram_* [$inst getName]] ? $inst : [continue]}}]] {
+      lassign [$inst getLocation] x y
+      set start $y
+      set crowded 1
+      while {$crowded} {
+        set crowded 0
+        foreach point $placed {
+          if {abs([lindex $point 0] - $x) < 2 * $dbu && abs([lindex $point 1] - $y) < $spacing} {
+            set crowded 1
+            set y [expr {$y + $spacing}]
+            break
+          }
+        }
+      }
+      if {$y != $start} {
+        $inst setLocation $x $y
+        incr moved
+      }
+      lappend placed [list $x $y]
+    }
+    puts "eco: $moved memory clock buffers moved off a shared rail"
+  }
+
   # Routed wires break slew limits that the estimates kept. Sign-off's slew check reported a net behind
   # scan_mode at 397 ps against 320 in functional mode on R18c, where the flow's timing, with scan_mode
   # held at 0, saw it as a constant and left it. The repair therefore runs with no scan port held.
