@@ -17,6 +17,10 @@ the sign-off command's lock groups of both levels. All of these run the
 bench in two states. The four-state bench (``make bench``) is part of neither,
 and on the final RTL (commit 1d7e1b6 onward) all twelve runs pass in it.
 The RTL assertions named below are active in every bench run on the RTL.
+The clean build R36 and its ECO R36b repeat the bench, macro, power and scan
+results quoted below with the same RTL, and their final netlists also pass
+the clamp check (run record 'Clamps at the tile pins'). Their flat timing
+misses by 1.8 ps of setup and 0.1 ps of hold on the read port.
 
 Plan review
 ===========

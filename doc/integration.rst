@@ -34,9 +34,9 @@ Clocks
 
 The engine's clock tree takes at most 650 ps of insertion delay from the
 ``core_clk`` pin to the tile flops, with at most 120 ps of skew, so it can
-be balanced with neighbouring ISP stages. Flat timing of the release build
-(run R34) measured 616.2 ps of insertion and 36.6 ps of skew at SS, and
-427.0 ps and 37.4 ps at FF, over every register of both levels and the
+be balanced with neighbouring ISP stages. Flat timing of release 1.0 (run
+R34) measured 616.2 ps of insertion and 36.6 ps of skew at SS, and 427.0 ps
+and 37.4 ps at FF, and of run R36b 624.2 ps and 49.1 ps at SS and 438.4 ps and 53.2 ps at FF, over every register of both levels and the
 SRAMs. Both clocks must run whenever
 either reset is asserted or released, since every flop behind the
 synchronizers has a synchronous reset.
@@ -118,11 +118,12 @@ section Power handshake:
 Every one of the 984 tile outputs is held at 0 by an AND clamp on VDD in
 the top while the tile is off. The power controller sets the clamps
 before it lowers ``pwr_st_req`` and releases them only after the tile's
-reset, and a loss of the raw acknowledge closes them at once. In the
-release build, layout repair left a VDD buffer between 905 tile outputs
-and their clamps. Those buffers take a floating input while VDD_ST is off,
-so each can draw short-circuit current, but no unknown value passes the
-clamps (four-state runs on the final netlist). The item is open.
+reset, and a loss of the raw acknowledge closes them at once. Each clamp
+stands 1.5 um from its tile pin, and the net between them holds no other
+cell, so no cell on VDD takes a floating input while VDD_ST is off (clamp
+check on the final netlists of R36 and R36b). Release 1.0 (R34) did not
+meet this: layout repair had left a VDD buffer between 905 tile outputs and
+their clamps.
 
 The engine sets no time limit on the PMIC. The acknowledge is synchronized
 inside, so it may change at any time. During scan test the engine holds
@@ -254,29 +255,30 @@ The worst static drops in the maps are those of the sign-off runs.
      - Run
    * - ``latite_ste``
      - VDD
-     - 11.919 mV (1.703%)
-     - R34
+     - 10.414 mV (1.488%)
+     - R36b
    * - ``latite_ste``
      - VSS
-     - 10.329 mV (1.476%)
-     - R34
+     - 10.666 mV (1.524%)
+     - R36b
    * - ``latite_ste``
      - VDD_ST
      - 3.949 mV (0.564%)
-     - R34
+     - R36b
    * - ``ste_tile``
      - VDD_ST
      - 4.001 mV (0.572%)
-     - R34
+     - R36
    * - ``ste_tile``
      - VSS
      - 3.691 mV (0.527%)
-     - R34
+     - R36
 
-The load is the power of the whole ``workload`` run: 386.4 mW for the
-engine, of which 36.14 mW for each tile and 1.5 mW for each SRAM. Over the
-stream alone a tile draws 16% more, and its drop at that load has not been
-judged (specification, section IR drop and threshold voltage).
+The load is the power of the whole ``workload`` run: 387.2 mW for the
+engine in R36b, of which 36.14 mW for each tile and 1.5 mW for each SRAM.
+Over the stream alone a tile draws 16% more and dropped 0.696%, and the
+top's VDD dropped 1.868% on trial R35a, so the drop at the peak load misses
+both shares (specification, section IR drop and threshold voltage).
 
 Constraints
 -----------

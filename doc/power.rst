@@ -403,22 +403,22 @@ final one, which passes, and two copies of it that fail: one with a
 buffer between a tile pin and its clamp, and one with the clamp replaced
 by a plain ``AND2x2_ASAP7_75t_R`` under another name.
 
-The final netlists of the top layouts R29 and R34 fail the check. In each
-only 79 of the 984 tile output bits reach their clamp directly, and the
-check lists 1,751 faults. In R29's netlist the tile pin of 905 nets
-drives a buffer of the top on VDD before the clamp: 506 hold buffers (``hold*``), 226 ``rebuffer*``, 136
-``load_slew*`` and 35 ``wire*`` buffers. Two tile outputs reach an AND
-gate that replaced the clamp under another name (``remap*``). 846 clamp
-cells keep their name but take their data from such a buffer, and 59 no
-longer exist by name. The placed netlist already shows 352 such nets
-(rebuffering, slew repair and remapping), and the routed netlist 872,
-529 of them behind hold buffers. In four-state simulation these buffers pass
-the unknown on to the clamp, which stops it, so the runs on the final
-netlist pass. The fault is electrical: a VDD buffer whose input floats
-while VDD_ST is off draws current and its output is undefined until the
-clamp. The clamp cells and the nets between the tile pins and the clamps
-must be kept from repair and restructuring in the layout flow before the
-check can pass on a final netlist.
+The final netlists of the top layouts R29 and R34 failed the check. In each
+only 79 of the 984 tile output bits reached their clamp directly, and the
+check listed 1,751 faults: layout repair had put a VDD buffer between the
+tile pin and the clamp of 905 nets (506 hold, 226 ``rebuffer*``, 136
+``load_slew*`` and 35 ``wire*`` buffers), and two clamps had been
+replaced by AND gates under other names. Such a buffer takes a floating
+input while VDD_ST is off. In four-state simulation it passes the unknown
+on to the clamp, which stops it, so the runs on the final netlist passed
+all the same.
+
+Since commit cf03f64 the top's place stage sets each clamp 1.5 um outside
+its tile pin and marks the net between them so that no repair may buffer
+it, and each bank's enable register and gate stand at the middle of the
+bank. Hold and slew buffers then go after the clamp. The final netlists of
+the clean build R36 and of its ECO R36b pass with 984 of 984 (run record
+'Clamps at the tile pins').
 
 Reading the UPF
 ---------------

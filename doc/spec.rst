@@ -1015,7 +1015,8 @@ The whole engine, eight tiles and the top, synthesizes to 8 x 58,872 +
 318,000. Placed in the release build (run R34), with the scan flops, clock
 trees, buffers and repairs, and without fill, decap and tap cells, it
 counts 8 x 73,973 + 59,884 = 651,668 cells. Sign-off counts 500,510 logic
-cells over both levels, buffers and ties aside.
+cells over both levels, buffers and ties aside. With the clamps held beside the tile pins (run
+R36b), the top places 63,155 cells and the engine 654,939.
 
 Nearly all of the difference lies in the tiles. The tile's first RTL came
 to 64,493 cells, 29,547 of them in an input buffer with five full read

@@ -108,6 +108,22 @@ R34     f54016b     ste_tile    sign-off        +29.9     -          +6.7       
 R34     f54016b     latite_ste  final (ECO)     -8.9      -0.03      +11.5      0         0      10,107 um2
 R34     f54016b     latite_ste  sign-off        +3.5      -          +11.3      -         0      PASS, clean build
 R34     f54016b     both        flat timing     +2.8      0.0        +9.0       -         -      PASS, insertion 616.2
+R35     trial       latite_ste  global route    -61.1     -18.3      +4.1       1         -      stopped
+R35a    trial       latite_ste  final (ECO)     +7.2      0.0        +9.6       0         -      10,395 um2
+R35a    trial       latite_ste  sign-off, part  +12.9     -          +8.4       -         -      slack, electrical
+R35a    trial       latite_ste  power and ir    -         -          -          -         -      VDD 1.868% over the stream
+R35b    trial       latite_ste  final (ECO)     -36.4     -9.24      +13.8      0         -      tile of R34a
+R35c    trial       latite_ste  final (ECO)     -15.9     -2.18      +13.8      0         -      tile of R34a
+R35d    trial       latite_ste  final (ECO)     -12.1     -0.21      +11.5      0         -      tile of R34a
+R35e    trial       latite_ste  global route    -51.4     -13.7      +4.2       0         -      stopped
+R35f    trial       latite_ste  global route    -83.7     -24.2      +4.2       0         -      stopped
+R36     cf03f64     ste_tile    sign-off        +29.9     -          +6.7       -         0      PASS, clean build
+R36     cf03f64     latite_ste  final (ECO)     +7.2      0.0        +9.6       0         0      10,395 um2
+R36     cf03f64     latite_ste  sign-off        +12.9     -          +8.4       -         0      FAIL ir, clean build
+R36     cf03f64     both        flat timing     -2.7      -0.003     -0.6       -         -      FAIL
+R36b    43aeaa8     latite_ste  final (ECO)     +5.8      0.0        +7.5       0         0      10,398 um2
+R36b    43aeaa8     latite_ste  sign-off        +9.2      -          +8.4       -         0      PASS, ECO on R36
+R36b    43aeaa8     both        flat timing     -1.8      -0.002     -0.1       -         -      FAIL, insertion 624.2
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -133,3 +149,5 @@ Records
 - `release_closure.rst`: trials R30 to R33b (the tile's clock latency read from its database, the two
   extractions on the merge's select, the tile grid, power at the peak load, clamps on the final netlist) and
   the clean builds R34a and R34 of release 1.0.
+- `clamps_at_pins.rst`: trials R35 to R35f (the clamps beside the tile pins, their enable registers, the tile
+  grid and the clock gates again, power over the stream) and the clean build R36 with its ECO R36b.
