@@ -26,7 +26,7 @@ top's whole sign-off and the own checks:
 The design is therefore **not signed off**: `make signoff` would end with an error on flat timing, R36b is
 not a clean build, and sign-off's power averages the whole workload run, so the drop at the peak load (every
 tile streaming) is not judged. Each stands in `signoff/pending` with its figure and cause. CI passed 21 of 21
-steps on fresh clones of commits 30b8e44 and 4fb6195 (empty HOME), before the changes of R35 to R36b.
+steps in 1,927 s on a fresh clone of commit 09c1694 with an empty HOME, the flow at both levels included.
 
 ## Targets and results
 
