@@ -92,8 +92,8 @@ Register port
      - out
      - 1
      - ``reg_clk``
-     - Interrupt, a level: the OR of ``IRQ_STATUS`` and
-       ``IRQ_ENABLE`` bit by bit, synchronized to ``reg_clk``.
+     - Interrupt, a level: the OR over the bits of ``IRQ_STATUS`` AND
+       ``IRQ_ENABLE``, synchronized to ``reg_clk``.
 
 AXI4 read master
 ----------------
@@ -239,7 +239,8 @@ Power handshake and scan
      -
      - Scan chain outputs, numbered as ``scan_in``. Bits 15:0 leave
        through a clamp bank enabled by ``pwr_st_ack`` ANDed with
-       ``scan_mode``, so they are 0 outside scan mode.
+       ``scan_mode``, so they are 0 outside scan mode. Bits 17:16 are the
+       ends of the top's chains and are free outside scan mode.
 
 Registers
 =========
@@ -273,7 +274,8 @@ reset ``reg_rst_n`` leaves every register as it is.
      - bit 0 ``BUSY``: a frame runs, flushes or aborts.
        bit 1 ``TILES_ON``: VDD_ST is on, the tile reset is released and
        the clamps are open.
-       bit 2 ``POWER_BUSY``: a power sequence runs.
+       bit 2 ``POWER_BUSY``: the power controller is in REQ, FLUSH,
+       RELEASE or WAIT_LOW.
        bit 3 ``ACK``: ``pwr_st_ack`` after its synchronizer.
    * - 0x0C
      - ``IRQ_STATUS``
@@ -345,10 +347,11 @@ abort a running frame, until its last beat has entered the output FIFO.
 The fetch starts no more bursts (one already picked or waiting in its
 address registers is still sent) and takes every beat still outstanding,
 dropping its data. The tiles stop stepping and are cleared once the read
-port is drained. Beats
-already in the output FIFO are still delivered, and no beat of an aborted
-frame carries ``pix_last``. ``BUSY`` falls when all of this has drained,
-which needs the output stream to take the remaining beats.
+port is drained. Beats already in the output FIFO are still delivered. The
+beats that an aborted frame delivers are a prefix of the frame, and how
+many is free. None of them carries ``pix_last``. ``BUSY`` falls when all
+of this has drained, which needs the output stream to take the remaining
+beats.
 
 Handshakes
 ==========
@@ -377,8 +380,10 @@ was in one ``core_clk`` cycle of the transfer.
 
 While either reset is asserted, no transfer is accepted. ``reg_ack`` is 0
 from the third ``reg_clk`` edge after either reset is asserted and stays
-0 until the reset ends. A request that is high when both resets have ended
-is served normally.
+0 until the reset ends. ``reg_irq`` is 0 from the third ``reg_clk`` edge
+of ``reg_rst_n`` and follows the interrupt again from the sixth edge after
+the reset ends. A request that is high when both resets have ended is
+served normally.
 
 AXI4 read
 ---------

@@ -162,14 +162,15 @@ With the block's parameter ``k``, the code of ``e`` is made from ``q = e >>
 k``:
 
 * If ``q < 16``, the code is ``q`` zero bits, one 1 bit, and the ``k`` low
-  bits of ``e``.
+  bits of ``e`` as a ``k``-bit field.
 * Otherwise (escape) the code is 16 zero bits followed by the pixel value
-  ``x`` itself in 12 bits.
+  ``x`` as a 12-bit field.
 
 A code is therefore at most 28 bits long. For every block the encoder
 chooses the ``k`` that gives the fewest coded bits (the smallest such
 ``k``), writes the four rows back to back, and stores the block raw when
-``44 +`` the coded bits would exceed 812.
+``44 +`` the coded bits would exceed 812. The decoder takes any ``K`` from
+0 to 11.
 
 Raw blocks
 ----------
@@ -299,6 +300,8 @@ which keep 4. At one beat per cycle the kept pixels per 1000 cycles are
 ``out_pixels_per_kcycle = 32000 x 16P / (16P + 2)``,
 
 for example 31,030 for a frame 512 pixels wide (P = 4), rounded down.
+The stream runs at one beat a cycle while each block row of the frame, its
+eight blocks with their headers, averages 7 bits a pixel or less.
 
 Tile pipeline
 =============
@@ -976,9 +979,8 @@ tile has two chains, and the top has one on ``core_clk`` and one on
 
 Outside scan mode the tile chains are cut off from the ports.
 ``scan_in[15:0]`` reach the tiles ANDed with ``scan_mode``, and the tiles'
-scan outputs are clamped, so ``scan_out[15:0]`` are 0. No scan path then
-crosses the die in the functional modes, and the scan ports do not
-toggle.
+scan outputs are clamped, so ``scan_out[15:0]`` are 0 and do not toggle.
+No scan path then crosses the die in the functional modes.
 
 Floorplan
 =========
