@@ -177,11 +177,17 @@ mutants-top:
 	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --only coverage,mutants --out build/signoff/$(TOP).mutants
 
 # a level's flow as far as it goes, held to the open items
+FLOW_CASES := build/flow_cases
+# the flow check on its bad cases, which must fail with a line that names the miss
+flow_case = $(PYTHON) scripts/check_flow.py $(TOP) tests/cases/$(1) tests/cases/$(1)/pending $(2) > $(FLOW_CASES)/$(1).txt; \
+  status=$$?; cat $(FLOW_CASES)/$(1).txt; test $$status -eq 1 && grep -qF '$(3)' $(FLOW_CASES)/$(1).txt
 flow-check-tile:
 	$(MAKE) --no-print-directory flow-tile; status=$$?; \
 	  $(PYTHON) scripts/check_flow.py $(TILE) $(TILE_DIR) signoff/pending $$status
 flow-check-bad:
-	! $(PYTHON) scripts/check_flow.py $(TOP) tests/cases/flow_bad tests/cases/flow_bad/pending 2
+	@mkdir -p $(FLOW_CASES)
+	$(call flow_case,flow_bad,2,not listed in signoff/pending as flow_latite_ste_route)
+	$(call flow_case,flow_eco_bad,0,not listed in signoff/pending as flow_latite_ste_drc)
 flow-check-top:
 	$(MAKE) --no-print-directory flow-top; status=$$?; \
 	  $(PYTHON) scripts/check_flow.py $(TOP) $(TOP_DIR) signoff/pending $$status

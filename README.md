@@ -96,6 +96,11 @@ is limited by rails between M5 straps 5.4 um apart. Flat timing keeps no margin 
 | `make bench` | the testbench on the RTL in the simulator |
 | `make flow-tile`, `make flow-top` | the layout stages of one level |
 
+In `make ci`, `scripts/check_flow.py` holds the flow of each level to `signoff/pending`. Negative slack, a stop
+before detailed routing, a router DRC marker in the wiring that the final stage takes, and a wiring fault that
+the final stage counts each fail CI unless the list names them. At the top the markers are read from the
+report of the last ECO round that routed, and at the tile from the report of detailed routing.
+
 `build/` holds every output and may be a link to a scratch folder. Nothing in it is committed.
 
 ## Tools
