@@ -263,6 +263,60 @@ module latite_ste_tb;
     end
   end
 
+  // Read port and output stream idle in core reset, from the power-on reset and before checks_on.
+  // Samples are taken 1 ps after the fall and after each change made in the reset, so that the
+  // engine's own zero-delay response is seen. An unknown value fails.
+  int reset_edge;
+  int reset_reports;
+  int reset_port_errors;
+
+  initial begin
+    reset_edge = 0;
+    reset_reports = 0;
+    reset_port_errors = 0;
+  end
+
+  task automatic check_reset_ports(input string when, input bit at_edge);
+    string taken;
+    if (axi_arvalid === 1'b0 && axi_rready === 1'b0 && pix_valid === 1'b0)
+      return;
+    taken = "";
+    if (at_edge && pix_valid === 1'b1 && pix_ready === 1'b1)
+      taken = {taken, ", a beat taken on the output stream"};
+    if (at_edge && axi_rvalid === 1'b1 && axi_rready === 1'b1)
+      taken = {taken, ", a read beat accepted"};
+    if (at_edge && axi_arvalid === 1'b1 && axi_arready === 1'b1)
+      taken = {taken, ", an address taken"};
+    if (reset_reports < 6)
+      $display("%t ERROR: core reset, %s: arvalid %b rready %b pix_valid %b araddr %h%s", $realtime, when, axi_arvalid,
+               axi_rready, pix_valid, axi_araddr, taken);
+    reset_reports++;
+    reset_port_errors++;
+  endtask
+
+  always @(negedge core_rst_n) begin
+    reset_edge = 0;
+    reset_reports = 0;
+    #0.001;
+    if (core_rst_n === 1'b0)
+      check_reset_ports("1 ps after the assertion", 0);
+  end
+
+  always @(axi_arvalid or axi_rready or pix_valid) begin
+    if (core_rst_n === 1'b0) begin
+      #0.001;
+      if (core_rst_n === 1'b0)
+        check_reset_ports($sformatf("after edge %0d", reset_edge), 0);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      reset_edge++;
+      check_reset_ports($sformatf("edge %0d", reset_edge), 1);
+    end
+  end
+
   // resets
   task automatic check_reset_state(input bit core, input bit register);
     if (reg_ack !== 1'b0)
@@ -769,7 +823,7 @@ module latite_ste_tb;
     run_drawn(name);
   endtask
 
-  task automatic run_drawn(input string name);
+  task automatic load_drawn(input string name);
     int passes;
     int rows;
     passes = built_passes;
@@ -791,6 +845,10 @@ module latite_ste_tb;
     params[4] = {8'(built_coef[3]), 8'(built_coef[2]), 8'(built_coef[1]), 8'(built_coef[0])};
     params[5] = {12'd0, 4'(built_shift), 8'(built_coef[5]), 8'(built_coef[4])};
     configure_frame();
+  endtask
+
+  task automatic run_drawn(input string name);
+    load_drawn(name);
     write_register(IRQ_ENABLE, 32'hf);
     start_frame();
     wait_frame(name);
@@ -1371,6 +1429,264 @@ module latite_ste_tb;
       fail("pwr_st_req high after the deferred power-down");
   endtask
 
+  // losses of VDD_ST
+  localparam int LOSS_BOUND = 2000;
+
+  task automatic wait_idle(input longint limit, output logic [31:0] status);
+    do begin
+      read_register(STATUS, status);
+    end while ((status & BUSY) != 0 && cycle < limit);
+  endtask
+
+  task automatic wait_request_low(input longint fall_cycle, input string what);
+    longint limit;
+    limit = fall_cycle + 20;
+    while (pwr_st_req !== 1'b0 && cycle < limit)
+      @(posedge core_clk);
+    if (pwr_st_req !== 1'b0)
+      fail($sformatf("%s: pwr_st_req still high 20 cycles after the fall of pwr_st_ack", what));
+  endtask
+
+  task automatic check_powered_down(input string what);
+    logic [31:0] data;
+    read_register(CTRL, data);
+    if (data !== 32'h0)
+      fail($sformatf("%s: CTRL %h, TILE_POWER not cleared", what, data));
+    read_register(STATUS, data);
+    if ((data & TILES_ON) != 0)
+      fail($sformatf("%s: STATUS %h, TILES_ON still 1", what, data));
+  endtask
+
+  realtime core_edge_time;
+
+  initial
+    core_edge_time = 0;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  // The transfer is issued from a reg_clk edge that comes just after a core_clk edge. The bridge
+  // then takes the same number of core cycles in every step of a sweep, so a sweep in whole cycles
+  // meets every cycle of the crossing once.
+  task automatic align_to_core();
+    int count;
+    count = 0;
+    do begin
+      @(posedge reg_clk);
+      count++;
+    end while ($realtime - core_edge_time > 0.1 * core_period_ns && count < 64);
+  endtask
+
+  int loss_rejected;
+  int loss_aborted;
+
+  task automatic loss_at_start_step(input int edges);
+    logic [31:0] status;
+    logic [31:0] events;
+    real         phase_ns;
+    longint      fall_cycle;
+    int          bursts;
+    string       what;
+    string       outcome;
+    what = $sformatf("loss %0d cycles after the START request", edges);
+    phase_ns = core_period_ns * (0.05 + 0.009 * real'(next_random() % 100));
+    power_up();
+    bursts = u_axi.bursts_accepted;
+    align_to_core();
+    u_sink.arm();
+    start_cycle = cycle;
+    fall_cycle = 0;
+    fork
+      write_register(COMMAND, START);
+      begin
+        @(posedge reg_req);
+        repeat (edges)
+          @(posedge core_clk);
+        #(phase_ns);
+        fall_cycle = cycle;
+        u_pmic.lose();
+      end
+    join
+
+    wait_request_low(fall_cycle, what);
+    wait_idle(fall_cycle + longint'(LOSS_BOUND), status);
+    if ((status & BUSY) != 0)
+      fail($sformatf("%s: BUSY still 1 %0d cycles after the fall, STATUS %h, %0d beats, %0d bursts", what,
+                     cycle - fall_cycle, status, u_sink.received, u_axi.bursts_accepted - bursts));
+    else if (u_axi.outstanding != 0)
+      fail($sformatf("%s: %0d bursts outstanding when BUSY fell", what, u_axi.outstanding));
+    read_register(IRQ_STATUS, events);
+    if ((events & POWER_LOST) == 0)
+      fail($sformatf("%s: IRQ_STATUS %h without POWER_LOST", what, events));
+    if ((events & FRAME_DONE) != 0)
+      fail($sformatf("%s: IRQ_STATUS %h with FRAME_DONE", what, events));
+    if ((events & START_REJECTED) != 0) begin
+      outcome = "START rejected";
+      loss_rejected++;
+      if (u_sink.received != 0 || u_axi.bursts_accepted != bursts)
+        fail($sformatf("%s: START rejected, yet %0d bursts read and %0d beats sent", what,
+                       u_axi.bursts_accepted - bursts, u_sink.received));
+    end else begin
+      outcome = (status & BUSY) != 0 ? "frame accepted, still busy" : "frame aborted";
+      loss_aborted++;
+      if (u_sink.done)
+        fail($sformatf("%s: pix_last on an aborted frame", what));
+    end
+    check_powered_down(what);
+    u_sink.disarm();
+    write_register(IRQ_STATUS, 32'hf);
+    $display("%t %s (%0.3f ns after an edge): %s, IRQ_STATUS %h, %0d bursts, %0d beats", $realtime, what, phase_ns,
+             outcome, events, u_axi.bursts_accepted - bursts, u_sink.received);
+
+    // a core reset ends a hang, so that the sweep goes on
+    if ((status & BUSY) != 0) begin
+      power_up();
+      read_register(STATUS, status);
+      if ((status & BUSY) != 0)
+        fail($sformatf("%s: BUSY still 1 after powering up again, STATUS %h", what, status));
+      pulse_reset(1, 0, RESET_MIN_NS);
+      configure_frame();
+      write_register(IRQ_ENABLE, 32'hf);
+    end
+  endtask
+
+  task automatic test_loss_at_start();
+    u_axi.configure(32, 100, seed);
+    u_sink.configure(100, seed);
+    u_pmic.configure(20, 20);
+    load_case("smallest");
+    configure_frame();
+    write_register(IRQ_ENABLE, 32'hf);
+    loss_rejected = 0;
+    loss_aborted = 0;
+    for (int edges = 0; edges < 20; edges++)
+      loss_at_start_step(edges);
+    if (loss_rejected == 0 || loss_aborted == 0)
+      fail($sformatf("the sweep missed the START: %0d rejected and %0d aborted", loss_rejected, loss_aborted));
+    power_up();
+    run_case("smallest");
+  endtask
+
+  task automatic ack_dip(input int index, input real phase_ns, input real low_ns);
+    logic [31:0] status;
+    logic [31:0] events;
+    longint      fall_cycle;
+    int          beats_before;
+    string       what;
+    what = $sformatf("%0.2f ns dip %0.3f ns after an edge", low_ns, phase_ns);
+    power_up();
+    draw_dense_frame(2, 6, seed * 16 + index);
+    load_drawn("dip_rows");
+    write_register(IRQ_ENABLE, 32'hf);
+    start_frame();
+    wait_beats(20);
+    @(posedge core_clk);
+    #(phase_ns);
+    beats_before = u_sink.received;
+    fall_cycle = cycle;
+    u_pmic.dip(low_ns);
+
+    wait_request_low(fall_cycle, what);
+    wait_idle(fall_cycle + longint'(LOSS_BOUND), status);
+    if ((status & BUSY) != 0)
+      fail($sformatf("%s: BUSY still 1 %0d cycles after the fall, STATUS %h", what, cycle - fall_cycle, status));
+    else if (u_axi.outstanding != 0)
+      fail($sformatf("%s: %0d bursts outstanding when BUSY fell", what, u_axi.outstanding));
+    if (u_sink.done)
+      fail($sformatf("%s: pix_last after the fall", what));
+    read_register(IRQ_STATUS, events);
+    if (events !== POWER_LOST)
+      fail($sformatf("%s: IRQ_STATUS %h, expected POWER_LOST alone", what, events));
+    check_powered_down(what);
+    $display("%t %s: %0d beats before the fall and %0d after it, %0d wrong pixels", $realtime, what, beats_before,
+             u_sink.received - beats_before, u_sink.wrong_pixels);
+    u_sink.disarm();
+    write_register(IRQ_STATUS, 32'hf);
+
+    // the same frame again, whole
+    power_up();
+    start_frame();
+    wait_frame({what, ", next frame"});
+    finish_frame(1);
+  endtask
+
+  task automatic test_ack_dip();
+    real period;
+    period = core_period_ns;
+    u_axi.configure(32, 100, seed);
+    u_sink.configure(100, seed);
+    u_pmic.configure(20, 20);
+
+    // low at exactly one rising edge
+    for (int k = 0; k < 8; k++)
+      ack_dip(k, (real'(k) + 0.5) * period / 8.0, period);
+
+    // low at no rising edge
+    for (int k = 0; k < 3; k++)
+      ack_dip(8 + k, (real'(k) + 0.5) * (period - 0.2) / 3.0, 0.2);
+  endtask
+
+  // core reset at a phase of core_clk within the given quarter of the period
+  function automatic real reset_phase(input int quarter);
+    return (real'(quarter) + 0.01 * real'(next_random() % 100)) * core_period_ns / 4.0;
+  endfunction
+
+  task automatic reset_with_request(input real phase_ns);
+    longint limit;
+    power_up();
+    load_case("smallest");
+    configure_frame();
+    write_register(IRQ_ENABLE, 32'hf);
+    u_axi.hold_address(1);
+    start_frame();
+    limit = cycle + 400;
+    while (axi_arvalid !== 1'b1 && cycle < limit)
+      @(posedge core_clk);
+    if (axi_arvalid !== 1'b1)
+      fail("no read request while axi_arready was held low");
+    repeat (3)
+      @(posedge core_clk);
+    #(phase_ns);
+    $display("%t core reset %0.3f ns after an edge, request for 0x%010h waiting", $realtime, phase_ns, axi_araddr);
+    pulse_reset(1, 0, RESET_MIN_NS);
+    u_axi.hold_address(0);
+    u_sink.disarm();
+    power_up();
+    run_case("smallest");
+  endtask
+
+  task automatic reset_while_streaming(input real phase_ns);
+    longint limit;
+    power_up();
+    load_case("one_pass");
+    configure_frame();
+    write_register(IRQ_ENABLE, 32'hf);
+    start_frame();
+    wait_beats(40);
+
+    // preferably while read data moves too
+    limit = cycle + 200;
+    while (!(axi_rvalid === 1'b1 && axi_rready === 1'b1) && cycle < limit)
+      @(posedge core_clk);
+    #(phase_ns);
+    $display("%t core reset %0.3f ns after an edge, %0d beats taken, %0d bursts outstanding", $realtime, phase_ns,
+             u_sink.received, u_axi.outstanding);
+    pulse_reset(1, 0, RESET_MIN_NS);
+    u_sink.disarm();
+    power_up();
+    run_case("smallest");
+  endtask
+
+  task automatic test_reset_ports();
+    u_axi.configure(32, 100, seed);
+    u_sink.configure(100, seed);
+    u_pmic.configure(20, 20);
+    for (int quarter = 0; quarter < 4; quarter++)
+      reset_with_request(reset_phase(quarter));
+    for (int quarter = 0; quarter < 4; quarter++)
+      reset_while_streaming(reset_phase(quarter));
+  endtask
+
   task automatic test_tall_h20();
     u_axi.configure(32, 80, seed);
     u_sink.configure(60, seed);
@@ -1436,13 +1752,15 @@ module latite_ste_tb;
   // verdict
   task automatic finish_run();
     int total;
-    total = error_count + u_reg.error_count + u_axi.error_count + u_sink.error_count + u_pmic.error_count;
+    total = error_count + reset_port_errors + u_reg.error_count + u_axi.error_count + u_sink.error_count
+          + u_pmic.error_count;
     $display("FIGURE cycles %0d", cycle);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d errors (bench %0d, register port %0d, AXI %0d, output %0d, PMIC %0d)", total, error_count,
-               u_reg.error_count, u_axi.error_count, u_sink.error_count, u_pmic.error_count);
+      $display("%0d errors (bench %0d, ports in core reset %0d, register port %0d, AXI %0d, output %0d, PMIC %0d)", total,
+               error_count, reset_port_errors, u_reg.error_count, u_axi.error_count, u_sink.error_count,
+               u_pmic.error_count);
       $display("BENCH FAIL");
       $error("%s failed with %0d errors", test_name, total);
     end
@@ -1459,6 +1777,12 @@ module latite_ste_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     checks_on = 0;
+
+    // The power-on reset falls at 1 ps rather than at time 0, so that the engine's asynchronous resets
+    // see a fall in four states and from a random start alike.
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    #0.001;
     core_rst_n = 0;
     reg_rst_n = test_name == "reset_min";
     if (!$value$plusargs("seed=%d", seed))
@@ -1480,6 +1804,9 @@ module latite_ste_tb;
       "reset_reg": test_reset_reg();
       "reset_min": test_reset_min();
       "power": test_power();
+      "loss_at_start": test_loss_at_start();
+      "ack_dip": test_ack_dip();
+      "reset_ports": test_reset_ports();
       "tall_h20": test_tall_h20();
       "raw_strip": test_raw_strip();
       "edges": test_edges();

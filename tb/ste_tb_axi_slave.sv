@@ -34,6 +34,7 @@ module ste_tb_axi_slave #(
 
   int           latency;
   int           arready_percent;
+  bit           address_hold;
   logic [31:0]  random_state;
   int           data_percent;
   logic [31:0]  data_state;
@@ -68,6 +69,7 @@ module ste_tb_axi_slave #(
     region_count = 0;
     latency = 32;
     arready_percent = 100;
+    address_hold = 0;
     random_state = 32'h1234_5678;
     data_percent = 100;
     data_state = 32'h6d2b_79f5;
@@ -169,6 +171,11 @@ module ste_tb_axi_slave #(
     data_state = 32'(seed) ^ 32'h85eb_ca6b;
     if (data_state == 0)
       data_state = 32'h1;
+  endtask
+
+  // arready stays low while the hold is on, and the draws go on as before
+  task automatic hold_address(input bit hold);
+    address_hold = hold;
   endtask
 
   task automatic inject_error(input int beat);
@@ -296,7 +303,7 @@ module ste_tb_axi_slave #(
       end
 
       random_state = next_random(random_state);
-      arready <= checks_on && (random_state % 100) < 32'(arready_percent);
+      arready <= checks_on && !address_hold && (random_state % 100) < 32'(arready_percent);
     end
   end
 

@@ -30,6 +30,7 @@ module ste_tb_pixel_sink #(
   realtime      first_time;
   realtime      last_time;
   int           mismatches;
+  int           wrong_pixels;
   int           error_count;
 
   int           ready_percent;
@@ -55,6 +56,7 @@ module ste_tb_pixel_sink #(
     first_time = 0;
     last_time = 0;
     mismatches = 0;
+    wrong_pixels = 0;
     error_count = 0;
     ready_percent = 100;
     ready_run = 0;
@@ -122,6 +124,7 @@ module ste_tb_pixel_sink #(
     received = 0;
     kept_pixels = 0;
     mismatches = 0;
+    wrong_pixels = 0;
   endtask
 
   task automatic disarm();
@@ -182,6 +185,7 @@ module ste_tb_pixel_sink #(
     end
     for (int k = 0; k < 32; k++) begin
       if (keep[k] && pix_data[16*k +: 16] !== reference[16*k +: 16]) begin
+        wrong_pixels++;
         if (!bad && mismatches < REPORT_LIMIT)
           fail($sformatf("beat %0d tile %0d row %0d pixel %h, expected %h", received, k / 4, k % 4, pix_data[16*k +: 16], reference[16*k +: 16]));
         bad = 1;

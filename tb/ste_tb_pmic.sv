@@ -10,6 +10,7 @@ module ste_tb_pmic (
   int  fall_ns;
   int  elapsed_ns;
   bit  lost;
+  bit  dipping;
   int  error_count;
 
   initial begin
@@ -17,6 +18,7 @@ module ste_tb_pmic (
     fall_ns = 100;
     elapsed_ns = 0;
     lost = 0;
+    dipping = 0;
     error_count = 0;
     pwr_st_ack = 0;
   end
@@ -33,6 +35,17 @@ module ste_tb_pmic (
     elapsed_ns = 0;
   endtask
 
+  // the rail drops out for low_ns and recovers while the request stays high
+  task automatic dip(input real low_ns);
+    dipping = 1;
+    pwr_st_ack = 0;
+    #(low_ns);
+    if (pwr_st_req === 1'b1)
+      pwr_st_ack = 1;
+    dipping = 0;
+    elapsed_ns = 0;
+  endtask
+
   always @(posedge pwr_st_req) begin
     if (checks_on && pwr_st_ack) begin
       error_count++;
@@ -43,7 +56,9 @@ module ste_tb_pmic (
   // the rail is modelled in steps of 10 ns
   always begin
     #10;
-    if (lost) begin
+    if (dipping) begin
+      elapsed_ns = 0;
+    end else if (lost) begin
       if (pwr_st_req !== 1'b1)
         lost = 0;
     end else if (pwr_st_req === 1'b1 && !pwr_st_ack) begin
