@@ -91,6 +91,7 @@ module latite_ste
   logic        tiles_on;
   logic        power_busy;
   logic        power_ack;
+  logic        ack_held;
   logic        power_lost;
   logic        frame_done;
   logic        axi_error;
@@ -134,7 +135,7 @@ module latite_ste
   // tile power
   logic [7:0] tile_rst;
   logic [8:0] clamp_open;
-  logic       clamp_enable;
+  logic       halo_open;
 
   ste_power_ctrl u_power_ctrl (
     .clk               (core_clk),
@@ -150,12 +151,13 @@ module latite_ste
     .tiles_on          (tiles_on),
     .power_busy        (power_busy),
     .power_ack         (power_ack),
+    .ack_held          (ack_held),
     .power_lost        (power_lost)
   );
 
   // The raw acknowledge closes the clamps at once on a loss. It reaches one gate per clamp bank, each with
   // its own registered copy of the open state, and this one for the halo store.
-  assign clamp_enable = pwr_st_ack && (clamp_open[8] || scan_mode);
+  assign halo_open = pwr_st_ack && (clamp_open[8] || scan_mode);
 
   // tile outputs after the clamps
   logic [7:0]  in_credit;
@@ -215,6 +217,7 @@ module latite_ste
     .credit_return  (credit_return),
     .beat_written   (beat_written),
     .last_edge      (last_edge),
+    .tiles_live     (ack_held),
     .merge_idle     (merge_idle),
     .frame_done     (frame_done),
     .aborting       (aborting),
@@ -250,6 +253,7 @@ module latite_ste
   ste_fetch u_fetch (
     .clk         (core_clk),
     .rst         (core_rst),
+    .port_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .start       (fetch_start),
     .stop        (fetch_stop),
@@ -310,7 +314,7 @@ module latite_ste
     .write_row  (halo_write_row),
     .edge_data  (halo_out_data[7]),
     .edge_valid (halo_out_valid[7]),
-    .edge_open  (clamp_enable),
+    .edge_open  (halo_open),
     .halo_data  (halo_in_data[0]),
     .halo_valid (halo_in_valid[0])
   );
@@ -324,12 +328,14 @@ module latite_ste
   ste_out_merge u_out_merge (
     .clk           (core_clk),
     .rst           (core_rst),
+    .port_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .tile_data     (out_data),
     .tile_keep     (out_keep),
     .tile_valid    (out_valid),
     .tile_last     (out_last),
     .aborting      (aborting),
+    .tiles_live    (ack_held),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),
     .pix_data      (pix_data),
@@ -356,7 +362,9 @@ module latite_ste
   logic [15:0] raw_scan_bits;
   logic [15:0] scan_bits;
   logic [15:0] tile_scan_in;
-  logic        scan_clamp_enable;
+  // the power intent names these enables as its isolation signals, so synthesis keeps them
+  (* keep *) logic [7:0] tile_clamp_enable;
+  (* keep *) logic       scan_clamp_enable;
 
   // Outside scan mode the tile chains see 0 and their outputs stay clamped, so the scan ports carry no
   // functional path across the die and do not toggle.
@@ -372,20 +380,14 @@ module latite_ste
   );
 
   for (genvar t = 0; t < 8; t++) begin : g_clamp
-    // the bank's enable keeps the name of the top-level one, because the four-state clamp test patches
-    // this connection by name
-    /* verilator lint_off VARHIDDEN */
-    logic clamp_enable;
-    /* verilator lint_on VARHIDDEN */
-
-    assign clamp_enable = pwr_st_ack && (clamp_open[t] || scan_mode);
+    assign tile_clamp_enable[t] = pwr_st_ack && (clamp_open[t] || scan_mode);
 
     ste_clamp #(
       .WIDTH (121)
     ) u_clamp (
       .data_in  ({raw_out_last[t], raw_out_valid[t], raw_out_keep[t], raw_out_data[t],
                   raw_halo_valid[t], raw_halo_data[t], raw_seq_ready[t], raw_in_credit[t]}),
-      .enable   (clamp_enable),
+      .enable   (tile_clamp_enable[t]),
       .data_out ({out_last[t], out_valid[t], out_keep[t], out_data[t],
                   halo_out_valid[t], halo_out_data[t], seq_ready[t], in_credit[t]})
     );

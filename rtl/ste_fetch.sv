@@ -3,6 +3,7 @@ module ste_fetch
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   input  logic         start,
@@ -342,11 +343,12 @@ module ste_fetch
   end
 
   // read address, two entries
-  // The output register loads only while axi_arvalid is low, so a request leaves it one cycle after
-  // its handshake at the earliest, and arready reaches nothing but axi_arvalid. The arbiter picks at
+  // The output register loads only while ar_valid is low, so a request leaves it one cycle after
+  // its handshake at the earliest, and arready reaches nothing but ar_valid. The arbiter picks at
   // most every second cycle, so this costs no rate while arready is high.
   logic [34:0] spare_address;
   logic [1:0]  spare_length;
+  logic        ar_valid;
   logic        ar_pending;
   logic        ar_load;
   logic        ar_clk;
@@ -354,7 +356,7 @@ module ste_fetch
   logic        take_push;
 
   assign ar_pending = spare_valid || push;
-  assign ar_load = !axi_arvalid && ar_pending;
+  assign ar_load = !ar_valid && ar_pending;
 
   // a request that meets a busy output register waits in the spare, which is free whenever one is picked
   always_ff @(posedge clk) begin
@@ -370,16 +372,34 @@ module ste_fetch
   (* keep *) logic arvalid_wait;
 
   assign arvalid_ready = ar_load && !local_rst;
-  assign arvalid_wait = (axi_arvalid || ar_pending) && !local_rst;
+  assign arvalid_wait = (ar_valid || ar_pending) && !local_rst;
 
   always_ff @(posedge clk) begin
-    axi_arvalid <= axi_arready ? arvalid_ready : arvalid_wait;
+    ar_valid <= axi_arready ? arvalid_ready : arvalid_wait;
   end
+
+  // port gate
+  // The fetch's reset reaches ar_valid and r_ready on the fourth edge of the reset, so both ports also
+  // pass a gate whose register the port's reset clears at once. The register opens again with the
+  // fetch, and its input is then still 0, so its reset ends safely at any phase.
+  logic read_open;
+  logic r_ready;
+
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      read_open <= 1'b0;
+    end else begin
+      read_open <= !local_rst;
+    end
+  end
+
+  assign axi_arvalid = ar_valid && read_open;
+  assign axi_rready = r_ready && read_open;
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
       spare_valid <= 1'b0;
-    end else if (axi_arvalid) begin
+    end else if (ar_valid) begin
       spare_valid <= spare_valid || push;
     end else begin
       spare_valid <= spare_valid && push;
@@ -501,11 +521,11 @@ module ste_fetch
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
-      axi_rready <= 1'b0;
+      r_ready <= 1'b0;
       beat_valid <= '0;
       table_beat <= 1'b0;
     end else begin
-      axi_rready <= 1'b1;
+      r_ready <= 1'b1;
       table_beat <= beat_good && head_target[TABLE];
       for (int t = 0; t < 8; t++) begin
         beat_valid[t] <= beat_good && head_target[t];

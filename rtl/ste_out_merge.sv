@@ -1,6 +1,7 @@
 module ste_out_merge (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   input  logic [63:0]  tile_data [8],
@@ -8,6 +9,7 @@ module ste_out_merge (
   input  logic [7:0]   tile_valid,
   input  logic [7:0]   tile_last,
   input  logic         aborting,
+  input  logic         tiles_live,
 
   output logic         pix_valid,
   input  logic         pix_ready,
@@ -59,6 +61,7 @@ module ste_out_merge (
 
   // merged beat
   logic             write_valid;
+  logic             write_live;
   logic [511:0]     beat_data;
   logic [7:0]       beat_keep;
   logic             beat_last;
@@ -83,6 +86,11 @@ module ste_out_merge (
   // the last flag of a frame that is aborting is dropped on the way in
   assign beat = {beat_last && !aborting, beat_keep, beat_data};
 
+  // A fall of pwr_st_ack closes the clamps at once, and the power controller's synchronized hold falls
+  // before a beat taken from the closed clamps reaches this point. Such a beat and every later one are
+  // dropped, so that the beats that leave after a loss are a prefix of the frame.
+  assign write_live = write_valid && tiles_live;
+
   // fifo control
   // Every beat is written at the write slot. A beat that goes straight to the output register moves
   // the read slot along with it, so the write slot never waits for pix_ready.
@@ -90,22 +98,23 @@ module ste_out_merge (
   logic [DEPTH-1:0] read_slot;
   logic [3:0]       count;
   logic             stored;
+  logic             out_valid;
   logic             load;
   logic             pending;
 
-  assign load = !pix_valid || pix_ready;
-  assign pending = stored || write_valid;
+  assign load = !out_valid || pix_ready;
+  assign pending = stored || write_live;
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
       write_slot <= DEPTH'(1);
-    end else if (write_valid) begin
+    end else if (write_live) begin
       write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
     end
   end
 
   // Each register behind pix_ready gets both of its next values from registers, reset included, and
-  // pix_ready only selects. A register that waits loads as if pix_ready were high while pix_valid is low.
+  // pix_ready only selects. A register that waits loads as if pix_ready were high while out_valid is low.
   // The values are kept nets because synthesis otherwise folds the select into an enable term that
   // puts two gates behind the pin.
   (* keep *) logic [3:0] count_ready;
@@ -118,20 +127,36 @@ module ste_out_merge (
   logic [3:0] count_step;
   logic       stored_step;
 
-  assign count_step = stored ? count + {3'd0, write_valid} - 4'd1 : 4'd0;
-  assign stored_step = stored && (count != 4'd1 || write_valid);
+  assign count_step = stored ? count + {3'd0, write_live} - 4'd1 : 4'd0;
+  assign stored_step = stored && (count != 4'd1 || write_live);
   assign count_ready = local_rst ? 4'd0 : count_step;
-  assign count_wait = local_rst ? 4'd0 : pix_valid ? count + {3'd0, write_valid} : count_step;
+  assign count_wait = local_rst ? 4'd0 : out_valid ? count + {3'd0, write_live} : count_step;
   assign stored_ready = stored_step && !local_rst;
-  assign stored_wait = (pix_valid ? pending : stored_step) && !local_rst;
+  assign stored_wait = (out_valid ? pending : stored_step) && !local_rst;
   assign valid_ready = pending && !local_rst;
-  assign valid_wait = (pix_valid || pending) && !local_rst;
+  assign valid_wait = (out_valid || pending) && !local_rst;
 
   always_ff @(posedge clk) begin
     count <= pix_ready ? count_ready : count_wait;
     stored <= pix_ready ? stored_ready : stored_wait;
-    pix_valid <= pix_ready ? valid_ready : valid_wait;
+    out_valid <= pix_ready ? valid_ready : valid_wait;
   end
+
+  // port gate
+  // The merge's reset reaches out_valid on the fourth edge of the reset, so the port also passes a gate
+  // whose register the port's reset clears at once. The register opens again with the merge, and its
+  // input is then still 0, so its reset ends safely at any phase.
+  logic stream_open;
+
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      stream_open <= 1'b0;
+    end else begin
+      stream_open <= !local_rst;
+    end
+  end
+
+  assign pix_valid = out_valid && stream_open;
 
   // storage
   logic [WIDTH-1:0] entry [DEPTH];
@@ -142,7 +167,7 @@ module ste_out_merge (
 
     ste_icg u_gate (
       .clk         (clk),
-      .enable      (write_valid && write_slot[i]),
+      .enable      (write_live && write_slot[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -179,7 +204,7 @@ module ste_out_merge (
   (* keep *) logic [DEPTH-1:0] slot_ready;
   (* keep *) logic [DEPTH-1:0] slot_wait;
 
-  assign out_hold = pix_valid && !local_rst;
+  assign out_hold = out_valid && !local_rst;
   assign out_wait = out_hold ? {pix_last, out_keep, pix_data} : out_next;
   assign slot_ready = local_rst ? DEPTH'(1) : {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
   assign slot_wait = out_hold ? read_slot : slot_ready;
@@ -215,10 +240,10 @@ module ste_out_merge (
       idle <= 1'b0;
     end else begin
       taken <= pix_valid && pix_ready;
-      beat_written <= write_valid;
+      beat_written <= write_live;
       credit_return <= taken;
       frame_done <= pix_valid && pix_ready && pix_last;
-      idle <= !pix_valid && !stored && !write_valid && (edge_valid == 8'd0);
+      idle <= !out_valid && !stored && !write_live && (edge_valid == 8'd0);
     end
   end
 
@@ -250,7 +275,7 @@ module ste_out_merge (
         assert (!tile_valid[t] || tile_keep[t] == {4{tile_keep[t][0]}})
           else $error("tile %0d keeps part of a column: %b", t, tile_keep[t]);
       end
-      assert (!(write_valid && !load && count == 4'(DEPTH)))
+      assert (!(write_live && !load && count == 4'(DEPTH)))
         else $error("output fifo overflow");
     end
   end

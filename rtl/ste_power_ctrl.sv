@@ -14,6 +14,7 @@ module ste_power_ctrl
   output logic tiles_on,
   output logic power_busy,
   output logic power_ack,
+  output logic ack_held,
   output logic power_lost
 );
 
@@ -34,6 +35,8 @@ module ste_power_ctrl
   logic                  clock_on;
   logic                  reset_on;
   logic                  ack_lost;
+  logic                  ack_hold;
+  logic                  hold_follow;
 
   ste_sync u_ack_sync (
     .clk (clk),
@@ -42,7 +45,30 @@ module ste_power_ctrl
     .q   (power_ack)
   );
 
-  assign ack_lost = !power_ack && (state == POWER_FLUSH || state == POWER_RELEASE || state == POWER_ON);
+  // acknowledge hold
+  // A fall of the acknowledge clears the hold at once, however short the fall, and from the power-up on
+  // the hold stays clear until the next request. The synchronizer may miss a fall that is low at no
+  // clock edge, while the clamps close on the raw acknowledge, so a loss is taken from the hold. Its
+  // first synchronizer stage stands beside it, so that the stage sees a fall before the output merge
+  // can take a beat from a closed clamp.
+  assign hold_follow = (state == POWER_REQUEST) || scan_mode;
+
+  always_ff @(posedge clk or negedge pwr_st_ack) begin
+    if (!pwr_st_ack) begin
+      ack_hold <= 1'b0;
+    end else begin
+      ack_hold <= !rst && (hold_follow || ack_hold);
+    end
+  end
+
+  ste_sync u_hold_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (ack_hold),
+    .q   (ack_held)
+  );
+
+  assign ack_lost = !ack_held && (state == POWER_FLUSH || state == POWER_RELEASE || state == POWER_ON);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,7 +100,7 @@ module ste_power_ctrl
             if (!tile_power) begin
               request <= 1'b0;
               state <= POWER_WAIT_LOW;
-            end else if (power_ack) begin
+            end else if (ack_held) begin
               clock_on <= 1'b1;
               flush_count <= FLUSH_BITS'(STE_TILE_FLUSH - 1);
               state <= POWER_FLUSH;

@@ -20,6 +20,7 @@ module ste_sequencer
   input  logic        credit_return,
   input  logic        beat_written,
   input  logic        last_edge,
+  input  logic        tiles_live,
   input  logic        merge_idle,
   input  logic        frame_done,
   output logic        aborting,
@@ -93,12 +94,14 @@ module ste_sequencer
 
   assign all_ready = &ready_seen;
 
-  // Requests from the far ends of the spine are registered here first, a start together with the aborts
-  // so that an abort in the cycle of a start still finds the sequencer idle. The last beat is taken from
-  // the merge's edge stage, so that it is seen here in the cycle in which the merge writes it, and an
-  // abort never meets a last flag that the merge has already kept.
+  // Requests from the far ends of the spine are registered here first, a start together with the aborts.
+  // An ABORT written with a START then finds the sequencer idle and is ignored, while a loss or read
+  // error in the start's own cycle meets the start here. The last beat is taken from the merge's edge
+  // stage, so that it is seen here in the cycle in which the merge writes it, and an abort never meets
+  // a last flag that the merge has already kept.
   logic start_request;
   logic abort_request;
+  logic fault_request;
   logic last_write;
   logic fetch_quiet;
   logic fetch_full;
@@ -107,12 +110,14 @@ module ste_sequencer
     if (local_rst) begin
       start_request <= 1'b0;
       abort_request <= 1'b0;
+      fault_request <= 1'b0;
       last_write <= 1'b0;
       fetch_quiet <= 1'b0;
       fetch_full <= 1'b0;
     end else begin
       start_request <= start;
-      abort_request <= abort || axi_error || power_lost;
+      abort_request <= abort;
+      fault_request <= axi_error || power_lost;
       last_write <= last_edge;
       fetch_quiet <= fetch_idle;
       fetch_full <= fetch_filled;
@@ -261,8 +266,9 @@ module ste_sequencer
   logic abort_event;
   logic last_commit;
 
-  assign last_commit = last_write && !aborting;
-  assign abort_event = abort_request && !aborting && !committed && !last_commit
+  // the merge writes the last beat on the same condition
+  assign last_commit = last_write && !aborting && tiles_live;
+  assign abort_event = (abort_request || fault_request) && !aborting && !committed && !last_commit
                     && (state == FRAME_CLEAR || state == FRAME_SETTLE || state == FRAME_RUN || state == FRAME_FINISH);
 
   always_ff @(posedge clk) begin
@@ -295,6 +301,11 @@ module ste_sequencer
               committed <= 1'b0;
               done_seen <= 1'b0;
               state <= FRAME_CLEAR;
+              if (fault_request) begin
+                aborting <= 1'b1;
+                wait_count <= 6'(DRAIN_CYCLES);
+                state <= FRAME_DRAIN;
+              end
             end
           end
           FRAME_CLEAR: begin

@@ -34,14 +34,33 @@ foreach tile $tiles {
   connect_supply_net VSS -ports $tile/VSS
 }
 
-# Every tile output is clamped to 0 in the top, on VDD. clamp_enable comes
-# from ste_power_ctrl and is low while the clamps hold.
-set_isolation ISO_TILE_OUT -domain PD_TILES -applies_to outputs -clamp_value 0 \
-  -isolation_signal clamp_enable -isolation_sense low -location parent
+# Every tile output is clamped to 0 in the top, on VDD. Each tile's bank of
+# clamps has its own enable, tile_clamp_enable[t], and the scan outputs of
+# all tiles share scan_clamp_enable. Both are low while the clamps hold.
+set tile_outputs {out_last out_valid out_keep out_data halo_out_valid halo_out_data seq_ready in_credit}
+set strategies {}
+for {set tile 0} {$tile < 8} {incr tile} {
+  set elements {}
+  foreach port $tile_outputs {
+    lappend elements u_tile$tile/$port
+  }
+  set_isolation ISO_TILE$tile -domain PD_TILES -elements $elements -clamp_value 0 \
+    -isolation_signal tile_clamp_enable\[$tile\] -isolation_sense low -location parent
+  lappend strategies ISO_TILE$tile
+}
+
+set scan_elements {}
+foreach tile $tiles {
+  lappend scan_elements $tile/scan_out
+}
+set_isolation ISO_TILE_SCAN -domain PD_TILES -elements $scan_elements -clamp_value 0 \
+  -isolation_signal scan_clamp_enable -isolation_sense low -location parent
+lappend strategies ISO_TILE_SCAN
 
 # The clamps already stand in the RTL as ste_clamp instances (g_clamp[t].u_clamp
-# in latite_ste, one AND2x2_ASAP7_75t_R per output bit), so none is inserted.
-use_interface_cell ISO_CLAMP -domain PD_TILES -strategy ISO_TILE_OUT -lib_cells AND2x2_ASAP7_75t_R
+# and u_scan_clamp in latite_ste, one AND2x2_ASAP7_75t_R per output bit), so
+# none is inserted.
+use_interface_cell ISO_CLAMP -domain PD_TILES -strategy $strategies -lib_cells AND2x2_ASAP7_75t_R
 
 # port states
 # Both rails run at one level. The states give 0.63 V, the voltage of the

@@ -116,7 +116,7 @@ module xprop_tb;
   wire clamp_enable = u_probes.clamp_enable;
 `else
   wire tiles_on = u_dut.u_power_ctrl.tiles_on;
-  wire clamp_enable = u_dut.clamp_enable;
+  wire clamp_enable = u_dut.tile_clamp_enable[0];
 `endif
 
   // top outputs
