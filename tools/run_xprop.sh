@@ -72,7 +72,7 @@ patched() {
 }
 
 # the clamp bank of tile 3 always open
-sed 's/\.enable   (clamp_enable),/.enable   (t == 3 ? 1'"'"'b1 : clamp_enable),/' rtl/latite_ste.sv >"$bad/latite_ste.sv"
+sed 's/\.enable   (tile_clamp_enable\[t\]),/.enable   (t == 3 ? 1'"'"'b1 : tile_clamp_enable[t]),/' rtl/latite_ste.sv >"$bad/latite_ste.sv"
 patched rtl/latite_ste.sv "$bad/latite_ste.sv"
 absolute tests/xprop/top.f | sed "s#.*/rtl/latite_ste.sv#$bad/latite_ste.sv#" >"$bad/clamp_open.f"
 expect_failure clamp_open "tile 3: unknown past the clamps" -f "$bad/clamp_open.f" \
