@@ -213,16 +213,19 @@ floorplan-check: $(call placed_def,$(TILE)) $(TILE_DIR)/2_floorplan.def $(call p
 	LEVEL=$(TOP) DEF=$(call placed_def,$(TOP)) FLOORPLAN_DEF=$(TOP_DIR)/2_floorplan.def TILE_LEF=$(TILE_DIR)/$(TILE).lef \
 	  $(call place_and_route,scripts/check_floorplan.tcl,$(TOP_DIR)/floorplan_check.log)
 
-# every tile output through a clamp, in the synthesized and in the final netlist
+# every tile output through a clamp, in the synthesized and in the final netlist, and the power
+# intent's isolation signals on the clamps of the synthesized one
 clamp-check: $(TOP_DIR)/1_synth.v $(TOP_DIR)/6_final.v
 	status=0; for netlist in $^; do echo "$$netlist"; $(PYTHON) scripts/check_clamps.py $$netlist || status=1; done; \
+	  $(PYTHON) scripts/check_clamps.py $(TOP_DIR)/1_synth.v --upf upf/$(TOP).upf || status=1; \
 	  exit $$status
 
 CLAMP_CASES := build/clamp_cases
+comma := ,
 # CI holds the final netlist to the clamp check unless signoff/pending lists its miss as
 # clamps_final_netlist; make signoff takes no such entry
 clamp-check-ci: $(TOP_DIR)/1_synth.v $(TOP_DIR)/6_final.v
-	$(PYTHON) scripts/check_clamps.py $(TOP_DIR)/1_synth.v
+	$(PYTHON) scripts/check_clamps.py $(TOP_DIR)/1_synth.v --upf upf/$(TOP).upf
 	@mkdir -p $(CLAMP_CASES)
 	$(PYTHON) scripts/check_clamps.py $(TOP_DIR)/6_final.v > $(CLAMP_CASES)/final.txt; status=$$?; \
 	  cat $(CLAMP_CASES)/final.txt; test $$status -eq 0 && exit 0; \
@@ -231,12 +234,15 @@ clamp-check-ci: $(TOP_DIR)/1_synth.v $(TOP_DIR)/6_final.v
 	  echo "clamp-check-ci: the final netlist's faults are listed in signoff/pending as clamps_final_netlist"
 
 # the clamp check on its cases: exit status and one line that the report must hold
-clamp_case = $(PYTHON) scripts/check_clamps.py tests/cases/$(1) > $(CLAMP_CASES)/$(subst /,.,$(1)).txt; \
-  status=$$?; cat $(CLAMP_CASES)/$(subst /,.,$(1)).txt; test $$status -eq $(2) && grep -qF '$(3)' $(CLAMP_CASES)/$(subst /,.,$(1)).txt
+clamp_case = $(PYTHON) scripts/check_clamps.py tests/cases/$(1) $(if $(4),--upf tests/cases/$(4)) \
+  > $(CLAMP_CASES)/$(subst /,.,$(1)$(4)).txt; status=$$?; cat $(CLAMP_CASES)/$(subst /,.,$(1)$(4)).txt; \
+  test $$status -eq $(2) && grep -qF '$(3)' $(CLAMP_CASES)/$(subst /,.,$(1)$(4)).txt
 clamp-check-bad:
 	@mkdir -p $(CLAMP_CASES)
 	$(call clamp_case,clamps_bad/latite_ste.v,1,FAIL tile1_raw[1]: from u_tile1/out_valid (ste_tile) reaches _4_/B (OR2x2_ASAP7_75t_R) unclamped)
 	$(call clamp_case,clamps_final_bad/clamped.v,0,clamped 8)
+	$(call clamp_case,clamps_final_bad/clamped.v,0,isolation: 3 strategies$(comma) 8 clamps,clamps_upf_bad/named.upf)
+	$(call clamp_case,clamps_final_bad/clamped.v,1,is not enabled by _35_$(comma) the isolation signal,clamps_upf_bad/one_signal.upf)
 	$(call clamp_case,clamps_final_bad/buffered.v,1,FAIL _21_: from u_tile1/seq_ready (ste_tile) reaches hold503/A (BUFx2_ASAP7_75t_R) unclamped)
 	$(call clamp_case,clamps_final_bad/buffered.v,1,FAIL clamp g_clamp[1].u_clamp.g_bit[1].u_cell takes no tile output)
 	$(call clamp_case,clamps_final_bad/plain_and.v,1,FAIL _21_: from u_tile1/seq_ready (ste_tile) reaches _48_/A (AND2x2_ASAP7_75t_R) unclamped)

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
-"""Check that every tile output of a top netlist, synthesized or final, is clamped."""
+"""Check that every tile output of a top netlist, synthesized or final, is clamped.
+
+With --upf, each isolation strategy of the power intent must also name the net that enables the clamps of
+its tile outputs (tclsh runs the UPF).
+"""
 
 import argparse
 import glob
 import gzip
 import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -337,6 +342,49 @@ def bit_name(bit):
     return name if index is None else f"{name}[{index}]"
 
 
+# power intent
+
+# The UPF is Tcl. It runs in tclsh with every command a stub, and the stub of set_isolation prints its
+# options one word a line: the strategy, then each option followed by the words of its value.
+UPF_READER = r"""
+proc set_isolation {name args} {
+  puts "strategy $name"
+  foreach word $args {
+    if {[string match -* $word]} {
+      puts "option $word"
+    } else {
+      foreach item $word {
+        puts "value $item"
+      }
+    }
+  }
+}
+proc unknown {args} {}
+source [lindex $argv 0]
+"""
+
+
+def read_isolation(path):
+    result = subprocess.run(["tclsh", "/dev/stdin", path], input=UPF_READER, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"upf: {path} does not run: {result.stderr.strip()}")
+    strategies = []
+    option = None
+    for line in result.stdout.splitlines():
+        kind, _, word = line.partition(" ")
+        if kind == "strategy":
+            strategies.append((word, {}))
+            option = None
+        elif kind == "option" and strategies:
+            option = word
+            strategies[-1][1][option] = []
+        elif kind == "value" and option is not None:
+            strategies[-1][1][option].append(word)
+        else:
+            raise SystemExit(f"upf: unreadable line from {path}: {line}")
+    return strategies
+
+
 # connectivity
 
 class Design:
@@ -415,6 +463,10 @@ def main():
     parser.add_argument("--clamp-module", default="ste_clamp")
     parser.add_argument("--clamp-name", default=r"(g_clamp\[\d+\]\.u_clamp|u_scan_clamp)\.g_bit\[\d+\]\.u_cell",
                         help="instance names of the clamp cells in a flat netlist, a regular expression")
+    parser.add_argument("--upf", help="power intent whose isolation strategies must name the nets that enable "
+                                      "the clamps of their tile outputs")
+    parser.add_argument("--buffer-cell", default=r"(BUFx\d+f?|HB\dxp\d+)_ASAP7_75t_(R|L|SL)",
+                        help="cells that an enable may pass on its way to a clamp, a regular expression")
     parser.add_argument("--verbose", action="store_true", help="list the sources of every clamp enable")
     args = parser.parse_args()
 
@@ -555,6 +607,7 @@ def main():
     checked = 0
     unconnected = 0
     clamps_fed = set()
+    clamp_enables = []
     tile_instances = sorted({record[0] for records in drivers.values() for record in records
                              if record[1] == args.tile_module})
     if not tile_instances:
@@ -581,6 +634,7 @@ def main():
             clamps_fed.add(instance)
             inputs = [record for record, direction in pins_of_instance[instance]
                       if direction == "input" and record[2] != pin]
+            clamp_enables.append((root, tile_pins[0], instance, [record[4] for record in inputs]))
             if not inputs:
                 fail(root, f"clamp {instance} has no enable input")
                 continue
@@ -597,6 +651,66 @@ def main():
             inputs = [record for record, direction in pins_of_instance[instance] if direction == "input"]
             failures.append(f"clamp {instance} takes no tile output: "
                             + ", ".join(f"{record[2]} on {net_text(record[4])}" for record in inputs))
+
+    # Each isolation strategy must name the net that enables the clamps of its tile outputs, and each
+    # tile output must fall under one strategy. A clamp is an AND gate, so it isolates while that net
+    # is low and clamps to 0.
+    if args.upf:
+        buffer_cell = re.compile(args.buffer_cell)
+        strategies = read_isolation(args.upf)
+        if not strategies:
+            raise SystemExit(f"upf: {args.upf} sets no isolation")
+        covering = defaultdict(list)
+        signals = {}
+        for name, options in strategies:
+            if "-elements" in options:
+                for element in options["-elements"]:
+                    instance, _, port = element.rpartition("/")
+                    covering[(instance, port)].append(name)
+            elif options.get("-applies_to") == ["outputs"]:
+                for instance in tile_instances:
+                    for port, direction in tile_directions.items():
+                        if direction == "output":
+                            covering[(instance, port)].append(name)
+            signal = options.get("-isolation_signal", [])
+            if len(signal) != 1:
+                failures.append(f"isolation {name}: no single isolation signal")
+                continue
+            if options.get("-isolation_sense") != ["low"] or options.get("-clamp_value") != ["0"]:
+                failures.append(f"isolation {name}: sense {options.get('-isolation_sense')} and clamp value "
+                                f"{options.get('-clamp_value')}, where an AND clamp isolates on low to 0")
+            candidates = [("", (signal[0], None))]
+            indexed = re.fullmatch(r"(.+)\[(\d+)\]", signal[0])
+            if indexed:
+                candidates.append(("", (indexed.group(1), int(indexed.group(2)))))
+            known = [key for key in candidates if key in design.parent]
+            if not known:
+                failures.append(f"isolation {name}: signal {signal[0]} is no net of {args.top}")
+                continue
+            signals[name] = design.find(known[0])
+
+        def enable_root(net):
+            while True:
+                sources = drivers[net]
+                if len(sources) != 1 or not buffer_cell.fullmatch(sources[0][1]):
+                    return net
+                inputs = [record for record, direction in pins_of_instance[sources[0][0]] if direction == "input"]
+                net = inputs[0][4]
+
+        isolated = 0
+        for root, tile_pin, clamp, enables in clamp_enables:
+            names = covering.get((tile_pin[0], tile_pin[2]), [])
+            if len(names) != 1:
+                fail(root, f"{pin_text(tile_pin)} falls under {len(names)} isolation strategies")
+                continue
+            if names[0] not in signals:
+                continue
+            if signals[names[0]] not in {enable_root(net) for net in enables}:
+                fail(root, f"clamp {clamp} is not enabled by {net_text(signals[names[0]])}, the isolation signal "
+                           f"of {names[0]}")
+                continue
+            isolated += 1
+        print(f"isolation: {len(strategies)} strategies, {isolated} clamps enabled by their strategy's signal")
 
     clamped = checked - unconnected - len(failed_nets)
     print(f"tiles {len(tile_instances)}, tile output bits {checked}, clamped {clamped}, "
