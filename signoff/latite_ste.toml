@@ -63,6 +63,13 @@ modes = ["shift"]
 reason = "scan mode takes both raw resets past their synchronizers to the registers"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_fetch.read_open", "u_out_merge.stream_open"]
+modes = ["func", "tiles_off"]
+reason = "the port's reset clears the gates of the read port's and the stream's valid and ready at once; each gate opens again with its unit, whose reset holds the gate's input at 0 for the synchronizer's two edges and the pipeline's two after the release, so the release meets a steady input (bench run reset_ports)"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func", "tiles_off"]
@@ -72,7 +79,13 @@ reason = "each raw reset asserts into a synchronizer of each clock domain"
 scheme = "other"
 from = ["pwr_st_ack"]
 to = ["u_out_merge.edge_*", "u_halo_relay.*near_*", "u_halo_store.edge_*", "u_sequencer.ready_edge", "u_fetch.credit_edge"]
-reason = "the raw acknowledge closes the clamps at once on a loss of VDD_ST, so the registers behind them may take a tile output in transition in that cycle; the loss aborts the frame and raises POWER_LOST, and the control logic reads only the synchronized acknowledge (bench run power)"
+reason = "the raw acknowledge closes the clamps at once, so the registers behind them may take a tile output in transition; every fall that closes a clamp also clears the acknowledge hold, so the power controller takes it as a loss and aborts the frame, and the output merge writes no beat taken in or after the cycle of the fall, because the hold's first synchronizer stage sees the fall before any of these registers (bench runs ack_dip and power)"
+
+[[crossing]]
+scheme = "other"
+from = ["pwr_st_ack"]
+to = ["u_power_ctrl.ack_hold"]
+reason = "any fall of the acknowledge clears the hold at once, and it stays clear until the power controller's next request lets it follow the acknowledge again; its output goes to the synchronizer u_power_ctrl.u_hold_sync (bench runs ack_dip and power)"
 
 [[crossing]]
 scheme = "synchroniser"
