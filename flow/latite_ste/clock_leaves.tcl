@@ -138,7 +138,7 @@ proc balance_port_registers {stage leaves leaf_samples scenes spread reach} {
   }
   # Only registers on a leaf of the ungated tree move, and only to another such leaf, so that no register
   # leaves the branch of its clock gate.
-  set moved 0
+  set moves {}
   dict for {name entry} $port_registers {
     lassign $entry inst direction slow_offset fast_offset
     set clock_pin [$inst findITerm CLK]
@@ -165,13 +165,31 @@ proc balance_port_registers {stage leaves leaf_samples scenes spread reach} {
       }
     }
     if {$best ne "NULL" && $best ne [$clock_pin getNet]} {
+      lappend moves $inst [$clock_pin getNet]
       $clock_pin disconnect
       $clock_pin connect $best
-      incr moved
     }
   }
   puts "$stage: [dict size $port_registers] registers on port paths, [dict size $leaf_offsets] of\
     [expr {[llength $leaves] / 2}] leaves within $spread ps of the mean at both corners,\
-    $moved registers moved"
-  return $moved
+    [expr {[llength $moves] / 2}] registers moved"
+  return $moves
+}
+
+# A register that went to a far leaf lengthens that leaf's wire, and one hung 73 um from the leaf's
+# other sinks saw 73.3 ps of clock slew at SS and 65.3 ps at TT, over sign-off's 60 (R37 trial). Each
+# moved register whose clock slew is over the limit, with the wires estimated again, goes back.
+proc undo_steep_moves {stage moves limit} {
+  set undone 0
+  foreach {inst net} $moves {
+    set clock_pin [$inst findITerm CLK]
+    set slew [get_property [iterm_pin $clock_pin] slew_max]
+    if {$slew > $limit} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      incr undone
+    }
+  }
+  puts "$stage: $undone moved registers back, over $limit ps of clock slew"
+  return $undone
 }

@@ -344,8 +344,11 @@ foreach inst [$block getInsts] {
     at $first, on [$best getName]"
 }
 
-balance_port_registers cts $leaves $leaf_samples $scenes $port_register_spread $port_register_reach
+set moves [balance_port_registers cts $leaves $leaf_samples $scenes $port_register_spread $port_register_reach]
 estimate_parasitics -placement
+if {[undo_steep_moves cts $moves $port_register_slew]} {
+  estimate_parasitics -placement
+}
 
 # A memory's clock buffer drives the clock pin at every edge and draws more current than any cell
 # near it. Beside the pin it sat at the end of a row in the memories' pin channel, where the rails

@@ -185,7 +185,7 @@ foreach round {1 2} {
       error "eco: no input delay on [get_full_name [lindex $ports 0]]"
     }
     set_input_delay {*}$inside -max [expr {abs($budget) + $tile_tree_late_ss + $port_margin}] $ports
-    set_input_delay {*}$inside -min [expr {$tile_tree_early_ff - $port_margin}] $ports
+    set_input_delay {*}$inside -min [expr {$tile_tree_early_ff - $port_hold_margin}] $ports
     lappend stream_inputs {*}$ports
   }
   report_checks -path_delay min -to $core_outputs -format end -group_path_count 5

@@ -153,8 +153,9 @@ proc place_side_pins {ports side layer from to} {
 set clock_ports {core_clk core_rst_n}
 set west_ports [ports_matching $block {axi_*}]
 set east_ports [ports_matching $block {pix_*}]
-set south_ports [ports_matching $block {reg_* pwr_* scan_*}]
-set sides [concat $clock_ports $west_ports $east_ports $south_ports]
+set south_ports [ports_matching $block {reg_* scan_*}]
+set power_ports [ports_matching $block {pwr_*}]
+set sides [concat $clock_ports $west_ports $east_ports $south_ports $power_ports]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && [lsearch -exact $sides [$bterm getName]] < 0} {
     error "floorplan: port [$bterm getName] has no side"
@@ -162,13 +163,20 @@ foreach bterm [$block getBTerms] {
 }
 place_side_pins $clock_ports south $south_pin_layer $pin_edge_margin [expr {$pin_edge_margin + 1.0}]
 place_side_pins $south_ports south $south_pin_layer [expr {$pin_edge_margin + 2.0}] [expr {$tile_x0 - $pin_edge_margin}]
+# The acknowledge reaches a clamp bank at every tile, so the handshake sits below the middle channel of
+# the south row, from where the farthest bank is half the die away. From the SW corner its buffered
+# wire took 580 ps to the banks of tiles 3 and 4 (R37 trials).
+set power_x [expr {$tile_x0 + 2 * $column_pitch - $channel / 2}]
+place_side_pins $power_ports south $south_pin_layer [expr {$power_x - $power_pin_span / 2}] \
+  [expr {$power_x + $power_pin_span / 2}]
 place_side_pins $west_ports west $edge_pin_layer [expr {$spine_bottom + $pin_edge_margin}] [expr {$north_y - $pin_edge_margin}]
 # the stream pins stay within reach of the output merge in the spine
 set spine_middle [expr {($spine_bottom + $north_y) / 2.0}]
 place_side_pins $east_ports east $edge_pin_layer [expr {$spine_middle - $east_pin_span / 2}] \
   [expr {$spine_middle + $east_pin_span / 2}]
 puts "floorplan: pins [llength $clock_ports] at the SW corner, [llength $west_ports] west,\
-  [llength $east_ports] east, [llength $south_ports] south"
+  [llength $east_ports] east, [llength $south_ports] south, [llength $power_ports] south at\
+  [format %.1f $power_x] um"
 
 # taps, with rows kept off the macros by the halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

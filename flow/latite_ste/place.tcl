@@ -96,6 +96,7 @@ foreach inst [$block getInsts] {
   set xs {}
   set ys {}
   set gates {}
+  set buffers {}
   foreach clamp $clamps {
     if {![string match "g_clamp?$bank?.*" [string map {\\ {}} [$clamp getName]]]} {
       continue
@@ -103,20 +104,31 @@ foreach inst [$block getInsts] {
     lassign [$clamp getLocation] x y
     lappend xs $x
     lappend ys $y
+    # the gate behind the buffers and inverters that synthesis put on the enable
     set driver [[[$clamp findITerm B] getNet] getFirstOutput]
+    while {$driver ne "NULL"} {
+      set inputs [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      if {[lsearch $buffers [$driver getInst]] < 0} {
+        lappend buffers [$driver getInst]
+      }
+      set driver [[[lindex $inputs 0] getNet] getFirstOutput]
+    }
     if {$driver ne "NULL" && [lsearch $gates [$driver getInst]] < 0} {
       lappend gates [$driver getInst]
     }
   }
   if {![llength $xs] || [llength $gates] != 1} {
-    error "place: bank $bank has [llength $xs] clamps and [llength $gates] enable drivers"
+    error "place: bank $bank has [llength $xs] clamps and [llength $gates] enable gates"
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
   set step [expr {$y > $core_middle ? -1 : 1}]
   set y [expr {$y + $step * round($pin_edge_keepout * $dbu)}]
-  foreach cell [list [lindex $gates 0] $inst] {
+  foreach cell [concat $buffers [list [lindex $gates 0] $inst]] {
     set master [$cell getMaster]
     $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $cell setPlacementStatus FIRM
@@ -125,8 +137,30 @@ foreach inst [$block getInsts] {
   puts "place: enable register and gate of bank $bank at\
     ([format %.1f [expr {double($x) / $dbu}]], [format %.1f [expr {double($y) / $dbu}]]) um"
 }
+
+# The acknowledge hold stands beside the pwr_st_ack pin, so that a fall of the acknowledge can reach it
+# before it reaches any clamp.
+set ack_box [[lindex [[$block findBTerm pwr_st_ack] getBPins] 0] getBBox]
+set x [expr {([$ack_box xMin] + [$ack_box xMax]) / 2}]
+set y [expr {[[$block getCoreArea] yMin] + round($ack_hold_depth * $dbu)}]
+set ack_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp $ack_hold_pattern [string map {\\ {}} [$inst getName]]]} {
+    lappend ack_cells $inst
+  }
+}
+if {[llength $ack_cells] != 1} {
+  error "place: [llength $ack_cells] cells match the acknowledge hold, not 1"
+}
+foreach inst $ack_cells {
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend clamps $inst
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
 detailed_placement
-puts "place: [llength $clamps] clamps, enable registers and gates beside their tile pins"
+puts "place: [llength $clamps] clamps, enable registers and gates beside their tile pins, acknowledge hold\
+  beside its pin"
 
 # The stream and read port pins spread over far more height than the spine, so the register at each
 # such pin, with the buffers and inverter between them, is placed beside the pin and held there. The
@@ -213,6 +247,7 @@ buffer_ports -inputs
 foreach port {scan_en scan_mode} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_port -net_name ${port}_port
 }
+
 repair_design
 
 # The scan ports and the wires behind their gates are constant in functional mode, which port

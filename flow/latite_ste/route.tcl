@@ -24,9 +24,15 @@ stage_summary global_route $scenes
 # the clock nets are routed now, so the port registers are placed on their leaves again
 lassign [register_leaves [[[ord::get_db_block] findBTerm core_clk] getNet]] leaves leaf_samples
 global_route -start_incremental
-balance_port_registers route $leaves $leaf_samples $scenes $port_register_spread $port_register_reach
+set moves [balance_port_registers route $leaves $leaf_samples $scenes $port_register_spread $port_register_reach]
 global_route -end_incremental
 estimate_parasitics -global_routing
+global_route -start_incremental
+set undone [undo_steep_moves route $moves $port_register_slew]
+global_route -end_incremental
+if {$undone} {
+  estimate_parasitics -global_routing
+}
 stage_summary global_route_balanced $scenes
 
 repair_timing -setup -setup_margin $setup_margin

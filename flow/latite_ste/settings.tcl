@@ -23,6 +23,7 @@ set edge_pin_layer M4
 set south_pin_layer M5
 set pin_edge_margin 2.0
 set east_pin_span 120.0
+set power_pin_span 4.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
@@ -31,6 +32,8 @@ set clamp_name_pattern {^(g_clamp\[\d+\]\.u_clamp|u_scan_clamp)\.g_bit\[\d+\]\.u
 set clamp_count 984
 set clamp_offset 1.5
 set clamp_register_pattern {^u_power_ctrl\.clamp_open\[[0-7]\]}
+set ack_hold_pattern {^u_power_ctrl\.ack_hold\$}
+set ack_hold_depth 1.0
 set place_setup_margin 0
 set scan_chains {
   {scan_in[16] scan_out[16] core_clk}
@@ -55,6 +58,7 @@ set clock_delay_least 8
 set clock_delay_most 16
 set port_register_spread 15
 set port_register_reach 80
+set port_register_slew 60
 set clock_max_skew 40
 # copies of a clock gate beside its registers keep the gated branches shallow, so that a gate sees the
 # clock late enough for its enable
@@ -72,6 +76,7 @@ set eco_hold_margin 4
 # The tile's latency comes from its own database with an ideal edge at the clock pin, which on R29 read
 # the late arrival 5.1 ps under the flat one at SS. The ports keep 11 ps, so that flat timing keeps 5.
 set port_margin 11
+set port_hold_margin 0
 set filler_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
