@@ -86,9 +86,9 @@ module ste_out_merge (
   // the last flag of a frame that is aborting is dropped on the way in
   assign beat = {beat_last && !aborting, beat_keep, beat_data};
 
-  // A fall of pwr_st_ack closes the clamps at once, and the power controller's synchronized hold falls
-  // before a beat taken from the closed clamps reaches this point. Such a beat and every later one are
-  // dropped, so that the beats that leave after a loss are a prefix of the frame.
+  // A fall of pwr_st_ack closes the clamps at once. Where the power controller's hold synchronizer
+  // takes the fall no later than the edge registers, its output falls before a beat taken from the
+  // closed clamps reaches this point, and that beat and every later one are dropped.
   assign write_live = write_valid && tiles_live;
 
   // fifo control

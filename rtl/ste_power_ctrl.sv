@@ -49,8 +49,8 @@ module ste_power_ctrl
   // A fall of the acknowledge clears the hold at once, however short the fall, and from the power-up on
   // the hold stays clear until the next request. The synchronizer may miss a fall that is low at no
   // clock edge, while the clamps close on the raw acknowledge, so a loss is taken from the hold. Its
-  // first synchronizer stage stands beside it, so that the stage sees a fall before the output merge
-  // can take a beat from a closed clamp.
+  // first synchronizer stage must take a fall no later than the output merge's edge registers do, or
+  // the merge can write a beat taken from a closed clamp.
   assign hold_follow = (state == POWER_REQUEST) || scan_mode;
 
   always_ff @(posedge clk or negedge pwr_st_ack) begin
