@@ -71,9 +71,11 @@ tile's own tree.
    * - Register port (south edge)
      - 2.25 ns
      - ``reg_clk``, inputs and outputs.
-   * - Power handshake (south edge)
+   * - Power handshake (south edge, below the middle channel of the south
+       tile row)
      - none
-     - Asynchronous. ``pwr_st_ack`` passes a two-flop synchronizer.
+     - Asynchronous. ``pwr_st_ack`` passes a two-flop synchronizer and
+       clears the acknowledge hold at once.
    * - Scan (south edge)
      - 2 ns
      - 10 ns shift clock.
@@ -109,8 +111,8 @@ section Power handshake:
 * Raise ``pwr_st_ack`` only after ``pwr_st_req`` has risen, and only once
   VDD_ST is within its range.
 * Keep ``pwr_st_ack`` high while ``pwr_st_req`` is high and the rail is
-  good. A fall in that time is taken as a loss of VDD_ST. The engine clamps
-  the tiles and aborts any frame.
+  good. A fall in that time, however short, is taken as a loss of VDD_ST.
+  The engine clamps the tiles and aborts any frame.
 * After ``pwr_st_req`` falls, switch VDD_ST off and lower ``pwr_st_ack``.
   The engine does not request the rail again until it sees the acknowledge
   low.

@@ -215,7 +215,7 @@ Power handshake and scan
      - 1
      - asynchronous
      - VDD_ST is on and within its range. Synchronized inside with two
-       flops.
+       flops, and held by a register that any fall clears at once.
    * - ``scan_en``
      - in
      - 1
@@ -343,7 +343,10 @@ with ``pix_last`` is taken. The frame registers (0x14 to 0x24) must not
 change during a frame, so writes to them are ignored while ``BUSY`` is 1.
 
 ``ABORT``, an error response on the read port and a loss of VDD_ST each
-abort a running frame, until its last beat has entered the output FIFO.
+abort a running frame, until its last beat has entered the output FIFO. A
+frame runs from the ``core_clk`` cycle in which its ``START`` write is
+performed, so a loss that the power controller takes in that cycle aborts
+it.
 The fetch starts no more bursts (one already picked or waiting in its
 address registers is still sent) and takes every beat still outstanding,
 dropping its data. The tiles stop stepping and are cleared once the read
@@ -403,8 +406,8 @@ The engine keeps the AXI4 rules and adds these of its own:
 * A response other than OKAY on any beat aborts the frame and sets
   ``AXI_ERROR``. The engine still takes every outstanding beat.
 * ``core_rst_n`` is the reset of this port and must be asserted together
-  with the reset of the fabric that serves it. While it is asserted,
-  ``axi_arvalid`` and ``axi_rready`` are 0. A beat of a read sent before
+  with the reset of the fabric that serves it. From its assertion until it
+  is released, ``axi_arvalid`` and ``axi_rready`` are 0. A beat of a read sent before
   the reset must not arrive after it.
 
 Output stream
@@ -414,8 +417,8 @@ A beat is transferred in a cycle in which ``pix_valid`` and ``pix_ready``
 are both high. Once ``pix_valid`` is high it stays high, and
 ``pix_data``, ``pix_keep`` and ``pix_last`` stay unchanged, until the
 beat is taken. ``pix_ready`` may be low for any number of cycles and may
-depend on ``pix_valid``. While ``core_rst_n`` is asserted, ``pix_valid``
-is 0.
+depend on ``pix_valid``. From the assertion of ``core_rst_n`` until its
+release, ``pix_valid`` is 0.
 
 Power handshake
 ---------------
@@ -434,7 +437,9 @@ PMIC that switches VDD_ST:
    ``pwr_st_req`` again.
 
 A fall of ``pwr_st_ack`` while ``pwr_st_req`` is high, after the
-acknowledge was seen high, is a loss of VDD_ST. An acknowledge that is
+acknowledge was seen high, is a loss of VDD_ST, however short it is, even
+one that is low at no ``core_clk`` edge. The clamps close as soon as it
+falls. An acknowledge that is
 high while ``pwr_st_req`` is low only delays the next power-up until it
 falls. The engine sets no time limit on either phase.
 
@@ -655,9 +660,11 @@ either outcome can occur and both are correct.
        acknowledge to fall
      - The power-up starts once the synchronized acknowledge is low and the
        power sequence is back in its off state.
-   * - Loss of VDD_ST while ``BUSY`` is 1
+   * - Loss of VDD_ST while ``BUSY`` is 1, or in the cycle in which a
+       ``START`` that is accepted is performed
      - The frame is aborted, ``POWER_LOST`` is set and ``TILE_POWER`` is
-       cleared. ``FRAME_DONE`` is not set.
+       cleared. ``FRAME_DONE`` is not set. A loss taken before that cycle
+       clears ``TILES_ON``, and the ``START`` is rejected.
    * - Write of ``TILE_POWER`` in the cycle of a loss of VDD_ST
      - The loss wins and ``TILE_POWER`` is 0.
    * - ``TILE_POWER`` written 0 and then 1 while ``BUSY`` is 1

@@ -59,12 +59,19 @@ of those views.
 Clamps
 ======
 
-The isolation strategy ``ISO_TILE_OUT`` covers every output of
-``PD_TILES``. It clamps to 0, sits in the parent (the top, on VDD) and is
-active while ``clamp_enable`` is low. The strategy is implemented by the
-clamp banks that the RTL already contains, each an ``ste_clamp`` with one
-``AND2x2_ASAP7_75t_R`` per bit (data on A, enable on B). No cell is
-inserted for it.
+Nine isolation strategies cover the outputs of ``PD_TILES``, one for each
+clamp bank: ``ISO_TILE0`` to ``ISO_TILE7`` each take the 121 outputs of
+one tile but its scan outputs, with the bank's enable
+``tile_clamp_enable[t]`` as isolation signal, and ``ISO_TILE_SCAN`` takes
+the scan outputs of every tile, with ``scan_clamp_enable``. Each clamps to
+0, sits in the parent (the top, on VDD) and is active while its signal is
+low. The strategies are implemented by the clamp banks that the RTL
+already contains, each an ``ste_clamp`` with one ``AND2x2_ASAP7_75t_R``
+per bit (data on A, enable on B). No cell is inserted for them. The nine
+enables are kept nets in the RTL, so the synthesized netlist holds them
+by name, and the clamp check (``make clamp-check``) runs the UPF and
+requires each clamp of the synthesized netlist to be enabled by the net
+that its strategy names, through buffers at most.
 
 .. list-table::
    :header-rows: 1
@@ -79,18 +86,21 @@ inserted for it.
      - ``out_last``, ``out_valid``, ``out_keep`` (4), ``out_data`` (64),
        ``halo_out_valid``, ``halo_out_data`` (48), ``seq_ready``,
        ``in_credit``
-     - ``pwr_st_ack & (clamp_open[t] | scan_mode)``
+     - ``tile_clamp_enable[t] = pwr_st_ack & (clamp_open[t] | scan_mode)``
    * - ``u_scan_clamp``
      - 16
      - ``scan_out`` (2) of every tile, tile ``t`` in bits ``2t+1:2t``
-     - ``pwr_st_ack & scan_mode``
+     - ``scan_clamp_enable = pwr_st_ack & scan_mode``
 
 Each tile output idles at 0, so a clamped tile looks idle. ``clamp_open``
 is a register of the power controller with one bit for each tile bank
 and one for the halo store's input from tile 7, all loaded together by
 the sequence below. The raw acknowledge closes the clamps in the same
-instant as the PMIC reports a loss, without waiting for the two-flop
-synchronizer. The scan bank stays closed outside scan
+instant as the PMIC reports a loss, without waiting for a synchronizer.
+The loss itself is taken from the acknowledge hold, which any fall clears
+at once and which stays clear until the next power-up (specification,
+section Loss of VDD_ST), so a fall too short for the synchronizer that
+reopens the clamps is still a loss. The scan bank stays closed outside scan
 mode whatever the rail, so the tile chains reach no port in functional
 operation. Synthesis keeps the clamp cells as written (they are marked
 dont-touch). The layout flow keeps their instance names but may change
@@ -444,7 +454,7 @@ What is not covered
 * The simulations run on RTL and on the final netlist, both without
   delays. A rail that collapses before
   the PMIC lowers ``pwr_st_ack`` would pass unknown values for that time,
-  and glitches on ``clamp_enable`` are not seen. The PMIC must lower the
+  and glitches on the clamp enables are not seen. The PMIC must lower the
   acknowledge no later than VDD_ST leaves its range.
 * The stand-in models the rail only, not the tile's logic. The real tile
   RTL runs only in the ``reset`` run, where the tiles stay off.

@@ -720,8 +720,16 @@ frame. The abort takes effect in the sequencer in cycle ``A``:
   accepted (the read port register, the fetch's error register and the
   request register),
 * two cycles after the cycle in which the power controller sees the
-  synchronized acknowledge low (its ``POWER_LOST`` register and the
+  synchronized acknowledge hold low (its ``POWER_LOST`` register and the
   request register).
+
+A frame starts in the cycle ``S`` in which the ``START`` write is
+performed, and an abort event from ``S`` on aborts it. A loss that the
+power controller takes in ``S`` reaches the sequencer together with the
+start, and the frame then goes straight to its abort, with ``BUSY`` high
+from ``S + 2``. An ``ABORT`` written together with ``START`` is still
+ignored. The ``loss_at_start`` run sweeps a loss across the cycles of a
+``START``.
 
 A step may still be decided in cycle ``A``, and none after it. From
 ``A + 1`` the fetch picks no more bursts (one already picked or waiting in
@@ -732,7 +740,9 @@ that will not come, and ``seq_clear`` reaches the tiles 4 cycles later. ``BUSY``
 19 cycles after the credit return at the earliest, and only once the
 output FIFO and the merge are empty. Beats already in the output FIFO are
 still delivered, and no beat of an aborted frame carries ``pix_last``, so
-the output stream must drain for ``BUSY`` to fall. The ``slverr`` run
+the output stream must drain for ``BUSY`` to fall. After a loss of VDD_ST
+the merge writes no beat that it took from the tiles in or after the
+cycle in which ``pwr_st_ack`` fell (section Loss of VDD_ST). The ``slverr`` run
 aborts on an error beat and on ``ABORT`` and checks that no read is issued
 later than 4 cycles after the error beat and that ``BUSY`` falls with no
 burst outstanding. The ``power`` run aborts on a loss. The sequencer's
@@ -817,8 +827,8 @@ register bridge. Every other reset in the engine is synchronous.
      - What it does alone
    * - ``core_rst_n``
      - Resets the whole ``core_clk`` domain: registers, fetch, sequencer,
-       merge and the AXI master (``axi_arvalid`` and ``axi_rready`` are 0
-       during the reset). The power controller goes to its off state and
+       merge and the AXI master (``axi_arvalid``, ``axi_rready`` and
+       ``pix_valid`` are 0 from the assertion). The power controller goes to its off state and
        waits for the acknowledge to be low, so the tiles are clamped, their
        clock is stopped and ``tile_rst`` is high. Both sides of the register
        bridge are reset and a transfer in progress is dropped.
@@ -829,8 +839,13 @@ register bridge. Every other reset in the engine is synchronous.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` is 0 from the third ``reg_clk`` edge of either reset until
-its end, and the read port and output stream are idle during
-``core_rst_n``. An acknowledge already on its way through the bridge can
+its end, and ``axi_arvalid``, ``axi_rready`` and ``pix_valid`` are 0 from
+the assertion of ``core_rst_n`` until its end. Each of the three leaves
+its unit through an AND gate whose other input is a gate register that
+``core_rst_n`` clears asynchronously (``u_fetch.read_open`` for the read
+port, ``u_out_merge.stream_open`` for the stream). The gate register takes
+``!reset`` of its unit, so it opens on the edge after the unit leaves
+reset, and its input is 0 whenever its asynchronous clear is released. An acknowledge already on its way through the bridge can
 still rise on the first two edges of a reset, after the master has
 dropped ``reg_req``.
 
@@ -853,7 +868,9 @@ fourth ``core_clk`` edge after the fall of ``core_rst_n`` (two pipeline
 stages, the unit's register and the edge that acts on it). The unit's
 register falls at the fifth edge after the rise (two synchronizer stages,
 two pipeline stages and the unit's register), so the sixth edge is the
-first that does not reset. The registers, the power controller and the core
+first that does not reset. The gates of the read port and the stream open
+at the sixth edge, so ``axi_arvalid``, ``axi_rready`` and ``pix_valid``
+can rise from the seventh. The registers, the power controller and the core
 side of the bridge take the pipeline's output directly and follow one edge
 earlier, from the third edge after the fall to the fifth after the rise.
 
@@ -865,8 +882,11 @@ core logic needs before the read port and the output stream are idle. The
 ``reset_min`` run asserts each reset alone and both together for exactly
 20 ns, from a random start state, and the bench
 checks in every run that ``reg_ack`` is 0 from the third ``reg_clk`` edge
-of a reset and that ``reg_ack``, ``axi_arvalid``, ``axi_rready``,
-``pix_valid`` and ``pwr_st_req`` are 0 when the reset ends.
+of a reset, that ``axi_arvalid``, ``axi_rready`` and ``pix_valid`` are 0
+from 1 ps after ``core_rst_n`` falls until it rises, and that ``reg_ack``
+and ``pwr_st_req`` are 0 when the reset ends. The ``reset_ports`` run
+asserts ``core_rst_n`` at four phases of ``core_clk`` while a read
+request waits and while the stream runs.
 
 Power sequence
 ==============
@@ -885,8 +905,8 @@ Power sequence
      - ``TILE_POWER`` = 1 and the synchronized acknowledge is 0, to REQ.
    * - REQ
      - ``pwr_st_req`` = 1, otherwise as OFF
-     - The synchronized acknowledge is 1, to FLUSH. ``TILE_POWER`` = 0, to
-       WAIT_LOW, which withdraws the request.
+     - The synchronized acknowledge hold is 1, to FLUSH. ``TILE_POWER`` =
+       0, to WAIT_LOW, which withdraws the request.
    * - FLUSH
      - Tile clock on, ``tile_rst`` = 1
      - After ``STE_TILE_FLUSH`` = 8 cycles, to RELEASE.
@@ -937,19 +957,48 @@ there.
 
 ``pwr_st_req`` is the controller's request register ORed with
 ``scan_mode``. Each tile's clamp bank has its own registered copy of the
-controller's open state, and its enable is the raw ``pwr_st_ack`` ANDed
-with that copy ORed with ``scan_mode``. The bank that clamps the tiles'
-scan outputs is enabled by ``pwr_st_ack`` ANDed with ``scan_mode``.
+controller's open state, and its enable ``tile_clamp_enable[t]`` is the
+raw ``pwr_st_ack`` ANDed with that copy ORed with ``scan_mode``. The bank
+that clamps the tiles' scan outputs is enabled by ``scan_clamp_enable``,
+``pwr_st_ack`` ANDed with ``scan_mode``.
 
 Loss of VDD_ST
 --------------
 
-A fall of the synchronized acknowledge in FLUSH, RELEASE or ON is a loss.
-Since the raw acknowledge enters the clamp enable, the clamps are set as
-soon as it falls, before it has passed the synchronizer. The tile clock is
-then stopped, ``tile_rst`` is asserted and ``pwr_st_req`` falls. A running
-frame is aborted, ``POWER_LOST`` is set, ``CTRL.TILE_POWER`` is cleared,
-and the controller waits in WAIT_LOW for the acknowledge to be low.
+The acknowledge hold ``ack_hold`` is a register that any fall of
+``pwr_st_ack`` clears at once through its asynchronous clear, however
+short the fall. In REQ (and in scan mode) it follows the acknowledge,
+set on the first edge at which the acknowledge is high. From FLUSH on it
+keeps its value, so once cleared it stays 0 until the next REQ. A
+two-flop synchronizer gives the synchronized hold, which the controller
+reads. A fall of the synchronized hold in FLUSH, RELEASE or ON is a loss,
+and so every fall of ``pwr_st_ack`` from FLUSH on is a loss, including one
+that is low at no clock edge. The controller's own synchronized
+acknowledge serves the handshake in OFF and WAIT_LOW and ``STATUS.ACK``.
+
+Since the raw acknowledge enters the clamp enables, the clamps are set as
+soon as it falls. A fall that rises again reopens them, but the loss is
+taken all the same. The tile clock is then stopped, ``tile_rst`` is
+asserted and ``pwr_st_req`` falls. A running frame is aborted,
+``POWER_LOST`` is set, ``CTRL.TILE_POWER`` is cleared, and the controller
+waits in WAIT_LOW for the acknowledge to be low.
+
+A fall can reach the registers behind the clamps in the middle of a
+frame, so the beat that the output merge took from the tiles at that edge
+may hold zeros in some bits. The merge writes a beat into its FIFO only
+while the synchronized hold is 1 (and the sequencer commits the last beat
+on the same condition). Where the synchronizer's first stage takes the
+fall no later than the merge's edge registers do, the synchronized hold
+is 0 when the beat of that edge would be written, two edges later, and
+that beat and every later one are dropped, so the beats that leave after
+a loss are a prefix of the frame. The layout must give that order: the
+hold stands beside the ``pwr_st_ack`` pin, whose path to the merge runs
+through a bank's enable gate, a clamp and across the spine. The present
+layout does not give it yet, because the pin reaches the hold's clear
+through the chain of buffers that repair builds along the net, and the
+gap is listed as open in the sign-off's pending list.
+The ``ack_dip`` run lowers ``pwr_st_ack`` for one period at eight phases
+of ``core_clk`` and for 0.2 ns between edges, in the middle of a frame.
 
 Modes
 =====
@@ -997,7 +1046,10 @@ neighbour and ``halo_out_`` toward its right.
 The AXI read port is on the west edge, the output stream on the east edge,
 and the register port, the power handshake and the scan ports on the south
 edge. ``core_clk`` enters at the southwest corner, where the clock
-controller sits.
+controller sits. The register and scan ports lie below the west block. The
+power handshake lies below the middle channel of the south tile row,
+because ``pwr_st_ack`` reaches a clamp bank at every tile, and from there
+the farthest bank is half the die away.
 
 Sizes
 -----
