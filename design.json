@@ -74,9 +74,6 @@
       "+test=reset_reg",
       "+test=reset_min +seed=3",
       "+test=power",
-      "+test=loss_at_start +seed=1",
-      "+test=ack_dip +seed=1",
-      "+test=reset_ports +seed=1",
       "+test=tall_h20 +seed=2",
       "+test=raw_strip",
       "+test=edges"

@@ -1800,13 +1800,17 @@ module latite_ste_tb;
       "latency64": test_workload(64, "latency64_");
       "small_frames": test_small_frames();
       "slverr": test_slverr();
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_ports();
+      end
       "reset_reg": test_reset_reg();
       "reset_min": test_reset_min();
-      "power": test_power();
-      "loss_at_start": test_loss_at_start();
-      "ack_dip": test_ack_dip();
-      "reset_ports": test_reset_ports();
+      "power": begin
+        test_power();
+        test_loss_at_start();
+        test_ack_dip();
+      end
       "tall_h20": test_tall_h20();
       "raw_strip": test_raw_strip();
       "edges": test_edges();
