@@ -728,7 +728,7 @@ performed, and an abort event from ``S`` on aborts it. A loss that the
 power controller takes in ``S`` reaches the sequencer together with the
 start, and the frame then goes straight to its abort, with ``BUSY`` high
 from ``S + 2``. An ``ABORT`` written together with ``START`` is still
-ignored. The ``loss_at_start`` run sweeps a loss across the cycles of a
+ignored. The ``power`` run sweeps a loss across the cycles of a
 ``START``.
 
 A step may still be decided in cycle ``A``, and none after it. From
@@ -884,7 +884,7 @@ core logic needs before the read port and the output stream are idle. The
 checks in every run that ``reg_ack`` is 0 from the third ``reg_clk`` edge
 of a reset, that ``axi_arvalid``, ``axi_rready`` and ``pix_valid`` are 0
 from 1 ps after ``core_rst_n`` falls until it rises, and that ``reg_ack``
-and ``pwr_st_req`` are 0 when the reset ends. The ``reset_ports`` run
+and ``pwr_st_req`` are 0 when the reset ends. The ``reset_core`` run
 asserts ``core_rst_n`` at four phases of ``core_clk`` while a read
 request waits and while the stream runs.
 
@@ -997,7 +997,7 @@ through a bank's enable gate, a clamp and across the spine. The present
 layout does not give it yet, because the pin reaches the hold's clear
 through the chain of buffers that repair builds along the net, and the
 gap is listed as open in the sign-off's pending list.
-The ``ack_dip`` run lowers ``pwr_st_ack`` for one period at eight phases
+The ``power`` run also lowers ``pwr_st_ack`` for one period at eight phases
 of ``core_clk`` and for 0.2 ns between edges, in the middle of a frame.
 
 Modes

@@ -67,7 +67,7 @@ scheme = "other"
 from = ["core_rst_n"]
 to = ["u_fetch.read_open", "u_out_merge.stream_open"]
 modes = ["func", "tiles_off"]
-reason = "the port's reset clears the gates of the read port's and the stream's valid and ready at once; each gate opens again with its unit, whose reset holds the gate's input at 0 for the synchronizer's two edges and the pipeline's two after the release, so the release meets a steady input (bench run reset_ports)"
+reason = "the port's reset clears the gates of the read port's and the stream's valid and ready at once; each gate opens again with its unit, whose reset holds the gate's input at 0 for the synchronizer's two edges and the pipeline's two after the release, so the release meets a steady input (bench run reset_core)"
 
 [[crossing]]
 scheme = "reset"
@@ -79,13 +79,13 @@ reason = "each raw reset asserts into a synchronizer of each clock domain"
 scheme = "other"
 from = ["pwr_st_ack"]
 to = ["u_out_merge.edge_*", "u_halo_relay.*near_*", "u_halo_store.edge_*", "u_sequencer.ready_edge", "u_fetch.credit_edge"]
-reason = "the raw acknowledge closes the clamps at once, so the registers behind them may take a tile output in transition; every fall that closes a clamp also clears the acknowledge hold, so the power controller takes it as a loss and aborts the frame, and the output merge drops every beat from the edge at which the hold's synchronizer takes the fall, which covers the beats taken from closed clamps only where that synchronizer takes the fall first (bench runs ack_dip and power; the order in the layout is listed in signoff/pending as loss_order)"
+reason = "the raw acknowledge closes the clamps at once, so the registers behind them may take a tile output in transition; every fall that closes a clamp also clears the acknowledge hold, so the power controller takes it as a loss and aborts the frame, and the output merge drops every beat from the edge at which the hold's synchronizer takes the fall, which covers the beats taken from closed clamps only where that synchronizer takes the fall first (bench run power; the order in the layout is listed in signoff/pending as loss_order)"
 
 [[crossing]]
 scheme = "other"
 from = ["pwr_st_ack"]
 to = ["u_power_ctrl.ack_hold"]
-reason = "any fall of the acknowledge clears the hold at once, and it stays clear until the power controller's next request lets it follow the acknowledge again; its output goes to the synchronizer u_power_ctrl.u_hold_sync (bench runs ack_dip and power)"
+reason = "any fall of the acknowledge clears the hold at once, and it stays clear until the power controller's next request lets it follow the acknowledge again; its output goes to the synchronizer u_power_ctrl.u_hold_sync (bench run power)"
 
 [[crossing]]
 scheme = "synchroniser"
