@@ -25,7 +25,7 @@ constraints = $(wildcard constraints/$(1)/*.sdc)
         bench model-test lock-tile lock-top mutants-tile mutants-top flow-check-tile flow-check-top flow-check-bad \
         gds-tile gds-top early early-tile early-top \
         equiv equiv-tile equiv-top floorplan-check clamp-check clamp-check-ci clamp-check-bad xprop xprop-netlist \
-        bumps-check signoff signoff-tile signoff-top scan-shift targets flat-timing ir-maps own-checks handoff ci clean FORCE
+        bumps-check signoff signoff-tile signoff-top scan-shift targets flat-timing loss-order ir-maps own-checks handoff ci clean FORCE
 
 all: flow-top
 
@@ -299,7 +299,12 @@ ir-maps:
 	$(foreach level,$(TILE) $(TOP),$(foreach net,$(IR_NETS_$(level)), \
 	  $(PYTHON_KLAYOUT) scripts/ir_map.py build/signoff/$(level)/ir/$(net).voltage.csv --def build/$(level)/6_final.def \
 	    --supply 0.7 --net $(net) -o doc/pictures/ir_$(level)_$(net).png &&)) true
-own-checks: scan-shift targets flat-timing ir-maps clamp-check xprop-netlist
+# the hold's first synchronizer stage takes a fall of pwr_st_ack no later than the output merge's edge
+# registers, on sign-off's extraction of the top, at both corners
+loss-order: $(TOP_DIR)/6_final.odb
+	status=0; for corner in SS FF; do CORNER=$$corner $(PNR) -threads 2 scripts/loss_order.tcl || status=1; done; \
+	  exit $$status
+own-checks: scan-shift targets flat-timing ir-maps clamp-check xprop-netlist loss-order
 
 # hand-off views of both levels, from the signed-off layouts and the extraction and drop of their last
 # whole sign-off
