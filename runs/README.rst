@@ -124,6 +124,20 @@ R36     cf03f64     both        flat timing     -2.7      -0.003     -0.6       
 R36b    43aeaa8     latite_ste  final (ECO)     +5.8      0.0        +7.5       0         0      10,398 um2
 R36b    43aeaa8     latite_ste  sign-off        +9.2      -          +8.4       -         0      PASS, ECO on R36
 R36b    43aeaa8     both        flat timing     -1.8      -0.002     -0.1       -         -      FAIL, insertion 624.2
+R37a    trial       latite_ste  global route    -81.7     -9.34      +4.1       0         -      stopped
+R37b    trial       latite_ste  global route    -41.1     -2.14      +3.9       0         -      stopped
+R37c    trial       latite_ste  final (ECO)     -30.0     -6.62      +8.2       0         0      10,278 um2
+R37d    trial       latite_ste  global route    -52.3     -3.76      +4.0       0         -      stopped
+R37e    trial       latite_ste  final (ECO)     +3.0      0.0        +5.7       0         0      10,148 um2
+R37f    trial       latite_ste  sign-off, part  +6.5      -          +7.9       -         -      7 groups pass
+R37g    trial       latite_ste  sign-off, part  -5.5      -          -          -         -      slack fails
+R37j    trial       latite_ste  sign-off, part  -6.1      -          -          -         -      slack fails
+R37k    trial       latite_ste  global route    -42.5     -1.47      +4.0       0         -      stopped
+R37     8c6f32b     ste_tile    final           +24.4     0.0        +9.1       0         0      13,133 um2
+R37     0e948b2     ste_tile    sign-off        +29.9     -          +6.7       -         0      PASS
+R37     066787c     latite_ste  final (ECO)     +9.8      0.0        +10.7      0         0      10,116 um2
+R37     066787c     latite_ste  sign-off        +13.5     -          +12.3      -         0      PASS
+R37     066787c     both        flat timing     +3.4      0.0        +8.7       -         -      PASS, insertion 619.4
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -151,3 +165,5 @@ Records
   the clean builds R34a and R34 of release 1.0.
 - `clamps_at_pins.rst`: trials R35 to R35f (the clamps beside the tile pins, their enable registers, the tile
   grid and the clock gates again, power over the stream) and the clean build R36 with its ECO R36b.
+- `loss_and_reset.rst`: the mends of the loss and reset faults, trials R37a to R37k (the port gates, the
+  handshake pins, clock slew at moved port registers, the order of the hold's synchronizer) and run R37.
