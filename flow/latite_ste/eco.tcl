@@ -44,6 +44,259 @@ foreach scene $scenes {
 report_parasitic_annotation
 stage_summary eco_before $scenes
 
+# The acknowledge hold, its synchronizer's first stage and the gates that feed their data pins move
+# beside the last buffer of pwr_st_ack's trunk, where the net first branches in the spine, and the
+# hold's clear goes onto that buffer's output, which no repair may change afterwards. Both registers
+# take the nearest balanced leaf of the register tree. The merge drops the beats of a loss only if that
+# stage takes a fall of the acknowledge no later than the merge's edge registers take it through the
+# clamps. On R37 the clear sat eight buffers further down the tree and the stage 250 um west of the
+# hold, and the stage took the fall 452 ps after those registers at SS.
+set ack_stage_pattern {^u_power_ctrl\.u_hold_sync\.meta\$}
+
+# the cell that drives a net through buffers alone, and the buffers on the way
+proc source_through_buffers {net} {
+  set buffers {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list NULL $buffers]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [list $driver $buffers]
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# cells that drive nothing any more, with the buffers behind them that then drive nothing either
+proc remove_dead_buffers {insts} {
+  set removed 0
+  while {[llength $insts]} {
+    set inst [lindex $insts 0]
+    set insts [lrange $insts 1 end]
+    set output [$inst findITerm Y]
+    if {[llength [[$output getNet] getITerms]] > 1 || [llength [[$output getNet] getBTerms]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set dead_net [$output getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $dead_net
+    incr removed
+    set driver [$input getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend insts [$driver getInst]
+    }
+  }
+  return $removed
+}
+
+proc hold_beside_trunk {} {
+  global ack_hold_pattern ack_stage_pattern scenes port_register_spread
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  # the trunk: single-load buffers from the port to the first branch
+  set net [[$block findBTerm pwr_st_ack] getNet]
+  set trunk_end NULL
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set trunk_end [[lindex $loads 0] getInst]
+    set net [[$trunk_end findITerm Y] getNet]
+  }
+  if {$trunk_end eq "NULL"} {
+    error "eco: pwr_st_ack does not enter a buffer"
+  }
+  set feed_net $net
+
+  set registers {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {([regexp $ack_hold_pattern $name] || [regexp $ack_stage_pattern $name]) && [[$inst getMaster] isSequential]} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] != 2} {
+    error "eco: [llength $registers] registers match the acknowledge hold and its first stage, not 2"
+  }
+  set cells $registers
+  foreach inst $registers {
+    lassign [source_through_buffers [[$inst findITerm D] getNet]] driver
+    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+      lappend cells [$driver getInst]
+    }
+  }
+
+  # Between cells of the group the nets go straight, and the buffers that carried them across the die
+  # go.
+  set dropped {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [source_through_buffers [$iterm getNet]] driver buffers
+      if {$driver eq "NULL" || ![llength $buffers] || [lsearch -exact $cells [$driver getInst]] < 0} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [$driver getNet]
+      lappend dropped [lindex $buffers 0]
+    }
+  }
+  set removed [remove_dead_buffers $dropped]
+
+  set clear_count 0
+  foreach inst $registers {
+    set clear [$inst findITerm RESETN]
+    if {$clear ne "NULL"} {
+      $clear disconnect
+      $clear connect $feed_net
+      incr clear_count
+    }
+  }
+  if {$clear_count != 1} {
+    error "eco: $clear_count asynchronous clears among the acknowledge hold's registers, not 1"
+  }
+  $feed_net setDoNotTouch 1
+
+  lassign [$trunk_end getLocation] x y
+  foreach inst $cells {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+
+  lassign [register_leaves [[$block findBTerm core_clk] getNet]] leaves leaf_samples
+  set balanced [balanced_leaves $leaves $leaf_samples $scenes $port_register_spread]
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    lassign [nearest_leaf $balanced {*}[$trunk_end getLocation]] leaf distance
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    puts "eco: [$inst getName] beside [$trunk_end getName], on [$leaf getName]\
+      [format %.1f [expr {double($distance) / $dbu}]] um away"
+  }
+  puts "eco: [llength $cells] cells of the acknowledge hold beside [$trunk_end getName], $removed buffers\
+    between them taken out"
+  set ::ack_cells $cells
+}
+
+# whether a register's data input comes from a port that matches one of the patterns, through at
+# most depth gates besides buffers
+proc samples_port {inst patterns {depth 3}} {
+  set nets [list [list [[$inst findITerm D] getNet] 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net level
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} {
+          return 1
+        }
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    set next [expr {[string match BUF* $master] ? $level : $level + 1}]
+    if {$next > $depth} {
+      continue
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [list [$iterm getNet] $next]
+      }
+    }
+  }
+  return 0
+}
+
+# the register whose output reaches a net through buffers and inverters alone, and the cell whose
+# input pin is on that register's own net
+proc chain_source {net} {
+  set pin NULL
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return [list $inst $pin]
+    }
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return {}
+    }
+    set pin [$inst findITerm A]
+    set net [$pin getNet]
+  }
+}
+
+# The last registers of a chain that take a data port, unknown outside a transfer, move to the chain's
+# start, so that scan_out shows no such value in functional mode, and so does a synchronizer's first
+# stage, which the crossing checks do not allow at a chain's end. The placement's stitching put
+# u_reg_bridge.wdata_hold[7] at the end of the reg_clk chain on R37, and scan_out[17] was unknown in the
+# four-state runs of the final netlist.
+set scan_end_data_ports {reg_wdata* reg_addr* reg_write axi_rdata* axi_rresp* axi_rlast}
+proc end_chain_off_data_ports {in_port out_port} {
+  global scan_end_data_ports
+  set block [ord::get_db_block]
+  lassign [chain_source [[$block findBTerm $out_port] getNet]] last out_pin
+  if {$last eq "" || $out_pin eq "NULL"} {
+    error "eco: no register drives $out_port through buffers"
+  }
+  set moved {}
+  set tail $last
+  while {[samples_port $tail $scan_end_data_ports] || [string match *meta* [$tail getName]]} {
+    lappend moved [$tail getName]
+    set head $tail
+    lassign [chain_source [[$tail findITerm SI] getNet]] tail
+    if {$tail eq ""} {
+      error "eco: every register of the chain to $out_port takes a data port"
+    }
+  }
+  if {![llength $moved]} {
+    puts "eco: the chain to $out_port ends on [$last getName]"
+    return
+  }
+  # the first register of the chain
+  set net [[$block findBTerm $in_port] getNet]
+  set first NULL
+  while {$first eq "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "eco: $in_port does not reach one scan input through buffers"
+    }
+    set load [lindex $loads 0]
+    if {[[$load getMTerm] getName] eq "SI"} {
+      set first $load
+    } else {
+      set net [[[$load getInst] findITerm Y] getNet]
+    }
+  }
+  set start_net [$first getNet]
+  set end_net [$out_pin getNet]
+  set head_pin [$head findITerm SI]
+  set head_net [$head_pin getNet]
+  $out_pin disconnect
+  $out_pin connect $head_net
+  $head_pin disconnect
+  $head_pin connect $start_net
+  $first disconnect
+  $first connect $end_net
+  puts "eco: [llength $moved] registers that take data ports move from the end to the start of the chain\
+    to $out_port, which now ends on [$tail getName]"
+}
+
 # Two rounds. The first repairs on sign-off's parasitics, and its new and moved nets are timed by
 # estimates; on R19 these estimates came out 20 to 30 % under the wires that were then routed, and a
 # path that the repairs left at +27 ps ended at -22 ps. The second round therefore times the nets that
@@ -108,6 +361,9 @@ foreach round {1 2} {
       lappend placed [list $x $y]
     }
     puts "eco: $moved memory clock buffers moved off a shared rail"
+
+    hold_beside_trunk
+    end_chain_off_data_ports {scan_in[17]} {scan_out[17]}
   }
 
   # Routed wires break slew limits that the estimates kept. Sign-off's slew check reported a net behind
@@ -286,6 +542,9 @@ foreach round {1 2} {
   }
   detailed_placement
   check_placement
+  foreach inst $::ack_cells {
+    $inst setPlacementStatus FIRM
+  }
   set after [net_signatures $block]
 
   set touched 0
