@@ -24,7 +24,7 @@ constraints = $(wildcard constraints/$(1)/*.sdc)
         floorplan-top pdn-top place-top cts-top route-top final-top \
         bench model-test lock-tile lock-top mutants-tile mutants-top flow-check-tile flow-check-top flow-check-bad \
         gds-tile gds-top early early-tile early-top \
-        equiv equiv-tile equiv-top floorplan-check clamp-check clamp-check-ci clamp-check-bad xprop xprop-netlist xprop-netlist-ci \
+        equiv equiv-tile equiv-top floorplan-check clamp-check clamp-check-ci clamp-check-bad xprop xprop-netlist \
         bumps-check signoff signoff-tile signoff-top scan-shift targets flat-timing loss-order ir-maps own-checks handoff ci clean FORCE
 
 all: flow-top
@@ -252,19 +252,6 @@ xprop:
 	$(run_xprop)
 xprop-netlist: $(TOP_DIR)/6_final.v
 	$(run_xprop_netlist) $<
-# CI holds the final netlist to the four-state runs unless signoff/pending lists their miss as
-# xprop_netlist and every error in the failing runs is an unknown scan_out, which that row describes;
-# make signoff takes no such entry
-XPROP_NETLIST_DIR := build/power/xprop_netlist
-xprop-netlist-ci: $(TOP_DIR)/6_final.v
-	@mkdir -p $(CLAMP_CASES)
-	$(run_xprop_netlist) $< > $(CLAMP_CASES)/xprop_netlist.txt; status=$$?; cat $(CLAMP_CASES)/xprop_netlist.txt; \
-	  test $$status -eq 0 && exit 0; \
-	  grep -q '^xprop_netlist ' signoff/pending || exit 1; \
-	  if grep '^FAIL' $(CLAMP_CASES)/xprop_netlist.txt | grep -Ev '^FAIL  (off|power) seed [0-9]+, see '; then exit 1; fi; \
-	  if cat $(XPROP_NETLIST_DIR)/off.*.log $(XPROP_NETLIST_DIR)/power.*.log | grep '^ERROR' \
-	    | grep -Ev 'scan_out unknown x[01]{17}$$|xprop (off|power): FAIL'; then exit 1; fi; \
-	  echo "xprop-netlist-ci: the failing runs err on scan_out alone, listed in signoff/pending as xprop_netlist"
 
 # whole sign-off, one level at a time, then the own checks
 signoff: signoff-tile signoff-top
@@ -374,7 +361,7 @@ CI_TILE := synth-tile flow-check-tile
 CI_TILE_CHECKS := equiv-tile early-tile
 CI_TOP := views-tile synth-top flow-check-top
 CI_TOP_EARLY := early-top
-CI_TOP_CHECKS := clamp-check-ci xprop-netlist-ci equiv-top floorplan-check bumps-check
+CI_TOP_CHECKS := clamp-check-ci xprop-netlist equiv-top floorplan-check bumps-check
 CI_STEPS := $(CI_SIMULATION) $(CI_TILE) $(CI_TILE_CHECKS) $(CI_TOP) $(CI_TOP_EARLY) $(CI_TOP_CHECKS)
 CI_DIR := build/ci
 
