@@ -992,10 +992,10 @@ fall no later than the merge's edge registers do, the synchronized hold
 is 0 when the beat of that edge would be written, two edges later, and
 that beat and every later one are dropped, so the beats that leave after
 a loss are a prefix of the frame. The layout gives that order: the hold,
-the first stage and the gates that feed them stand in the spine beside
-the last buffer of the acknowledge's trunk from the pin, and the hold's
-clear hangs on that buffer's output, ahead of the tree that feeds the
-bank enables. ``make loss-order`` measures the order on the sign-off's
+the first stage and the gates that feed them stand beside the buffer of
+the ``pwr_st_ack`` pin at the south edge, and the hold's clear hangs on
+that buffer's output, ahead of the buffer chain that feeds the bank
+enables. ``make loss-order`` measures the order on the sign-off's
 extraction at SS and FF.
 The ``power`` run also lowers ``pwr_st_ack`` for one period at eight phases
 of ``core_clk`` and for 0.2 ns between edges, in the middle of a frame.

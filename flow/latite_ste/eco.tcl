@@ -45,12 +45,11 @@ report_parasitic_annotation
 stage_summary eco_before $scenes
 
 # The acknowledge hold, its synchronizer's first stage and the gates that feed their data pins move
-# beside the last buffer of pwr_st_ack's trunk, where the net first branches in the spine, and the
-# hold's clear goes onto that buffer's output, which no repair may change afterwards. Both registers
-# take the nearest balanced leaf of the register tree. The merge drops the beats of a loss only if that
-# stage takes a fall of the acknowledge no later than the merge's edge registers take it through the
-# clamps. On R37 the clear sat eight buffers further down the tree and the stage 250 um west of the
-# hold, and the stage took the fall 452 ps after those registers at SS.
+# beside the pwr_st_ack port buffer, the hold's clear goes onto that buffer's output, which no repair
+# may change afterwards, and both registers take the nearest balanced leaf of the register tree. The
+# merge drops the beats of a loss only if that stage takes a fall of the acknowledge no later than the
+# merge's edge registers take it through the clamps. Where the net enters the spine, 124 ps after the
+# pin at SS, the derates on the two clocks left too little of that order (R38c, R38d).
 set ack_stage_pattern {^u_power_ctrl\.u_hold_sync\.meta\$}
 
 # the cell that drives a net through buffers alone, and the buffers on the way
@@ -93,26 +92,18 @@ proc remove_dead_buffers {insts} {
   return $removed
 }
 
-proc hold_beside_trunk {} {
+proc hold_beside_port {} {
   global ack_hold_pattern ack_stage_pattern scenes port_register_spread
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-  # the trunk: single-load buffers from the port to the first branch
-  set net [[$block findBTerm pwr_st_ack] getNet]
-  set trunk_end NULL
-  while {1} {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      break
-    }
-    set trunk_end [[lindex $loads 0] getInst]
-    set net [[$trunk_end findITerm Y] getNet]
+  # the port's buffer
+  set loads [[[$block findBTerm pwr_st_ack] getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "eco: pwr_st_ack does not enter one buffer"
   }
-  if {$trunk_end eq "NULL"} {
-    error "eco: pwr_st_ack does not enter a buffer"
-  }
-  set feed_net $net
+  set port_buffer [[lindex $loads 0] getInst]
+  set feed_net [[$port_buffer findITerm Y] getNet]
 
   set registers {}
   foreach inst [$block getInsts] {
@@ -165,24 +156,26 @@ proc hold_beside_trunk {} {
   }
   $feed_net setDoNotTouch 1
 
-  lassign [$trunk_end getLocation] x y
+  # The leaves are read before the registers move, so that their own pins do not count as sinks at the
+  # new place. Read afterwards, their old leaf at the controller seemed 1.6 um away, and its clock reached
+  # them with 124 ps of slew at TT (R38c, against 60).
+  lassign [register_leaves [[$block findBTerm core_clk] getNet]] leaves leaf_samples
+  set balanced [balanced_leaves $leaves $leaf_samples $scenes $port_register_spread]
+  lassign [$port_buffer getLocation] x y
   foreach inst $cells {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set x [expr {$x + [[$inst getMaster] getWidth]}]
   }
-
-  lassign [register_leaves [[$block findBTerm core_clk] getNet]] leaves leaf_samples
-  set balanced [balanced_leaves $leaves $leaf_samples $scenes $port_register_spread]
   foreach inst $registers {
     set clock_pin [$inst findITerm CLK]
-    lassign [nearest_leaf $balanced {*}[$trunk_end getLocation]] leaf distance
+    lassign [nearest_leaf $balanced {*}[$port_buffer getLocation]] leaf distance
     $clock_pin disconnect
     $clock_pin connect $leaf
-    puts "eco: [$inst getName] beside [$trunk_end getName], on [$leaf getName]\
+    puts "eco: [$inst getName] beside [$port_buffer getName], on [$leaf getName]\
       [format %.1f [expr {double($distance) / $dbu}]] um away"
   }
-  puts "eco: [llength $cells] cells of the acknowledge hold beside [$trunk_end getName], $removed buffers\
+  puts "eco: [llength $cells] cells of the acknowledge hold beside [$port_buffer getName], $removed buffers\
     between them taken out"
   set ::ack_cells $cells
 }
@@ -362,7 +355,7 @@ foreach round {1 2} {
     }
     puts "eco: $moved memory clock buffers moved off a shared rail"
 
-    hold_beside_trunk
+    hold_beside_port
     end_chain_off_data_ports {scan_in[17]} {scan_out[17]}
   }
 
