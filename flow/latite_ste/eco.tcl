@@ -507,6 +507,42 @@ foreach round {1 2} {
       set net [$output getNet]
     }
   }
+  # An input that still misses has gates and hold buffers past the chain from its port, which the walk
+  # above leaves (R38: two BUFx4 cells of the R flavour behind the gate into u_fetch.ar_valid, 81 ps at
+  # SS, and axi_arready at -4.4 ps in flat timing). The cells of its worst path are swapped as above.
+  foreach port $stream_inputs {
+    if {[get_property $port slack_max] >= 0} {
+      continue
+    }
+    set path [find_timing_paths -from $port -path_delay max -group_path_count 1]
+    set cells {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -of_objects [get_property $point pin]]
+      if {[lsearch -exact $cells [get_full_name $cell]] < 0} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    foreach name $cells {
+      if {[get_property $port slack_max] >= 0} {
+        break
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(\w+)_ASAP7_75t_(R|L)$} $master -> base threshold]
+          || [get_lib_cells -quiet */${base}_ASAP7_75t_SL] eq ""} {
+        continue
+      }
+      replace_cell [get_cells $name] ${base}_ASAP7_75t_SL
+      if {[get_property $port slack_min] < 0} {
+        replace_cell [get_cells $name] $master
+        continue
+      }
+      incr swapped
+    }
+  }
   puts "eco: $swapped cells on the stream and read ports swapped to the super-low threshold"
 
   # ports that the swaps left short, then their hold again
