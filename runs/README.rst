@@ -138,6 +138,21 @@ R37     0e948b2     ste_tile    sign-off        +29.9     -          +6.7       
 R37     066787c     latite_ste  final (ECO)     +9.8      0.0        +10.7      0         0      10,116 um2
 R37     066787c     latite_ste  sign-off        +13.5     -          +12.3      -         0      PASS
 R37     066787c     both        flat timing     +3.4      0.0        +8.7       -         -      PASS, insertion 619.4
+R38a    trial       latite_ste  final (ECO)     -32.8     -3.86      +9.0       0         0      11,141 um2
+R38b    trial       latite_ste  final (ECO)     -586.6    -0.59      +10.9      0         0      10,121 um2
+R38c    trial       latite_ste  final (ECO)     +2.9      0.0        +10.9      0         0      10,119 um2
+R38c    trial       latite_ste  sign-off, part  +6.6      -          +12.4      -         -      slack passes
+R38     c36f739     ste_tile    final           +24.4     0.0        +9.1       0         0      13,133 um2
+R38     c36f739     ste_tile    sign-off        +29.9     -          +6.7       -         0      PASS, clean build
+R38     c36f739     latite_ste  sign-off        -         -          -          -         -      FAIL clocks, stopped
+R38d    trial       latite_ste  sign-off, part  +4.2      -          +12.3      -         -      FAIL clocks
+R38e    1ee801d     latite_ste  final (ECO)     +2.8      0.0        +10.9      0         0      10,120 um2
+R38e    1ee801d     latite_ste  sign-off, part  +6.6      -          +11.7      -         -      slack, clocks pass
+R38e    1ee801d     latite_ste  sign-off        +6.6      -          +11.7      -         0      PASS
+R38e    1ee801d     both        flat timing     -4.4      -0.004     +9.0       -         -      FAIL, insertion 619.6
+R38     f5f9c24     latite_ste  final (ECO)     +9.8      0.0        +10.9      0         0      10,121 um2
+R38     f5f9c24     latite_ste  sign-off        +15.5     -          +12.4      -         0      PASS
+R38     f5f9c24     both        flat timing     +9.7      0.0        +9.0       -         -      PASS, insertion 619.5
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -167,3 +182,5 @@ Records
   grid and the clock gates again, power over the stream) and the clean build R36 with its ECO R36b.
 - `loss_and_reset.rst`: the mends of the loss and reset faults, trials R37a to R37k (the port gates, the
   handshake pins, clock slew at moved port registers, the order of the hold's synchronizer) and run R37.
+- `loss_order_eco.rst`: trials R38a to R38f (the acknowledge hold and its first stage moved by the ECO, the
+  reg_clk chain's end) and run R38.

@@ -18,19 +18,19 @@ latite_ste,bench_raw_stream_first_ns,744
 latite_ste,bench_raw_stream_last_ns,1463
 latite_ste,bench_stream_first_ns,744
 latite_ste,bench_stream_last_ns,3617
-latite_ste,cell_area_um2,9618.81
+latite_ste,cell_area_um2,9623.62
 latite_ste,core_area_um2,221860
 latite_ste,die_area_um2,224029
-latite_ste,excepted_endpoints,2706
+latite_ste,excepted_endpoints,2708
 latite_ste,exceptions,17
-latite_ste,hold_slack_ns,0.012285
+latite_ste,hold_slack_ns,0.012367
 latite_ste,max_delays_ns,0.68
 latite_ste,period_ns,0.68
-latite_ste,power_mw,387.112
-latite_ste,setup_slack_ns,0.013496
+latite_ste,power_mw,387.117
+latite_ste,setup_slack_ns,0.015505
 latite_ste,synth_cells,33374
-latite_ste,timed_endpoints,110380
-latite_ste,wire_length_um,865064
+latite_ste,timed_endpoints,110381
+latite_ste,wire_length_um,866021
 ste_tile,bench_backpressure_out_beats_per_kcycle,589
 ste_tile,bench_backpressure_out_pixels_per_kcycle,18306
 ste_tile,bench_backpressure_stream_first_ns,745
