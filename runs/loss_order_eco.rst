@@ -16,7 +16,7 @@ Trials
 ------
 
 Each trial changed the top's flow and ran it from the changed stage. R38b and R38c ran the ECO stage on R37's
-own routed database, R38d and R38e on the same database made again in the build folder of R38, whose stages up
+own routed database, R38d to R38f on the same database made again in the build folder of R38, whose stages up
 to routing gave R37's figures exactly.
 
 ======  ===========================================================  ===========================================
@@ -28,9 +28,9 @@ R38a    placement: the hold, the first stage and their data gates    final -32.8
         chain's end chosen off the data ports                        ECO did not recover it
 R38b    ECO: the registers and the cells that drive their data       final -586.6 ps: the hold's data pin is fed
         pins moved beside the port buffer                            through buffers, so its gate stayed with the
-                                                                     controller, repair strung six BUFx2 cells
-                                                                     on each new 250 um net, and setup repair
-                                                                     set that end apart
+                                                                     controller, repair strung up to six BUFx2
+                                                                     cells on the new 250 um nets, and setup
+                                                                     repair set that end apart
 R38c    ECO: the registers and the gates behind those buffers moved  final +2.9 ps and +10.9 ps; sign-off's slack
         beside the last buffer before the net first branches in     +6.6 ps and +12.4 ps; loss order +17.0 ps
         the spine, the clear on its output, the six buffers between  (SS) and +30.2 ps (FF); the four-state runs
@@ -49,7 +49,7 @@ R38f    R38e, and an input that still misses after the ECO's walk    final +9.8 
 
 R38a showed again how chaotic the top's flow is before routing: a change of eight cells near the south edge
 moved the global route from -45.7 ps to -74.6 ps. The path that missed was ``pix_ready`` to the stream's
-output registers, which carried hold buffers from the clock tree stage, two of them BUFx2 cells of the R
+output registers, which carried hold buffers from earlier stages, two of them BUFx2 cells of the R
 flavour on the shared tree at 52 and 54 ps each at SS, while the final layout met hold on those ends by 48.0 ps
 at FF. The layout before routing was therefore left as in R37, and both changes went into the ECO stage, so
 that the repairs that follow see them.
@@ -57,8 +57,8 @@ that the repairs that follow see them.
 R38b moved the registers to the pin but not the gate in front of the hold's data pin, which R37 reached
 through a chain of buffers. The path into that pin then crossed the 250 um between the pin and the controller
 twice, the ECO's design repair strung weak buffers on the new nets, and setup repair set that end apart as an
-outlier (-579.6 ps). From R38c on, the search for a data pin's driver walks through buffers, and the buffers between
-moved cells are taken out.
+outlier (-579.6 ps). From R38c on, the search for a data pin's driver walks through buffers, and the buffers
+between moved cells are taken out.
 
 R38c put the cells where the net first branches in the spine, 123.7 ps after the pin at SS in R37's
 extraction. The whole sign-off of that layout failed on clock slew: the leaves were read after the cells
@@ -74,8 +74,8 @@ timing, which missed by 4.4 ps at SS on one end, ``axi_arready`` to ``u_fetch.ar
 the port through two buffers, a gate and then two hold buffers of the R flavour (``hold44135`` and
 ``hold44136``, 40 ps each at SS) that the route stage had added. The ECO's threshold swap walks only the chain
 of single-load cells from the port, which ends at the gate, so the ECO's timing of that end against the tile's
-clock stayed at -9.9 ps after every repair. R38f adds a second walk along the worst
-path of each input that still misses.
+clock stayed at -9.9 ps after every repair. R38f adds a second walk along the worst path of each input that
+still misses.
 
 ::
 
