@@ -146,5 +146,6 @@ Every own check passes on R38: scan shift through all 18 chains of the top and b
 check (SLVT 17.29% of 651,908 cells), flat timing in every mode at both corners, the drop maps, the clamp
 check on both netlists and the power intent, the four-state runs on the final netlist and the loss order. The
 tile's layout and sign-off give R37's figures. R38 is not a clean build of one commit, since the
-top's ECO and final stages ran again at later commits. The hand-off views were not written from R38, and the
-drop at the stream's power was not run on R38's top.
+top's ECO and final stages ran again at later commits. ``make handoff`` wrote the hand-off views from R38's
+layouts at commit bdb575b (37 files, checked against its manifest). The drop at the stream's power was not run
+on R38's top.

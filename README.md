@@ -69,7 +69,7 @@ testbench (twelve runs, the loss and reset tests in the power and reset_core run
 netlists with its RTL; UPF for both rails, with one isolation strategy for each clamp bank; the whole sign-off
 of the tile and of the top (R38); the clamps at the tile pins; flat timing, scan shift, the targets check, the
 four-state runs and the loss order on R38's layouts; CI's router check of the routing that the final stage
-takes; the hand-off views (`make handoff`, not yet written from R38).
+takes; the hand-off views (`make handoff`, written from R38's layouts at commit bdb575b, 37 files).
 
 Open, each in `signoff/pending` with its figure and cause:
 
