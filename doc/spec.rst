@@ -869,8 +869,7 @@ stages, the unit's register and the edge that acts on it). The unit's
 register falls at the fifth edge after the rise (two synchronizer stages,
 two pipeline stages and the unit's register), so the sixth edge is the
 first that does not reset. The gates of the read port and the stream open
-at the sixth edge, so ``axi_arvalid``, ``axi_rready`` and ``pix_valid``
-can rise from the seventh. The registers, the power controller and the core
+at the sixth edge, and ``axi_rready`` rises there. The registers, the power controller and the core
 side of the bridge take the pipeline's output directly and follow one edge
 earlier, from the third edge after the fall to the fifth after the rise.
 

@@ -79,7 +79,7 @@ reason = "each raw reset asserts into a synchronizer of each clock domain"
 scheme = "other"
 from = ["pwr_st_ack"]
 to = ["u_out_merge.edge_*", "u_halo_relay.*near_*", "u_halo_store.edge_*", "u_sequencer.ready_edge", "u_fetch.credit_edge"]
-reason = "the raw acknowledge closes the clamps at once, so the registers behind them may take a tile output in transition; every fall that closes a clamp also clears the acknowledge hold, so the power controller takes it as a loss and aborts the frame, and the output merge drops every beat from the edge at which the hold's synchronizer takes the fall, which covers the beats taken from closed clamps only where that synchronizer takes the fall first (bench run power; the order in the layout is listed in signoff/pending as loss_order)"
+reason = "the raw acknowledge closes the clamps at once, so the registers behind them may take a tile output in transition; every fall that closes a clamp also clears the acknowledge hold, so the power controller takes it as a loss and aborts the frame, and the output merge drops every beat from the edge at which the hold's synchronizer takes the fall, which covers the beats taken from closed clamps only where that synchronizer takes the fall first (bench run power; make loss-order measures the order in the layout)"
 
 [[crossing]]
 scheme = "other"
