@@ -119,4 +119,7 @@ reason = "held in core_clk from before the acknowledge, and taken in reg_clk onl
 
 [power]
 mode = "func"
+# the peak load is the stream, from the first output beat to the last
+from_ns = "stream_first_ns"
+to_ns = "stream_last_ns"
 # sources: the bump points of each supply, in signoff/latite_ste.sources.toml

@@ -45,4 +45,7 @@ reason = "the chains are stitched after placement, and the rtl ties scan_out low
 
 [power]
 mode = "func"
+# the peak load is the stream, from the first output beat to the last
+from_ns = "stream_first_ns"
+to_ns = "stream_last_ns"
 # sources: the bumps over the tile, from the power grid

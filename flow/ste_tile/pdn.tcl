@@ -22,7 +22,9 @@ set_voltage_domain -name CORE -power VDD_ST -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
+# M5 straps stand closer than the upper layers, because the worst drop is on the rails between them at the
+# clock buffers
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 0.3
 # M6 straps go in pairs, so that both supplies have one within a micron of the pin edge, where the
 # input registers sit densely; M7 carries no signals and is doubled
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.432 -pitch 5.4 -offset 0.513
