@@ -108,7 +108,7 @@ TILE_VIEWS := $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(T
 $(call level_rules,$(TILE),)
 $(call level_rules,$(TOP),$(TILE_VIEWS))
 # procs that the top's clock tree and ECO stages read
-$(STAMP_DIR)/$(TOP)/cts $(STAMP_DIR)/$(TOP)/eco: flow/$(TOP)/clock_leaves.tcl
+$(STAMP_DIR)/$(TOP)/cts $(STAMP_DIR)/$(TOP)/route $(STAMP_DIR)/$(TOP)/eco: flow/$(TOP)/clock_leaves.tcl
 
 flow-tile: $(call last_odb,$(TILE))
 flow-top: $(call last_odb,$(TOP))

@@ -193,3 +193,138 @@ proc undo_steep_moves {stage moves limit} {
   puts "$stage: $undone moved registers back, over $limit ps of clock slew"
   return $undone
 }
+
+# The tiles' registers are clocked at their pin's arrival plus the tile's own tree, which its Liberty
+# gives as the clock pin's max_clock_tree_path, a table over the pin's slew. It is read at 20 ps, near
+# what the H-tree gives.
+proc tile_insertion {file} {
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+    error "cts: no max_clock_tree_path in $file"
+  }
+  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
+  if {![regexp $pattern $text -> index]} {
+    error "cts: no template $template in $file"
+  }
+  set slews [split $index ,]
+  set delays [split $values ,]
+  set slew 20.0
+  foreach s0 [lrange $slews 0 end-1] s1 [lrange $slews 1 end] d0 [lrange $delays 0 end-1] d1 [lrange $delays 1 end] {
+    if {$slew >= $s0 && $slew <= $s1} {
+      return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
+    }
+  }
+  return [lindex $delays 0]
+}
+
+proc tile_target {scene tile_pins tile_views} {
+  set sum 0
+  foreach iterm $tile_pins {
+    set pin [get_pins "[[$iterm getInst] getName]/core_clk"]
+    set sum [expr {$sum + [pin_arrival $pin $scene]}]
+  }
+  set insertion [tile_insertion $tile_views/ste_tile_${scene}.lib]
+  return [expr {$sum / [llength $tile_pins] + $insertion}]
+}
+
+# The delay cells at the root of the register tree were counted at the clock tree stage from estimated
+# wires. Routed globally, the register tree of R39 came out 63 ps later than the tiles at SS and 48 ps
+# at FF, against 18 and 11 ps in R38, and hold repair then took 15,140 buffers on the tiles' outputs.
+# Cells are taken out of the chain, or added to it, by the count that leaves the smaller gap at the
+# worse corner, with each cell's delay read at both corners.
+proc delay_chain {port_net} {
+  set chain {}
+  set net $port_net
+  while 1 {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_delay_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "NULL"} {
+      return $chain
+    }
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+}
+
+proc rebalance_register_root {stage tile_views scenes master} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm core_clk] getNet]
+  set tile_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ste_tile"} {
+      lappend tile_pins [$inst findITerm core_clk]
+    }
+  }
+  set chain [delay_chain $port_net]
+  if {![llength $chain]} {
+    puts "$stage: no delay cells at the root of the register tree"
+    return 0
+  }
+  set end_loads [[[[lindex $chain end] findITerm Y] getNet] getITerms]
+  foreach iterm $end_loads {
+    if {[string match clock_trunk_* [[$iterm getInst] getName]]} {
+      puts "$stage: the delay cells stand before the tiles' trunk, not the register tree"
+      return 0
+    }
+  }
+  set gaps {}
+  set steps {}
+  foreach scene $scenes {
+    lappend gaps [expr {[tile_target $scene $tile_pins $tile_views] - [mean_clock_arrival core_clk $scene]}]
+    set sum 0
+    foreach inst $chain {
+      set sum [expr {$sum + [pin_arrival [iterm_pin [$inst findITerm Y]] $scene] \
+        - [pin_arrival [iterm_pin [$inst findITerm A]] $scene]}]
+    }
+    lappend steps [expr {$sum / [llength $chain]}]
+  }
+  # a positive count adds cells, a negative one takes them out
+  set best 0
+  set best_gap [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+  for {set count [expr {-[llength $chain]}]} {$count <= 16} {incr count} {
+    set worst [tcl::mathfunc::max {*}[lmap gap $gaps step $steps {expr {abs($gap - $count * $step)}}]]
+    if {$worst < $best_gap - 1.0} {
+      set best $count
+      set best_gap $worst
+    }
+  }
+  set text [join [lmap scene $scenes gap $gaps {format "%s %+.1f" $scene $gap}] ", "]
+  if {$best < 0} {
+    foreach inst [lrange $chain end+[expr {$best + 1}] end] {
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $in_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+    }
+  } elseif {$best > 0} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set last [lindex $chain end]
+    lassign [iterm_center [$last findITerm Y]] x y
+    for {set i 0} {$i < $best} {incr i} {
+      set loads [[[lindex [delay_chain $port_net] end] findITerm Y] getNet]
+      set pins [lmap iterm [$loads getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        iterm_pin $iterm
+      }]
+      set name clock_delay_${stage}_$i
+      insert_buffer -buffer_cell $master -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
+        -buffer_name $name -net_name $name
+    }
+  }
+  puts "$stage: tiles against the register tree $text ps, [llength $chain] delay cells,\
+    [expr {$best < 0 ? "$best taken out" : "+$best added"}], [format %.1f $best_gap] ps left at the worse corner"
+  return $best
+}

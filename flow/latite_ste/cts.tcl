@@ -184,41 +184,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# The tiles' registers are clocked at their pin's arrival plus the tile's own tree, which its Liberty
-# gives as the clock pin's max_clock_tree_path, a table over the pin's slew. It is read at 20 ps, near
-# what the H-tree gives.
-proc tile_insertion {file} {
-  set channel [open $file r]
-  set text [read $channel]
-  close $channel
-  if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
-    error "cts: no max_clock_tree_path in $file"
-  }
-  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
-  if {![regexp $pattern $text -> index]} {
-    error "cts: no template $template in $file"
-  }
-  set slews [split $index ,]
-  set delays [split $values ,]
-  set slew 20.0
-  foreach s0 [lrange $slews 0 end-1] s1 [lrange $slews 1 end] d0 [lrange $delays 0 end-1] d1 [lrange $delays 1 end] {
-    if {$slew >= $s0 && $slew <= $s1} {
-      return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
-    }
-  }
-  return [lindex $delays 0]
-}
-
-proc tile_target {scene tile_pins tile_views} {
-  set sum 0
-  foreach iterm $tile_pins {
-    set pin [get_pins "[[$iterm getInst] getName]/core_clk"]
-    set sum [expr {$sum + [pin_arrival $pin $scene]}]
-  }
-  set insertion [tile_insertion $tile_views/ste_tile_${scene}.lib]
-  return [expr {$sum / [llength $tile_pins] + $insertion}]
-}
-
 set first [lindex $scenes 0]
 set target [tile_target $first $tile_pins $tile_views]
 set mean [mean_clock_arrival core_clk $first]

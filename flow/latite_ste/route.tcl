@@ -20,6 +20,10 @@ set overflow [global_route_overflow $congestion_report]
 puts "route: global route overflow $overflow"
 estimate_parasitics -global_routing
 stage_summary global_route $scenes
+global_route -start_incremental
+rebalance_register_root route $tile_views $scenes $clock_delay_buffer
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # the clock nets are routed now, so the port registers are placed on their leaves again
 lassign [register_leaves [[[ord::get_db_block] findBTerm core_clk] getNet]] leaves leaf_samples
