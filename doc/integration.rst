@@ -36,7 +36,8 @@ The engine's clock tree takes at most 650 ps of insertion delay from the
 ``core_clk`` pin to the tile flops, with at most 120 ps of skew, so it can
 be balanced with neighbouring ISP stages. Flat timing of release 1.0 (run
 R34) measured 616.2 ps of insertion and 36.6 ps of skew at SS, and 427.0 ps
-and 37.4 ps at FF, and of run R36b 624.2 ps and 49.1 ps at SS and 438.4 ps and 53.2 ps at FF, over every register of both levels and the
+and 37.4 ps at FF, and of the clean build R40 619.1 ps and 83.6 ps at SS
+and 425.4 ps and 66.4 ps at FF, over every register of both levels and the
 SRAMs. Both clocks must run whenever
 either reset is asserted or released, since every flop behind the
 synchronizers has a synchronous reset.
@@ -123,7 +124,7 @@ before it lowers ``pwr_st_req`` and releases them only after the tile's
 reset, and a loss of the raw acknowledge closes them at once. Each clamp
 stands 1.5 um from its tile pin, and the net between them holds no other
 cell, so no cell on VDD takes a floating input while VDD_ST is off (clamp
-check on the final netlists of R36 and R36b). Release 1.0 (R34) did not
+check on the final netlists of R36, R36b and R40). Release 1.0 (R34) did not
 meet this: layout repair had left a VDD buffer between 905 tile outputs and
 their clamps.
 
@@ -257,30 +258,29 @@ The worst static drops in the maps are those of the sign-off runs.
      - Run
    * - ``latite_ste``
      - VDD
-     - 10.414 mV (1.488%)
-     - R36b
+     - 10.241 mV (1.463%)
+     - R40
    * - ``latite_ste``
      - VSS
-     - 10.666 mV (1.524%)
-     - R36b
+     - 10.213 mV (1.459%)
+     - R40
    * - ``latite_ste``
      - VDD_ST
-     - 3.949 mV (0.564%)
-     - R36b
+     - 4.774 mV (0.682%)
+     - R40
    * - ``ste_tile``
      - VDD_ST
-     - 4.001 mV (0.572%)
-     - R36
+     - 3.28 mV (0.469%)
+     - R40
    * - ``ste_tile``
      - VSS
-     - 3.691 mV (0.527%)
-     - R36
+     - 3.535 mV (0.505%)
+     - R40
 
-The load is the power of the whole ``workload`` run: 387.2 mW for the
-engine in R36b, of which 36.14 mW for each tile and 1.5 mW for each SRAM.
-Over the stream alone a tile draws 16% more and dropped 0.696%, and the
-top's VDD dropped 1.868% on trial R35a, so the drop at the peak load misses
-both shares (specification, section IR drop and threshold voltage).
+The load is the power of the ``workload`` run over its stream, from the
+first output beat to the last: 452.5 mW for the engine in R40, of which
+43.69 mW for each tile and 1.5 mW for each SRAM (specification, section IR
+drop and threshold voltage).
 
 Constraints
 -----------

@@ -194,6 +194,11 @@ memory the M5 straps stand at 2.7 um, half the core pitch, because a
 memory takes its current through M4 pins 0.1 um wide and the path along
 them must stay short.
 
+Each tile carries its own VDD_ST and VSS grid: the rails on M1 and M2,
+straps on M5 every 4.32 um, pairs of M6 straps and M7 straps every 5.4 um.
+The M7 straps are the tile's supply pins. The M5 straps stand closest,
+because the tile's worst drop lies on the rails between them.
+
 The bumps stand at 50 um pitch in 14 columns and 7 rows. The first two
 columns lie over the west block, where the memories draw most of the
 top's current, and one row lies along the middle of the spine. VSS takes
@@ -224,10 +229,12 @@ the pin, it sat at the end of a short row in the memories' pin channel,
 3 to 4.5 um from the nearest strap of one supply, where the rails are fed
 from one side only; in R18 these buffers gave the die's worst drop
 (14.1 mV on VSS, 2.010 %). The clock tree stage
-(``flow/latite_ste/cts.tcl``) places them. In the whole sign-off R29s the
-top's drop is 1.703 % on VDD, 1.476 % on VSS and 0.564 % on VDD_ST, against
-a limit of 1.8 %. The worst VDD drop lies in the pin channel of the north
-memories, the worst VSS drop at a clock buffer of the west block.
+(``flow/latite_ste/cts.tcl``) places them. In the whole sign-off R40, over
+the workload's stream, the top's drop is 1.463 % on VDD, 1.459 % on VSS
+and 0.682 % on VDD_ST, against a limit of 1.8 %, and the tile's own drop
+is 0.469 % on VDD_ST and 0.505 % on VSS, against 0.6 %. The worst VDD drop
+lies at the clock buffer of the first north memory (``clock_sram_15``),
+the worst VSS drop at a clock buffer of the west block.
 
 Each bump feeds the M9 straps of its own net that lie under its 16 um
 pad, at three points along the pad, 4 um apart. The grid stage

@@ -1206,34 +1206,13 @@ The peak is the ``workload`` run between its first and its last output
 beat, which the run prints as ``stream_first_ns`` and ``stream_last_ns``.
 The 256-bit input carries at most 8 bits a pixel at 32 pixels a cycle, so a
 frame of more noise lowers the output rate, and no bench run streams harder
-than the workload frame at the full rate. Sign-off's power check still
-averages the whole run, which reads 14% under the stream, so the drop at
-the peak is not signed off (signoff/pending, ``ir_peak_load``). On the tile
-of R28s the power was:
+than the workload frame at the full rate. Sign-off's power and drop checks
+of both levels take that window, which leaves out the 744 ns of reset,
+register writes and power-up before the first beat.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Activity
-     - Tile power
-     - Tile IR drop
-   * - ``workload``, whole run
-     - 36.14 mW
-     - 0.572%
-   * - ``workload``, 925 to 3,796 ns
-     - 42.07 mW
-     - not run
-   * - ``raw_strip``, whole run
-     - 21.59 mW
-     - 0.463%
-
-The second row covers the stream from shortly after its first beat to past
-its last. The whole ``workload`` run includes 744 ns of reset, register
-writes and power-up before its first beat. ``raw_strip`` streams its dense
-frame at about 164 beats per 1,000 cycles, held back by its input. The
-other runs were not measured. With M5 straps every 2.7 um in the tile
-(trial R31) the tile dropped 0.325% at 42.35 mW over the stream, but the
-top did not route on that tile's views (run R34a).
+The tile's M5 straps stand 4.32 um apart, closer than its M6 and M7 straps
+(5.4 um), because its worst drop lies on the M1 and M2 rails between M5
+straps, beside the clock buffers. At 5.4 um the tile dropped 0.696% over
+the stream.
 
 SLVT cells may be at most 35% of the cells of both levels together.

@@ -153,6 +153,18 @@ R38e    1ee801d     both        flat timing     -4.4      -0.004     +9.0       
 R38     f5f9c24     latite_ste  final (ECO)     +9.8      0.0        +10.9      0         0      10,121 um2
 R38     f5f9c24     latite_ste  sign-off        +15.5     -          +12.4      -         0      PASS
 R38     f5f9c24     both        flat timing     +9.7      0.0        +9.0       -         -      PASS, insertion 619.5
+R39     cd9bb5a     ste_tile    final           +20.2     0.0        +9.0       0         0      13,188 um2
+R39     cd9bb5a     ste_tile    sign-off        +25.5     -          +8.9       -         0      PASS, drop 0.505% (stream)
+R39     cd9bb5a     latite_ste  global route    -8.8      -2.31      +4.1       0         -      11,949 um2
+R39     cd9bb5a     latite_ste  final (ECO)     -38.3     -12.51     +9.0       0         0      12,038 um2
+R39a    trial       latite_ste  global route    +2.4      -0.36      +7.4       0         -      11,165 um2
+R39a    trial       latite_ste  final (ECO)     +7.0      0.0        +1.6       0         0      11,450 um2
+R40     ccc07cc     ste_tile    final           +20.2     0.0        +9.0       0         0      13,188 um2
+R40     ccc07cc     ste_tile    sign-off        +25.5     -          +8.9       -         0      PASS, clean build
+R40     ccc07cc     latite_ste  final (ECO)     +7.0      0.0        +1.6       0         0      11,450 um2
+R40     ccc07cc     latite_ste  sign-off, part  +10.5     -          +0.9       -         -      slack passes
+R40     ccc07cc     latite_ste  sign-off        +10.5     -          +0.9       -         0      PASS, clean build
+R40     ccc07cc     both        flat timing     +7.6      0.0        +0.9       -         -      PASS, insertion 619.1
 ======  ==========  ==========  ==============  ========  =========  =========  ========  =====  ===============
 
 Records
@@ -184,3 +196,5 @@ Records
   handshake pins, clock slew at moved port registers, the order of the hold's synchronizer) and run R37.
 - `loss_order_eco.rst`: trials R38a to R38f (the acknowledge hold and its first stage moved by the ECO, the
   reg_clk chain's end) and run R38.
+- `peak_load_grid.rst`: the power window over the stream, the tile's M5 pitch, run R39, the register tree
+  balanced again after global routing (R39a), and the clean build R40.

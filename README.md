@@ -7,59 +7,56 @@ streams 32 filtered 16-bit pixels a cycle on a 512-bit valid/ready port. It is b
 (680 ps) at the slow corner (SS, 0.63 V, 100 C). The tiles (`ste_tile`, eight copies) sit on the switched rail
 VDD_ST, and the top (`latite_ste`) with its twelve 256 x 64 SRAMs stays on VDD.
 
-![Routed top, run R38](doc/pictures/latite_ste_routed.png)
+![Routed top, run R40](doc/pictures/latite_ste_routed.png)
 
-**Release 1.0 is commit f54016b** (run R34). Since then the clamps stand beside their tile pins, and four
-faults of the loss and reset handling were mended in the RTL and the power intent (commit 8103151): a loss of
-VDD_ST in the cycle of a `START` no longer hangs the engine, every fall of `pwr_st_ack` that closes a clamp is
-taken as a loss, the read port's and the stream's valid and ready are 0 from the assertion of `core_rst_n`,
-and the UPF names the clamp enables as built. The top's ECO stage now places the acknowledge hold and its
-first synchronizer stage beside the `pwr_st_ack` port buffer, so that a loss reaches that stage before any beat
-taken from closed clamps is written, ends the `reg_clk` scan chain off the data ports, and swaps the cells of
-an input path that still misses (commits c36f739, 1ee801d and f5f9c24). Run R38 made both levels again in one
-build folder that started empty at commit c36f739; the top's ECO and final stages ran again at commit
-f5f9c24, and its sign-off and the own checks ran there:
+**Release 1.0 is commit f54016b** (run R34). Run R40 is a clean build of commit ccc07cc: a fresh clone with
+an empty build folder made both levels from the RTL to GDS and the tile's views, and then ran the whole
+sign-off of the tile, the whole sign-off of the top, every own check and the hand-off views. Since R38 the
+sign-off's power and drop checks of both levels take the workload's stream as their window (the peak load,
+every tile streaming), the tile's M5 straps stand 4.32 um apart in place of 5.4 um (commit cd9bb5a), and the
+top's route stage balances its register tree against the tiles again after global routing (commit ccc07cc).
 
 - `ste_tile`: SIGNOFF PASS, 27 checks, goals included.
 - `latite_ste`: SIGNOFF PASS, 29 checks, goals and levels included.
 - Own checks: scan shift, the targets check, flat timing, the drop maps, the clamp check (both netlists and
   the power intent), the four-state runs on the final netlist and the loss order all pass.
 
-The design is still **not signed off**. Sign-off's power averages the whole workload run, so the drop at the
-peak load, with every tile streaming, is not judged, and on earlier layouts it was over both levels' shares of
-the limit. That item stands in `signoff/pending` with its figures and cause. R38 is not a clean build of one
-commit: the tile and the top's stages up to routing ran at commit c36f739, whose inputs to them the later
-commits leave as they were. CI passed 21 of 21 steps in 1,942 s on a fresh clone of commit be62d1c with an
-empty HOME, the flow at both levels included.
+With that, both levels pass sign-off in every mode with both rails inside the drop limit at the peak load,
+and the four-state and clamp checks pass, in one clean build. The build ran in steps rather than as one
+`make signoff`: the flow targets, then `make signoff-tile`, then the sign-off command on the top by hand (the
+command that `make signoff-top` runs, which would also have run the tile's sign-off again), then the own
+checks. One weakness stays listed in `signoff/pending` (mutant survivors), so no release was made from R40.
+The top's hold keeps only +0.9 ps. CI passed 21 of 21 steps in 1,959 s on a fresh clone of commit ccc07cc
+with an empty HOME, the flow at both levels included; later commits change documents and records only.
 
 ## Targets and results
 
-Every figure comes from run R38 (top at commit f5f9c24, tile at c36f739) unless the row names another source.
+Every figure comes from run R40 (clean build of commit ccc07cc) unless the row names another source. Power
+and drop are over the workload's stream, 744 to 3,617 ns.
 
 | target | specification | result | source |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, goals included | R38 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, goals and levels included | R38 |
-| core clock, tile | 680 ps at SS | +29.9 ps setup at SS, +6.7 ps hold at FF, in sign-off | R38 |
-| core clock, top | 680 ps at SS | +15.5 ps setup at SS in func and tiles off, +330.7 ps in shift, hold +12.4 ps at FF, in sign-off; +9.8 ps and +10.9 ps in the flow's final timing on the router's extraction | R38 |
-| core clock, both levels flat | 680 ps at SS | +9.7 ps setup at SS, +9.0 ps hold at FF, every mode | R38, flat timing |
-| insertion delay | at most 650 ps through both levels | 619.5 ps at SS | R38, flat timing |
-| skew | at most 120 ps through both levels | 39.7 ps at SS | R38, flat timing |
-| static IR drop, tile | 0.6% at the workload's power | 0.572% (VDD_ST), 0.527% (VSS), at 36.14 mW averaged over the whole workload run | R38 |
-| static IR drop, top | 1.8% | VDD 1.392%, VSS 1.449%, VDD_ST 0.564%, at 387.1 mW | R38 |
-| static IR drop at the peak load | as above, at every tile streaming | not judged by sign-off: over the stream the tile dropped 0.696% (42.07 mW) and the top's VDD 1.868% (trial R35a, an earlier top layout) | trials, `signoff/pending` ir_peak_load |
-| output rate | 1000 beats per 1,000 cycles at 7 bits a pixel | 1000 beats, 31,030 kept pixels per 1,000 cycles (workload, 512 x 256) | bench in R38 |
-| output rate, one raw strip | full rate | 1000 beats per 1,000 cycles (raw_strip) | bench in R38 |
-| SLVT share | at most 35% of cells | 17.29% of cells over both levels, each tile counted eight times | R38, targets check |
-| tile utilization | 68% | 67.96% at the floorplan, 76.27% after routing | R38, targets check |
-| channels | at most 12 um | widest 11.792 um | R38, targets check |
-| outline | tile at most 17,900 um2, top at most 225,000 um2 | tile 17,795 um2, top 224,030 um2 | R38, goals |
-| scan chains | every chain shifts | 18 chains at the top (16 of 10,236 tile flops, 13,828 and 81 top flops) and 2 in the tile, all shift | R38, scan shift check |
-| cells | about 318,000 placed | 651,908 placed (tiles counted eight times, fill and decaps excluded) | R38, targets check |
-| four-state check | no unknown past the clamps with VDD_ST off | passes on the RTL and on the top's final netlist (off and power runs, seeds 1 to 3) | R38 |
-| clamp check | every net leaving VDD_ST goes straight to its clamp | synthesized and final netlist 984 of 984, no fault; the UPF's 9 strategies name the enables of all 984 clamps | R38 |
-| loss order | the merge drops every beat taken from closed clamps | the hold's first stage takes a fall 81.9 ps (SS) and 58.2 ps (FF) before the merge's first edge register | R38, `make loss-order` |
-| mutants | sign-off's bar: 26 of 30 drawn and 14 of 20 in control logic caught | tile 27 of 30 and 19 of 20, top 27 of 30 and 16 of 20 | R38 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, goals included | R40 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, goals and levels included | R40 |
+| core clock, tile | 680 ps at SS | +25.5 ps setup at SS, +8.9 ps hold at FF, in sign-off | R40 |
+| core clock, top | 680 ps at SS | +10.5 ps setup at SS in func, +15.5 ps in tiles off, +277.4 ps in shift, hold +0.9 ps at FF, in sign-off; +7.0 ps and +1.6 ps in the flow's final timing on the router's extraction | R40 |
+| core clock, both levels flat | 680 ps at SS | +7.6 ps setup at SS, +0.9 ps hold at FF, every mode | R40, flat timing |
+| insertion delay | at most 650 ps through both levels | 619.1 ps at SS | R40, flat timing |
+| skew | at most 120 ps through both levels | 83.6 ps at SS | R40, flat timing |
+| static IR drop, tile | 0.6% at the peak load | 0.469% (VDD_ST), 0.505% (VSS), at 43.69 mW | R40 |
+| static IR drop, top | 1.8% at the peak load | VDD 1.463%, VSS 1.459%, VDD_ST 0.682%, at 452.5 mW | R40 |
+| output rate | 1000 beats per 1,000 cycles at 7 bits a pixel | 1000 beats, 31,030 kept pixels per 1,000 cycles (workload, 512 x 256) | bench in R40 |
+| output rate, one raw strip | full rate | 1000 beats per 1,000 cycles (raw_strip) | bench in R40 |
+| SLVT share | at most 35% of cells | 16.88% of cells over both levels, each tile counted eight times | R40, targets check |
+| tile utilization | 68% | 67.96% at the floorplan, 76.59% after routing | R40, targets check |
+| channels | at most 12 um | widest 11.792 um | R40, targets check |
+| outline | tile at most 17,900 um2, top at most 225,000 um2 | tile 17,795 um2, top 224,029 um2 | R40, goals |
+| scan chains | every chain shifts | 18 chains at the top and 2 in the tile, all shift | R40, scan shift check |
+| cells | about 318,000 placed | 674,874 placed (tiles counted eight times, fill and decaps excluded) | R40, targets check |
+| four-state check | no unknown past the clamps with VDD_ST off | passes on the RTL and on the top's final netlist (off and power runs, seeds 1 to 3) | R40 |
+| clamp check | every net leaving VDD_ST goes straight to its clamp | synthesized and final netlist 984 of 984, no fault; the UPF's 9 strategies name the enables of all 984 clamps | R40 |
+| loss order | the merge drops every beat taken from closed clamps | the hold's first stage takes a fall 67.2 ps (SS) and 74.0 ps (FF) before the merge's first edge register | R40, `make loss-order` |
+| mutants | sign-off's bar: 26 of 30 drawn and 14 of 20 in control logic caught | tile 27 of 30 and 19 of 20, top 27 of 30 and 16 of 20 | R40 |
 
 ## Closed and open
 
@@ -67,20 +64,20 @@ Closed: the specification, reference model and review table; the RTL of both lev
 and changed since for a report or a failing run (b80988e, a4b2cd9, 1d7e1b6, ccaecdf and 8103151); the
 testbench (twelve runs, the loss and reset tests in the power and reset_core runs); equivalence of each level's
 netlists with its RTL; UPF for both rails, with one isolation strategy for each clamp bank; the whole sign-off
-of the tile and of the top (R38); the clamps at the tile pins; flat timing, scan shift, the targets check, the
-four-state runs and the loss order on R38's layouts; CI's router check of the routing that the final stage
-takes; the hand-off views (`make handoff`, written from R38's layouts at commit bdb575b, 37 files).
+of the tile and of the top with the drop at the peak load, in the clean build R40; the clamps at the tile pins;
+flat timing, scan shift, the targets check, the four-state runs and the loss order on R40's layouts; CI's
+router check of the routing that the final stage takes; the hand-off views (`make handoff`, written from
+R40's layouts, 37 files).
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, in `signoff/pending` with its figure and cause:
 
-- `ir_peak_load`: the power check averages the whole workload run. Over the stream alone the tile draws 16%
-  more and drops 0.696%, and the top's VDD dropped 1.868% on trial R35a.
 - `mutant_survivors`: both mutants runs pass, but two of the top's survivors are real faults that no port-level
   test catches, and others are argued equivalent, not proved.
 
-Margins: the top's sign-off keeps +15.5 ps of setup and +12.4 ps of hold, the tile's +29.9 ps and +6.7 ps, and
-flat timing +9.7 ps and +9.0 ps. The tile's VDD_ST drop keeps 4.7% of its limit and the top's VDD 22.7%, VSS
-19.5%, against an aim of 5%.
+Margins: the top's sign-off keeps +10.5 ps of setup and +0.9 ps of hold, the tile's +25.5 ps and +8.9 ps, and
+flat timing +7.6 ps and +0.9 ps. With the final extraction the top's registers come 46.2 ps before the tiles'
+mean at SS (run record 'Tile grid and the peak load'). The tile's drop keeps 15.8% of its limit on VSS and the
+top's 18.7% on VDD and 18.9% on VSS.
 
 ## Use
 
