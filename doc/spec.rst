@@ -1212,7 +1212,7 @@ register writes and power-up before the first beat.
 
 The tile's M5 straps stand 4.32 um apart, closer than its M6 and M7 straps
 (5.4 um), because its worst drop lies on the M1 and M2 rails between M5
-straps, beside the clock buffers. At 5.4 um the tile dropped 0.696% over
-the stream.
+straps, beside the clock buffers. Over the stream the tile dropped 0.696%
+at 5.4 um (the tile of R28s) and 0.505% at 4.32 um (run R40).
 
 SLVT cells may be at most 35% of the cells of both levels together.
