@@ -27,7 +27,8 @@ and the four-state and clamp checks pass, in one clean build. The build ran in s
 command that `make signoff-top` runs, which would also have run the tile's sign-off again), then the own
 checks. One weakness stays listed in `signoff/pending` (mutant survivors), so no release was made from R40.
 The top's hold keeps only +0.9 ps. CI passed 21 of 21 steps in 1,959 s on a fresh clone of commit ccc07cc
-with an empty HOME, the flow at both levels included; later commits change documents and records only.
+with an empty HOME, the flow at both levels included, and in 1,879 s on commit d8d516c; later commits change
+documents only.
 
 ## Targets and results
 
